@@ -45,12 +45,14 @@ module xbar_ring_node
   localparam logic [7:0]  ADDR_COUNTERS     = 8'h10;
   localparam logic [7:0]  ADDR_ERROR_PORTS  = ADDR_COUNTERS + 8'(COUNTERS);
   localparam logic [31:0] ID_VALUE          = 32'h5842_4152;
-  localparam int          INDEX_WIDTH       = $clog2(COUNTERS);
 
   logic                               node_hit;
   logic [7:0]                         register;
   logic                               counter_hit;
-  logic [INDEX_WIDTH-1:0]             counter_index;
+  logic [COUNTERS-1:0]                counter_select;
+  logic [ERR_WIDTH-1:0]               selected_copy;
+  logic [ERR_WIDTH-1:0]               selected_baseline;
+  logic [ERR_WIDTH-1:0]               counter_value;
   logic                               register_exists;
   logic                               act;
   logic                               read;
@@ -80,8 +82,13 @@ module xbar_ring_node
 
   assign node_hit      = ring_in_valid & (ring_in_addr[15:8] == RING_NODE_ID);
   assign register      = ring_in_addr[7:0];
-  assign counter_hit   = (register >= ADDR_COUNTERS) & (register < ADDR_ERROR_PORTS);
-  assign counter_index = INDEX_WIDTH'(register - ADDR_COUNTERS);
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      counter_select[k] = (register == ADDR_COUNTERS + 8'(k));
+    end
+  end
+
+  assign counter_hit = |counter_select;
 
   assign register_exists = counter_hit
                          | (register == ADDR_ID)
@@ -100,6 +107,17 @@ module xbar_ring_node
   assign stale = ~copy_valid;
 
   always_comb begin
+    selected_copy     = '0;
+    selected_baseline = '0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      selected_copy     = selected_copy | (copy_counts[k] & {ERR_WIDTH{counter_select[k]}});
+      selected_baseline = selected_baseline | (baseline[k] & {ERR_WIDTH{counter_select[k]}});
+    end
+  end
+
+  assign counter_value = selected_copy - selected_baseline;
+
+  always_comb begin
     register_value = '0;
     if (register == ADDR_ID) begin
       register_value = ID_VALUE;
@@ -112,7 +130,7 @@ module xbar_ring_node
       register_value[31]               = stale;
     end
     if (counter_hit) begin
-      register_value[ERR_WIDTH-1:0] = copy_counts[counter_index] - baseline[counter_index];
+      register_value[ERR_WIDTH-1:0] = counter_value;
       register_value[31]            = stale;
     end
     if (register == ADDR_ERROR_PORTS) begin
@@ -237,18 +255,21 @@ module xbar_ring_node
   // Baselines
   // A read keeps the raw copy as last read and a clear moves the baseline up
   // to it, so a repeated clear never wraps and no later event is lost. Both
-  // stay at zero while the copies are stale.
+  // are held at zero while the copies are stale, which a reset of this node
+  // also makes them, so they need no reset term of their own.
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
+    if (!copy_valid) begin
       last_read <= '0;
       baseline  <= '0;
-    end else if (!copy_valid) begin
-      last_read <= '0;
-      baseline  <= '0;
-    end else if (read & counter_hit) begin
-      last_read[counter_index] <= copy_counts[counter_index];
-    end else if (write & counter_hit) begin
-      baseline[counter_index] <= last_read[counter_index];
+    end else begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (read & counter_select[k]) begin
+          last_read[k] <= copy_counts[k];
+        end
+        if (write & counter_select[k]) begin
+          baseline[k] <= last_read[k];
+        end
+      end
     end
   end
 
