@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------------------
+# model_latency.py
+# Report-to-route latency and starvation token
+# ------------------------------------------------------------------------------
+
+import pathlib
+import sys
+import unittest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+
+from xbar_model import BEATS, Config, Pins, Scripted, System, TopUp  # noqa: E402
+
+
+def single_reports(pins, iterations=3):
+    arrivals = [(100 + 41 * index, index, (5 * index + 2) % 16) for index in range(BEATS)]
+    system = System(Config(iterations), [Scripted(arrivals)], pins=pins)
+    system.run(100 + 41 * BEATS + 40)
+    return system.scoreboard
+
+
+class Latency(unittest.TestCase):
+
+    def test_eight_planes_route_ten_cycles_after_the_report(self):
+        scoreboard = single_reports(Pins())
+        for cell in range(BEATS):
+            self.assertEqual(scoreboard.grant[cell] - scoreboard.report[cell], 7)
+            self.assertEqual(scoreboard.route[cell] - scoreboard.report[cell], 10)
+        self.assertEqual(sorted(scoreboard.plane), list(range(8)))
+
+    def test_six_planes_route_within_eleven_cycles(self):
+        scoreboard = single_reports(Pins(sw_rst_n=False, iso_req=True, plane_mask=0x3F))
+        latencies = [scoreboard.route[cell] - scoreboard.report[cell] for cell in range(BEATS)]
+        self.assertEqual(sorted(latencies), [10] * 6 + [11] * 2)
+        self.assertTrue(all(plane < 6 for plane in scoreboard.plane))
+
+    def test_each_iteration_adds_two_cycles(self):
+        for iterations in (2, 4):
+            with self.subTest(iterations=iterations):
+                scoreboard = single_reports(Pins(), iterations)
+                for cell in range(BEATS):
+                    self.assertEqual(scoreboard.route[cell] - scoreboard.report[cell],
+                                     2 * iterations + 4)
+
+
+class Starvation(unittest.TestCase):
+
+    def wait_for_single_cell(self, token, arrival):
+        traffic = [TopUp([(source, 0) for source in range(7)]), Scripted([(arrival, 7, 0)])]
+        system = System(Config(starvation_token=token), traffic)
+        system.run(arrival + 1200)
+        scoreboard = system.scoreboard
+        cell = scoreboard.source.index(7)
+        if scoreboard.grant[cell] is None:
+            return None
+        return scoreboard.grant[cell] - scoreboard.report[cell]
+
+    def test_single_cell_starves_without_the_token(self):
+        self.assertIsNone(self.wait_for_single_cell(False, 300))
+
+    def test_token_grants_the_single_cell(self):
+        wait = self.wait_for_single_cell(True, 300)
+        self.assertIsNotNone(wait)
+        self.assertLessEqual(wait, 64 * 7 + 256 * 16)
+        self.assertGreaterEqual(wait, 64 * 7)
+
+
+if __name__ == "__main__":
+    unittest.main()
