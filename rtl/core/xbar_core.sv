@@ -7,9 +7,7 @@
 
 module xbar_core
   import xbar_pkg::*;
-#(
-  parameter int PASS_WIDTH = 257
-) (
+(
   // Clocks, resets and isolation
   input  logic                   clk,
   input  logic                   rst_n,
@@ -103,8 +101,8 @@ module xbar_core
   output logic [31:0]            ring_out_data,
 
   // Pass-through bus
-  input  logic [PASS_WIDTH-1:0]  pt_in,
-  output logic [PASS_WIDTH-1:0]  pt_out,
+  input  logic [256:0]           pt_in,
+  output logic [256:0]           pt_out,
 
   // Scan
   // The top's own chains are stitched after placement, so their inputs have
@@ -153,7 +151,7 @@ module xbar_core
   logic [PORTS-1:0]                   tile7_lane_out_par;
   logic [LANES_DATA-1:0]              tile7_lane_out_data;
   logic [PORTS-1:0]                   tile7_par_err;
-  logic [PASS_WIDTH-1:0]              pt_middle;
+  logic [256:0]                       pt_middle;
 
   logic                               refresh_request;
   logic [PORTS-1:0]                   port_clear;
@@ -497,7 +495,7 @@ module xbar_core
   //----------------------------------------------------------------------------
 
   xbar_pass_stage #(
-    .WIDTH (PASS_WIDTH)
+    .WIDTH ($bits(pt_in))
   ) u_pass_west (
     .clk      (clk),
     .data_in  (pt_in),
@@ -505,7 +503,7 @@ module xbar_core
   );
 
   xbar_pass_stage #(
-    .WIDTH (PASS_WIDTH)
+    .WIDTH ($bits(pt_in))
   ) u_pass_east (
     .clk      (clk),
     .data_in  (pt_middle),
