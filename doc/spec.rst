@@ -1,0 +1,745 @@
+..
+   =========================================================================
+   spec.rst    Switching core specification
+   =========================================================================
+
+##########################################
+Inconnu-XBAR Switching Core: Specification
+##########################################
+
+.. sectnum::
+
+======
+Design
+======
+
+The switching core moves 64-byte cells between 16 ports over eight planes.
+Each plane is a bufferless 16 x 16 crossbar tile that carries one 64-bit beat
+per port per cycle, so a cell holds its plane for a slot of eight cycles. The
+ingress link layers keep the virtual output queues (VOQs) and report every
+arriving cell to the core. A central scheduler matches ingress ports to egress
+ports once per cycle. It returns a grant to each matched ingress port and
+loads the matching into one plane as the route vector of that plane's next
+slot. The granted cells then cross the plane, and the egress link layers
+absorb the speedup in buffers of their own.
+
+The matchings go to the planes in the fixed frame order 0, 1, 2, 6, 3, 4, 5,
+7, one plane per cycle. Every plane therefore starts a slot every eight
+cycles, and the eight planes together move one cell per port per cycle.
+Planes 6 and 7 sit on the switched supply VDD_SW. Their frame positions (3
+and 7) are not adjacent, even across the frame boundary, so with VDD_SW off
+a waiting report never meets two idle frame cycles in a row.
+
+The rates at 850 MHz are given in the next table.
+
+==================================  ==============  ==============
+Quantity                            Eight planes    Six planes
+==================================  ==============  ==============
+Cells per port per cycle            1               0.75
+Throughput, 16 x 512 bit per cycle  6,963 Gb/s      5,222 Gb/s
+Speedup over 16 x 200 Gb/s          2.18            1.63
+==================================  ==============  ==============
+
+The peak workload loads all 16 ports with random payload and a new random
+permutation in every slot. Its throughput must be at least 6,615 Gb/s (95% of
+the eight-plane rate), counted as complete cells at the lane outputs over the
+measurement window. The latencies below are counted in cycles of ``clk``.
+
++----------------------------------------------+------------+----------------------------+
+| Path                                         | Limit      | Design (three iterations)  |
++==============================================+============+============================+
+| Lane input to lane output                    | 4          | 2                          |
++----------------------------------------------+------------+----------------------------+
+| Report at the pins to the cycle in which its | 11         | 10, or 11 with planes 6    |
+| route vector routes beat 0                   |            | and 7 off                  |
++----------------------------------------------+------------+----------------------------+
+| ``pt_in`` to ``pt_out``                      | exactly 2  | 2                          |
++----------------------------------------------+------------+----------------------------+
+
+The RTL is SystemVerilog, one module per file. Kit cells (clock gates, clamps,
+synchronizer and reset flops) are instantiated only inside wrapper modules.
+LVT is the base threshold flavour. SLVT is used on critical paths only, at
+most 28% of the cells of each level and of the whole. RVT may be used for
+hold and leakage.
+
+================================
+Levels, clocks, resets and modes
+================================
+
+Levels and parameters
+---------------------
+
+The design has two levels, named as follows.
+
+============  ==============  ==================================================
+Level         Instances       Contents
+============  ==============  ==================================================
+xbar_core     top             scheduler, ring node, error counters,
+                              pass-through, clamps, port buffers
+xbar_tile     u_tile0 to      one plane, hardened once and placed eight times
+              u_tile7
+============  ==============  ==================================================
+
+The package ``xbar_pkg`` fixes the parameters listed below. Only
+``ITERATIONS`` may change, and only once trial synthesis has given the area.
+
+==============  ======================  ========================================
+Parameter       Value                   Meaning
+==============  ======================  ========================================
+PORTS           16                      ingress and egress ports
+PLANES          8                       crossbar tiles
+LANE_DATA       64                      data bits of a beat
+BEATS           8                       beats of a cell
+COUNT_WIDTH     6                       VOQ counter width (cap 63)
+ITERATIONS      3 (2 to 4 legal)        matching iterations
+LEAD            2                       cycles from grant to beat 0
+STARVE_LIMIT    64                      returns that make a VOQ starved
+RING_NODE_ID    0x10                    ring address bits [15:8]
+ERR_WIDTH       16                      error counter width
+ORDER           0, 1, 2, 6, 3, 4, 5, 7  plane of each frame position
+TILE_CHAINS     4                       scan chains of a tile
+CORE_CHAINS     7                       ``clk`` scan chains of the top
+==============  ======================  ========================================
+
+Clocks and modes
+----------------
+
+The two clocks are asynchronous to each other.
+
+==========  ============  ============  ==========================================
+Clock       Frequency     SDC period    Use
+==========  ============  ============  ==========================================
+clk         850 MHz       1,176 ps      scheduler, tiles, error counters,
+                                        pass-through
+ring_clk    100 MHz       10 ns         ring node, configuration, counter copies
+==========  ============  ============  ==========================================
+
+Setup is closed at SS, 0.63 V, 100 C with 5% OCV, and hold at the same corner
+and at FF, 0.77 V, 0 C. Setup uncertainty is 35 ps and hold uncertainty 8 ps
+in every mode. The modes are listed below. ``xbar_tile`` has ``func`` and
+``shift`` only.
+
+=============  ==============================================================
+Mode           Case settings
+=============  ==============================================================
+func           ``iso_req`` = 0, ``scan_en`` = 0, ``test_mode`` = 0
+func_sw_off    as ``func`` but ``iso_req`` = 1, which blocks every path out
+               of ``u_tile6`` and ``u_tile7`` at the clamps
+shift          ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns
+=============  ==============================================================
+
+The signals that cross between the domains, and how each is carried, are
+listed in the next table. Every other path stays in one domain.
+
+==============================  ==============  ========================================
+Signal                          Direction       Crossing
+==============================  ==============  ========================================
+``rst_n``                       into ``clk``    reset synchronizer in the top and one in
+                                                each tile
+``rst_n``                       into            two-stage synchronizer (core-reset view
+                                ``ring_clk``    of the ring side)
+``ring_rst_n``                  into            reset synchronizer
+                                ``ring_clk``
+``sw_rst_n``                    into ``clk``    two-stage synchronizer
+``iso_req``                     into ``clk``    two-stage synchronizer (``iso_sync``),
+                                                raw to the clamps
+PLANE_ENABLE                    ring to         two-stage synchronizer on each bit
+                                ``clk``
+counters and status             ``clk`` to      toggle handshake with a held-data
+                                ring            register
+ERROR_PORTS clear mask          ring to         sent with the handshake request
+                                ``clk``
+==============================  ==============  ========================================
+
+Resets
+------
+
+Every functional flop has a synchronous reset or none, because the kit's scan
+flops have no asynchronous reset pin. Only the reset synchronizers use
+asynchronously asserted flops, and ``test_mode`` bypasses them. Each reset
+acts alone as the next table describes. The minimum low time is the length
+for which the pin must be held low.
+
+===========  =========  ==============================================  ==================
+Reset        Domain     Action when asserted alone                      Minimum low time
+===========  =========  ==============================================  ==================
+rst_n        clk        Resets the scheduler, the error counters and    48 cycles of
+                        all eight tiles. ``req_ready`` and              ``clk`` and 4 of
+                        ``gnt_valid`` fall. The ring side marks its     ``ring_clk``
+                        copies stale and zeroes its baselines. The
+                        ring node and PLANE_ENABLE keep working, and
+                        the pass-through is not affected.
+sw_rst_n     clk        Disables planes 6 and 7, lets their matchings   64 cycles of
+                        and cells drain, then resets ``u_tile6`` and    ``clk``
+                        ``u_tile7`` (section 4.6). No cell is lost,
+                        and ``req_ready`` stays high.
+ring_rst_n   ring_clk   Resets the ring node, PLANE_ENABLE (to 0xFF),   4 cycles of
+                        the counter copies, baselines and last-read     ``ring_clk``
+                        values. Words keep passing the node, unacted
+                        and with ``ack`` clear on words addressed to
+                        it. The ``clk`` domain keeps running.
+===========  =========  ==============================================  ==================
+
+A reset must last long enough to clear every clock, pipeline and handshake
+behind it.
+
+* ``rst_n`` must reach the ring side through its two-stage synchronizer in
+  the ``ring_clk`` domain, which then zeroes the baselines and last-read
+  values. This takes 4 cycles of ``ring_clk`` (40 ns, 34 cycles of ``clk``).
+  The 48 cycles of ``clk`` also cover the synchronizers in the top and the
+  tiles, the seven-stage matcher and the 9 cycles in which beats of cells
+  granted before the reset can still arrive at the lane inputs, so no beat
+  of an old grant meets a route vector loaded after the reset. Both
+  conditions must hold, because in ``shift`` the two clocks are equal.
+* ``sw_rst_n`` passes a two-stage synchronizer (2 cycles). A cell granted
+  in the cycle in which the planes are disabled leaves its tile 12 cycles
+  later. The registered tile reset and the tile's own synchronizer then add
+  2 cycles, about 16 cycles in all. The 64 cycles leave a wide margin, so
+  the tiles are always reset before the pin rises.
+* ``ring_rst_n`` must clear the node's registers and let the two-stage
+  synchronizers of the refresh handshake refill with current values before
+  the handshake restarts. That takes 2 cycles of ``ring_clk``, and 4 give a
+  margin.
+
+No port accepts a transfer while the logic behind it is in reset. The
+scheduler shows this on ``req_ready``, the grants stop, and the ring node
+refuses its words by leaving ``ack`` clear. The port timing of each reset is
+given in *Interface*, section 7.
+
+====
+Tile
+====
+
+Stages
+------
+
+A tile has two pipeline stages, so a beat takes two cycles from lane input to
+lane output.
+
+1. The input register of each of the 16 lanes. Valid is registered every
+   cycle, while data and parity are clock-gated by valid. Parity is checked
+   on every valid beat, and an error gives a one-cycle pulse on
+   ``par_err[i]``, registered with stage 2.
+2. The crossbar and output register. Output ``j`` loads the stage 1 beat of
+   input ``rv_src[4j+3:4j]`` when ``rv_valid[j]`` is set in the active route
+   vector and that beat is valid. Otherwise its valid, parity and data load
+   zero, so an idle output is known and quiet.
+
+A beat with bad parity is forwarded as received. A beat on an input that no
+output selects is dropped. Reset clears the valid bits, both route vector
+valid flags and ``par_err``, so every output is zero.
+
+Route vector
+------------
+
+The route vector is double-buffered. ``rv_load`` writes ``rv_valid`` and
+``rv_src`` into the shadow register, which is clock-gated by ``rv_load``.
+``rv_swap`` marks the slot boundary. It copies the shadow into the active
+register and clears the shadow's valid flag. A swap with no load since the
+previous swap therefore gives an all-invalid active vector, and a route is
+never used for a second slot. When both arrive in one cycle, the swap takes
+the old shadow and the new load stays in the shadow.
+
+Bit slices
+----------
+
+The lane pins on the north and south edges are ordered bit-major, with bit
+``b`` of ports 0 to 15 side by side. Each of the 66 slices (valid, parity and
+64 data bits) then holds its own 16 x 16 one-bit crossbar, and only the
+select lines and the parity trees run across the tile.
+
+=========
+Scheduler
+=========
+
+Pipeline
+--------
+
+The scheduler is a pipeline that takes in one matching per cycle. The next
+table follows one report through it with ``ITERATIONS`` = 3. Cycle 0 is the
+cycle in which the report is at the ``req_*`` pins.
+
+=======  ======================================================================
+Cycle    Event
+=======  ======================================================================
+0        Report at ``req_valid`` and ``req_dest`` while ``req_ready`` = 1,
+         sampled into the port register at the end of the cycle.
+1        Request formation for plane ORDER[frame position], from the nonzero
+         counters and the sampled report. Iteration 1 grant.
+2        Iteration 1 accept and update of the matching's pointer set.
+3, 4     Iteration 2 grant and accept.
+5, 6     Iteration 3 grant and accept. The plane enable is tested again, and
+         the grants and route vector are registered at the end of cycle 6.
+7        ``gnt_valid``, ``gnt_dest`` and ``gnt_plane`` at the pins. ``rv_load``
+         to tile p with ``rv_valid`` and ``rv_src`` (the shadow captures at the
+         end of the cycle). Unmatched requests return to their counters.
+9        ``rv_swap`` to tile p, so the active vector loads at the end of the
+         cycle. Beat 0 at ``lane_in`` of plane ``gnt_plane``.
+9 to 16  Beats 0 to 7 at ``lane_in``.
+10       Beat 0 crosses the crossbar under the new vector.
+11       Beat 0 at ``lane_out``. Beat 7 follows in cycle 18.
+=======  ======================================================================
+
+With planes 6 and 7 off, a report can wait one disabled frame cycle, and
+every event after cycle 0 comes one cycle later. Each iteration added or
+removed moves the last accept, and every event after it, by two cycles. The
+latency limit of 11 cycles applies with three iterations.
+
+``rv_swap`` reaches every tile once per frame, eight cycles apart, whether
+or not a vector was loaded. The load for a slot comes two cycles before its
+swap, and the next load for the same tile six cycles after it, so a shadow is
+never overwritten before its swap.
+
+VOQ counters
+------------
+
+Each of the 256 VOQs (input ``i``, output ``j``) has a counter of reported
+cells that no matching holds yet. In every cycle the counter takes
+
+   next = count + arrival - issue + return
+
+where ``arrival`` is a report of that VOQ in the port register, ``issue`` is
+1 when the entering matching's plane is enabled and count is nonzero or an
+arrival is present (unless the starvation token withholds the request), and
+``return`` is 1 when a request of the leaving matching got no grant. All
+three can act in one cycle. If ``next`` would exceed 63, the arrival is
+dropped and counted in OVERFLOWS, while the issue and return still act. A
+counter plus its requests in flight never exceeds 63 while the link layers
+keep their cap (*Interface*, section 3).
+
+Matching and pointers
+---------------------
+
+Each iteration spends one cycle on grant and one on accept. In the grant
+cycle each unmatched output grants one requesting unmatched input, the first
+at or after its grant pointer. In the accept cycle each input that got grants
+accepts one output, the first at or after its accept pointer, and the
+matched-port vectors are updated. Only accepts in the first iteration move
+pointers. The grant pointer of output ``j`` then moves to one past the
+accepted input, and the accept pointer of input ``i`` to one past the
+accepted output.
+
+A matching's first accept falls in the same cycle as the next matching's
+first grant, so that grant sees pointers one matching old. With one pointer
+set, outputs settle in pairs on the same input under
+saturated load and throughput falls to about 10 cells per cycle. The
+scheduler therefore keeps two sets of grant and accept pointers. A matching
+that enters in an even cycle (by a free-running parity bit) reads and updates
+set 0, and one that enters in an odd cycle set 1. Each set is up to date when
+its next matching reads it two cycles later.
+
+Starvation token
+----------------
+
+Each VOQ has a return counter that counts unmatched returns, saturates at
+STARVE_LIMIT (64) and clears when the VOQ is granted. A saturated VOQ is
+starved. At most one VOQ holds the token, which is given round-robin over
+the 256 VOQs to a starved one. In every matching that the token VOQ (``i``,
+``j``) requests, all other requests from input ``i`` and to output ``j`` are
+withheld and stay in their counters. The token VOQ is then the only
+requester at both ports, so it is matched in iteration 1, and the token is
+released at that grant. A cancelled matching keeps the token.
+
+While the set of enabled planes does not change, a VOQ with a reported cell
+is granted within 64 x 7 + 256 x 16 = 4,544 cycles of its report. A lone
+request returns and enters again every seven cycles, so 64 returns take 448
+cycles, and each token holder is served within 16 cycles. With planes 6 and 7
+off, a return can wait one more cycle, and the bound is 64 x 8 + 256 x 16 =
+4,608 cycles. Withheld requests are not returns, so the bound assumes that
+no VOQ of the same input or output takes the token while this VOQ is still
+collecting its 64 returns.
+
+Plane enable, cancel and drain
+------------------------------
+
+A matching starts for plane ``p`` only if the plane is enabled.
+
+   enabled(p) = mask[p] and (p < 6 or (iso_sync = 0 and sw_ready = 1))
+
+``mask`` loads the synchronized PLANE_ENABLE at the frame boundary (frame
+position 0), so a mask change never acts within a frame. The ``iso_sync`` and
+``sw_ready`` terms act at once. A disabled plane's frame cycle issues no
+requests and no grants, and its tile gets its ``rv_swap`` with no load.
+
+In the last accept cycle ``enabled(p)`` is tested again. If it is false, the
+matching is cancelled. It sends no grant and no ``rv_load``, every request
+returns to its counter, and CANCELLED counts one.
+
+Planes 6 and 7 are drained when the matcher holds no matching for them and
+no cell of theirs is between its grant and the cycle after its last beat
+leaves the tile (grant + 12 cycles). STATUS shows the drain state.
+
+sw_rst_n sequencing
+-------------------
+
+``sw_rst_n`` is synchronized in two stages. While the synchronized value is
+low, ``sw_ready`` is 0, so planes 6 and 7 are disabled at once and their
+matchings in flight are cancelled at the enable test. The tile reset of
+``u_tile6`` and ``u_tile7`` is a registered signal that the top ANDs with the
+raw ``rst_n``. It asserts in the first cycle in which the planes are drained.
+When the synchronized ``sw_rst_n`` rises, the tile reset releases at once and
+``sw_ready`` rises four cycles later, after the tile's own synchronizer has
+released it. No ``rv_load`` therefore reaches a tile in reset.
+
+================================
+Register ring and error counters
+================================
+
+Ring node and configuration
+---------------------------
+
+The ring node sits in the west column in the ``ring_clk`` domain. It takes
+one ring word per cycle, acts on it when it carries the node's address, and
+passes it on one cycle later. PLANE_ENABLE lives in the ring domain and
+reaches the scheduler through a two-stage synchronizer on each bit. The word
+format and the register map are given in *Interface*, section 6.
+
+Error counters
+--------------
+
+The error counters live in the ``clk`` domain beside the scheduler. They are
+16 bits wide, run freely, wrap, and are cleared only by ``rst_n``. Each
+counts as follows.
+
+==================  ========================================================
+Counter             Increment in a cycle
+==================  ========================================================
+PARITY_ERRORS0..7   the number of ``par_err`` bits set on that plane (one
+                    per bad beat)
+OVERFLOWS           the number of arrivals dropped (0 to 16)
+CANCELLED           1 for a cancelled matching
+ISOLATION_LOSSES    the cells granted to planes 6 and 7 in the 12 cycles up
+                    to and including the first cycle in which ``iso_sync``
+                    is high, counted once at that rise
+ERROR_PORTS         a sticky bitmap, bit ``i`` set by ``par_err[i]`` of any
+                    plane
+==================  ========================================================
+
+Copies and refresh
+------------------
+
+A ring word stays in the node for one ring cycle, which is too short for a
+handshake with the ``clk`` domain. The ring side therefore keeps a copy of
+every counter, of the STATUS bits and of ERROR_PORTS, and a read returns the
+copy in the same cycle. The copies are refreshed continuously by a toggle
+handshake with two-stage synchronizers both ways. On each request the
+``clk`` side captures everything into a held-data register and then toggles
+its acknowledge, and the ring side copies the held data when it sees the
+acknowledge change. The held-data register has no reset, so a core reset
+cannot change it while the ring side samples it.
+
+Clear by baseline
+-----------------
+
+The ring side keeps a last-read value and a baseline for each counter. A read
+returns (copy - baseline) mod 2^16 and stores the raw copy as last-read. A
+clear sets the baseline to last-read. A clear therefore removes exactly what
+the last read returned, a repeated clear does nothing more, and no event
+after the read is lost. While the ring side sees ``rst_n`` asserted it
+zeroes the baselines and last-read values and flags its reads as stale. The
+flag stays set after either reset until the first refresh that follows it
+has completed, so a read never shows a copy taken before a reset as current.
+
+A clear of ERROR_PORTS sends its write-1-to-clear mask with the next refresh
+request, and the ``clk`` side applies it there. A bit set by a new error in
+the same cycle stays set.
+
+===========================
+Power domains and isolation
+===========================
+
+The UPF describes the two domains listed below, which share VSS. There is no
+on-chip switch, and both supplies have the same voltage, so no level shifter
+is needed.
+
+========  ========  ============================================================
+Domain    Supply    Contents
+========  ========  ============================================================
+PD_AON    VDD       every cell of ``xbar_core``, repeaters and clamps included,
+                    and ``u_tile0`` to ``u_tile5``
+PD_SW     VDD_SW    ``u_tile6`` and ``u_tile7``
+========  ========  ============================================================
+
+Every output of ``u_tile6`` and ``u_tile7`` (lanes, ``par_err`` and
+``scan_out``, 1,076 per tile) passes through a clamp to zero. A clamp is an
+ordinary AND gate in PD_AON whose other input is the inverted ``iso_req``.
+The inverter and its buffer tree sit in the south strip and are driven
+straight from the ``iso_req`` pin, with no register, so the clamps act
+without a clock. All tile outputs therefore leave on the south edge, and the
+clamps sit in the south strip below the two switched tiles. The inputs of the
+switched tiles need no isolation, because their drivers are always on.
+
+The power-down and power-up orders and their waits are given in *Interface*,
+section 8. The enable terms and the cancel keep matchings away from an
+isolated plane in any order of events. Cells already granted to the plane
+when ``iso_req`` rises are lost and counted in ISOLATION_LOSSES. Note that
+the count is taken from ``iso_sync``, while the clamps act on the raw pin up
+to two cycles earlier. Cells granted 12 or 13 cycles before the first cycle
+of ``iso_sync`` can therefore lose their last beats without being counted.
+With the power-down order kept, no cell is granted in that window.
+
+================
+Pass-through bus
+================
+
+``pt_in[256:0]`` enters on the west edge and leaves as ``pt_out[256:0]`` on
+the east edge exactly two cycles later. The first register stage is in the
+west column and the second in the east column. Between them the bus runs on
+M6 over the tiles, with repeaters in the channels. The bus has no reset and
+no clock gate, so it keeps running through every reset. None of its cells is
+in PD_SW, so it also runs with planes 6 and 7 off.
+
+=========
+Floorplan
+=========
+
+Row
+---
+
+The top is one row of blocks, listed below from west to east. The control
+edge of each tile (route vector, clock, reset and scan inputs) faces the
+scheduler column, so ``u_tile0`` to ``u_tile3`` are mirrored about the
+vertical axis. All widths are estimates until synthesis gives the areas.
+
+==================  ============  ============  ========================================
+Block               Width (um)    Orientation   Contents
+==================  ============  ============  ========================================
+West column         25                          ring node, counter copies, pass-through
+                                                stage 1, test ports
+u_tile0 to u_tile3  4 x 55        MY            planes 0 to 3
+Scheduler column    50                          scheduler, error counters, reset
+                                                synchronizers
+u_tile4 to u_tile7  4 x 55        R0            planes 4 to 7
+East column         15                          pass-through stage 2
+Channels            10 x 10                     repeaters, route vector drops
+==================  ============  ============  ========================================
+
+A north strip above the tiles holds the lane input buffers. A south strip
+below them holds the lane output buffers, and under ``u_tile6`` and
+``u_tile7`` also the clamps and the ``iso_req`` tree.
+
+Tile outline
+------------
+
+The tile's cells are estimated at 2,600 um2. At 52% utilization the core
+area is 2,600 / 0.52 = 5,000 um2, and at 0.6:1 (width to height) its height
+is the square root of 5,000 / 0.6, which is 91.3 um, and its width 54.8 um.
+The tile is therefore planned at 55 um by 91 um. Synthesis will replace the
+area estimate, and the outline will be scaled to keep 52% and 0.6:1.
+
+Tile pins
+---------
+
+The tile uses M1 to M5. Its pins sit on three edges, as the next table
+shows, for the unmirrored tile.
+
+========  ========  ==========  ================================================
+Edge      Layers    Pins        Ports
+========  ========  ==========  ================================================
+North     M3, M5    1,056       ``lane_in_*`` in bit-major order
+South     M3, M5    1,076       ``lane_out_*`` in bit-major order, ``par_err``,
+                                ``scan_out``
+West      M4        90          ``clk``, ``rst_n``, ``rv_*``, ``scan_in``,
+                                ``scan_en``, ``test_mode``
+========  ========  ==========  ================================================
+
+The 55 um north edge offers 1,527 M3 tracks at 0.036 um and 1,145 M5 tracks
+at 0.048 um. Pins are placed on every second track, which leaves a free
+track beside each pin for the wire that leaves it. Assuming M5 supply straps
+of 0.12 um in pairs every 5.4 um, the straps take about 80 M5 tracks. This
+gives 763 pin sites on M3 and 532 on M5, 1,295 in all, so the north edge
+uses 82% of them and the south edge 83%. Each of the 66 bit slices is then
+0.83 um wide with about 19.6 sites for its 16 pins. The pins still fit down
+to a tile width of about 46 um. The 90 control pins on the west edge use one
+M4 track in about 21 of 1,896.
+
+Top outline
+-----------
+
+The height is the tile's 91 um plus two strips of 7 um. The north strip holds
+1,056 buffers for each tile (77 um2 of BUFx2) and room for about as many hold
+cells. The south strip under a switched tile holds 1,056 buffers and 1,076
+clamps (about 180 um2), which at 60% needs 5.5 um. The top is therefore 105
+um high.
+
+The eight tiles take 440 um of the row. With the columns sized to their cell
+estimates and narrow channels, the row would be about 570 um long (5.4:1).
+The scheduler column is widened to 50 um, for the matcher's dense wiring, and
+the channels to 10 um (within the limit of 12 um), which gives 630 um by 105
+um, or 6.0:1. These figures are estimates and will be reset from the
+synthesized areas.
+
+Top pins
+--------
+
+The pins of the top are listed below by edge. The lane pins above and below
+each tile use the tile's layers and slice order, mirrored over ``u_tile0`` to
+``u_tile3``, so each lane runs straight from its pin through its buffer to
+the tile.
+
++------------------------+----------+------------------------------------------------------+
+| Edge                   | Pins     | Ports                                                |
++========================+==========+======================================================+
+| North, above tile p    | 1,056    | ``lane_in_valid_p<p>``, ``lane_in_par_p<p>``,        |
+|                        |          | ``lane_in_data_p<p>``                                |
++------------------------+----------+------------------------------------------------------+
+| South, below tile p    | 1,056    | ``lane_out_valid_p<p>``, ``lane_out_par_p<p>``,      |
+|                        |          | ``lane_out_data_p<p>``                               |
++------------------------+----------+------------------------------------------------------+
+| North, scheduler       | 168      | ``clk``, ``rst_n``, ``sw_rst_n``, ``iso_req``,       |
+| column                 |          | ``req_*``, ``gnt_*``                                 |
++------------------------+----------+------------------------------------------------------+
+| West                   | 443      | ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,         |
+|                        |          | ``ring_out_*``, ``scan_en``, ``test_mode``,          |
+|                        |          | ``scan_in``, ``scan_out``, ``pt_in``                 |
++------------------------+----------+------------------------------------------------------+
+| East                   | 257      | ``pt_out``                                           |
++------------------------+----------+------------------------------------------------------+
+
+Routing layers
+--------------
+
+The top routes signals on M1 to M7 and keeps M8 and M9 for the grid. Over the
+tiles, M6 carries the pass-through bus and the route vectors of the outer
+tiles, and M7 the drops into the channels, between the via stacks that bring
+VDD and VDD_SW from M8 down to the tiles' M5 straps. A tile is 1,422 M6
+tracks high. Over ``u_tile3``, the busiest crossing, the bus and the route
+vectors of ``u_tile0`` to ``u_tile2`` take 343 tracks, and about 530 with the
+via stacks (estimate).
+
+======================
+Power grid and IR drop
+======================
+
+Bumps are placed on a 50 um pitch over the whole block. VDD and VSS bumps
+cover the always-on area, and VDD_SW bumps sit only over ``u_tile6`` and
+``u_tile7``. The top's grid runs on M8 and M9 under the bumps and drops
+through via stacks onto the tiles' M5 straps and onto the straps over the
+top's own rows. The tile's grid runs from its M5 straps, which are its supply
+pins, down to rails on M1 and M2. Each supply has straps of its own, and
+the VDD_SW straps stay over the two switched tiles.
+
+The limit is a static drop of 3% on VDD and on VDD_SW at 1.25 times the
+power of the peak workload. Static drop is linear in current, so the limit
+is 3% / 1.25 = 2.4% at the workload's own power, which is the power that
+sign-off uses. The drops of the two levels add, so the 2.4% is shared as
+follows.
+
+========  ========  ==========================================================
+Level     Share     Path
+========  ========  ==========================================================
+Tile      0.6%      from the tile's M5 pins through its own grid to its cells
+Top       1.8%      from the bumps to the tile pins and to the top's own rows
+========  ========  ==========================================================
+
+The tile gets the smaller share because its grid carries one plane's current
+over at most half its width, while the top carries the whole block's current
+between bumps 50 um apart.
+
+====
+Test
+====
+
+Scan is full. Each tile has four chains of its own. The top has seven chains
+in the ``clk`` domain and one in the ``ring_clk`` domain. A tile's chains
+never join another tile's or the top's. The flops are swapped for scan flops
+after the floorplan and stitched by location after global placement, so in
+the RTL ``scan_out`` is tied low. The chain map at the pins is given in
+*Integration Notes*, section 8.
+
+The chains follow these rules.
+
+* Clock gates are the kit's ICG cells with SE on ``scan_en``.
+* ``test_mode`` bypasses the reset synchronizers, whose flops are not
+  scanned.
+* No chain ends on the first stage of a synchronizer.
+* The ``scan_out`` pins of ``u_tile6`` and ``u_tile7`` pass through clamps,
+  so those eight chains shift out zeros while ``iso_req`` is high.
+
+The chain lengths below are estimates from the flop counts of the plan.
+
+====================  ============  ==============  ==============================
+Chains                Count         Flops each      Basis
+====================  ============  ==============  ==============================
+Tile                  4 each        about 575       2,300 flops per tile
+Top, clk              7             about 930       6,500 flops
+Top, ring_clk         1             about 700       node, copies, baselines
+====================  ============  ==============  ==============================
+
+=======
+Budgets
+=======
+
+Cycle budgets
+-------------
+
+A register-to-port or port-to-register path gets the 1,176 ps period less
+35 ps of setup uncertainty and the external delay. The next table gives each
+path's budget at the slow corner.
+
+========================================  =============  ============  ==================
+Path                                      External (ps)  Budget (ps)   Note
+========================================  =============  ============  ==================
+Lane input port to tile input register    470            671
+Tile output register to lane output port  470            671           less clock
+                                                                       insertion
+Request input port to port register       530            611
+Grant register to grant output port       530            611           less clock
+                                                                       insertion
+Pass-through input port to first stage    590            551
+Second stage to pass-through output port  590            551           less clock
+                                                                       insertion
+Ring ports to and from the node           4,000          5,965         of 10,000
+Scan ports in shift                       4,000          5,965         of 10,000
+========================================  =============  ============  ==================
+
+An output path launches from a register whose clock arrives after the
+tree's insertion delay, so that delay comes out of its budget. An input path
+gets it back, but its minimum delay of 0 ps then needs hold cells.
+
+The internal paths that set the clock are listed below. Their figures are
+hand estimates from the kit's LEF and Liberty.
+
++------------------------------------------+----------------------------------------+
+| Path                                     | Estimate                               |
++==========================================+========================================+
+| Matcher grant or accept cycle            | about 980 ps available after 5% derate |
+|                                          | (59 ps), clock-to-output and setup,    |
+|                                          | against about 300 ps for a 16-way      |
+|                                          | arbiter                                |
++------------------------------------------+----------------------------------------+
+| Pass-through middle stage, west to east  | about 450 ps of the 1,141 ps cycle     |
+| column                                   |                                        |
++------------------------------------------+----------------------------------------+
+| Route vector bus to ``u_tile0``          | about 300 ps                           |
++------------------------------------------+----------------------------------------+
+
+The last accept cycle also encodes the grants and the route vector, which it
+can afford because it moves no pointer. Placed timing at the slow corner,
+with scan flops, clock gates, OCV and uncertainty, must be within 5% of the
+period before routing starts.
+
+Cell counts
+-----------
+
+The placed total will exceed the estimate of about 210,000 cells by the
+buffers that the top needs, so cells are counted and reported by category.
+The cell ceilings (48,000 for a tile, 36,000 for the top's own logic) apply
+to synthesized logic without those buffers.
+
+======================  ==================  ============================================
+Category                Cells               Basis
+======================  ==================  ============================================
+Tiles                   192,000             8 x 24,000, estimate
+Top logic               18,000              estimate
+Clamps                  2,152               2 x 1,076 switched-tile outputs
+Lane port buffers       16,896              8 x 2 x 1,056 lane ports
+Other port buffers      866                 all other ports but the two clocks
+``iso_req`` tree        about 140           fanout of 16 to the clamps, estimate
+Repeaters               about 1,500         pass-through and route vector buses,
+                                            estimate
+Clock tree (top)        about 500           estimate
+Hold cells              up to about 8,700   one for each lane and pass-through input,
+                                            estimate
+Total                   about 240,000       estimate
+======================  ==================  ============================================
