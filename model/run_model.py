@@ -118,7 +118,7 @@ def saturated_start(options):
 
 def starvation(options):
     deep = [(source, 0) for source in range(7)]
-    print(f"  inputs 0 to 6 keep VOQ (i,0) full, input 7 reports one cell for output 0")
+    print("  inputs 0 to 6 keep VOQ (i,0) full, input 7 reports one cell for output 0")
     print(f"  {'token':>5}  {'report cycle':>12}  {'wait (cycles)':>13}")
     worst = {}
     for token in (False, True):
