@@ -1,0 +1,34 @@
+# =============================================================================
+# tile_config.mk   Flow settings of the hardened tile xbar_tile
+# =============================================================================
+
+# ---- Design ------------------------------------------------------------------
+export DESIGN_NAME         = xbar_tile
+export DESIGN_NICKNAME     = xbar_tile
+export PLATFORM            = asap7
+export SYNTH_NETLIST_FILES = $(TILE_NETLIST)
+export SDC_FILE            = $(TILE_SDC)
+
+# LVT is the base flavour. RVT comes in with the wrapped kit cells and SLVT
+# with the critical paths, so all three are read.
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+
+# ---- Floorplan ---------------------------------------------------------------
+-include $(TILE_FLOORPLAN_MK)
+export PLATFORM_TRACKS     = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export IO_CONSTRAINTS      = $(TILE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL             = $(TILE_FLOW_DIR)/pdn_tile.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---- Placement ---------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.62
+
+# ---- Abstract ----------------------------------------------------------------
+export ABSTRACT_SOURCE     = 3_place
