@@ -87,7 +87,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/xbar_model.py",
-  "macros": [],
+  "macros": [
+    "xbar_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
