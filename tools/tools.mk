@@ -17,9 +17,6 @@ SIGNOFF   ?= signoff
 VERILATOR ?= verilator
 PYTHON    ?= python3
 
-# The router takes OpenROAD's commands and runs the flow's scripts
-OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
-
 # ------------------------------------------------------------------------------
 # Kit libraries
 # ------------------------------------------------------------------------------
