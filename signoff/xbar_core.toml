@@ -1,0 +1,152 @@
+# ==============================================================================
+# xbar_core.toml
+# Sign-off configuration of the switching core
+# ==============================================================================
+
+include  = ["signoff/xbar_core.limits.toml", "$power_sources"]
+design   = "designs/xbar_core.json"
+patience = 3
+
+# The flow's bump plan writes the supplies' feed points, and a whole run names
+# that file with -D power_sources=build/flow_core/power/power_sources.toml.
+# The committed file stands in until then.
+[vars]
+power_sources = "signoff/xbar_core_sources.toml"
+
+[files]
+synth = "build/synth/xbar_core/synth.v"
+def   = "build/flow_core/results/asap7/xbar_core/base/6_final.def"
+gds   = "build/flow_core/results/asap7/xbar_core/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Hardened tile
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "xbar_tile"
+lef  = "build/flow/xbar_tile/abstract/xbar_tile.lef"
+gds  = "build/flow/xbar_tile/results/asap7/xbar_tile/base/6_final.gds"
+lib  = { slow = "build/flow/xbar_tile/abstract/xbar_tile_slow.lib", typical = "build/flow/xbar_tile/abstract/xbar_tile_typical.lib", fast = "build/flow/xbar_tile/abstract/xbar_tile_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xbar_core.sdc"]
+vars = { XBAR_MODE = "func" }
+
+[[mode]]
+name = "func_sw_off"
+sdc  = ["constraints/xbar_core.sdc"]
+vars = { XBAR_MODE = "func_sw_off" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xbar_core.sdc"]
+vars = { XBAR_MODE = "shift" }
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The functional ports keep their budgets while the chains shift
+[[timing.port]]
+name      = ["lane_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["req_*", "gnt_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = ["pt_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+# Scan ports get 4 ns of the 10 ns shift period, as the ring does, and the
+# same share of the functional clock in the other modes
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "func_sw_off"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs and crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "func_sw_off"]
+reason = "Each raw reset asserts its domain's synchronizers (the core's, the ring's and one in each tile), whose outputs are the synchronous resets"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets directly while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["sw_rst_n"]
+reason = "Two-stage synchronizer into the scheduler, which drains planes 6 and 7 before it resets their tiles"
+
+# Listed ahead of the synchronizer, which takes iso_req's other paths
+[[crossing]]
+scheme = "other"
+from   = ["iso_req"]
+to     = ["u_errors.par_err_q*"]
+reason = "The clamps force the parity pulses of planes 6 and 7 to zero. The power controller raises iso_req only after those planes have drained, so no pulse is in flight to be cut"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["iso_req"]
+reason = "Two-stage synchronizer into the scheduler's plane enables"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.refresh_request", "u_errors.acknowledge_toggle", "u_ring.plane_mask"]
+reason = "Toggles of the counter refresh handshake and the plane-enable mask, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_errors.held_counts", "u_errors.held_ports", "u_errors.held_status"]
+reason = "Held counter copies, loaded when the synchronized request arrives and copied by the ring node only once the synchronized acknowledge has changed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.port_clear"]
+reason = "The clear mask is loaded with the request toggle and stays until the acknowledge returns, and the core samples it only on the synchronized request"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The flow swaps the registers for scan flops and stitches the chains after placement, and the RTL ties scan_out low"
