@@ -134,9 +134,14 @@ if {$xbar_mode eq "shift"} {
 } else {
     set scan_budget 470
 }
+
+# test_mode is set before a test starts and never moves with the clocks
+# running, so the flow gives it the whole period.
 if {$xbar_mode eq "flow"} {
-    set_input_delay {*}$clk_reference -max $scan_budget [get_ports {scan_en test_mode}]
-    set_input_delay {*}$clk_reference -min 0            [get_ports {scan_en test_mode}]
+    set_input_delay {*}$clk_reference -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$clk_reference -min 0            [get_ports scan_en]
+    set_input_delay {*}$clk_reference -max 0            [get_ports test_mode]
+    set_input_delay {*}$clk_reference -min 0            [get_ports test_mode]
 }
 
 set_input_delay  {*}$clk_reference  -max $scan_budget $core_scan_inputs
