@@ -1,0 +1,211 @@
+# ==============================================================================
+# Makefile
+# Builds, checks and sign-off of the switching core
+# ==============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD  := build
+LEVELS := xbar_tile xbar_core
+
+design_list = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json $(2))
+
+TILE_FILES   := $(call design_list,xbar_tile,files)
+CORE_FILES   := $(call design_list,xbar_core,files)
+BENCH_FILES  := $(call design_list,xbar_core,bench-files)
+BENCH_TOP    := $(call design_list,xbar_core,bench-top)
+BENCH_PERIOD := $(call design_list,xbar_core,period)
+
+# ------------------------------------------------------------------------------
+# Interface to the flow
+# ------------------------------------------------------------------------------
+
+# What synthesis hands to placement
+export TILE_NETLIST := $(CURDIR)/$(BUILD)/synth/xbar_tile/synth.v
+export TILE_SDC     := $(CURDIR)/constraints/xbar_tile.sdc
+export CORE_NETLIST := $(CURDIR)/$(BUILD)/synth/xbar_core/synth.v
+export CORE_SDC     := $(CURDIR)/constraints/xbar_core.sdc
+
+-include flow/flow.mk
+
+# What the flow hands back. TILE_PLACE_TARGET runs the tile through global
+# placement and leaves the stitched netlist and the placed DEF.
+TILE_PLACE_TARGET   ?= tile-place-gp
+TILE_PLACED_NETLIST ?= $(BUILD)/flow/xbar_tile/placed.v
+TILE_PLACED_DEF     ?= $(BUILD)/flow/xbar_tile/placed.def
+SIGNOFF_TARGETS     ?= tile-final tile-abstract core-final
+CORE_POWER_SOURCES  ?= $(BUILD)/flow_core/power/power_sources.toml
+CHECK_FLOORPLAN     ?= scripts/check_floorplan.py
+CHECK_FLOORPLAN_ARGS ?=
+
+.PHONY: FORCE lint sim sim-verilator sim-simulator model synth synth-tile synth-core cells \
+        clean-synth eq-tile signoff-bench early early-tile early-core signoff check-floorplan \
+        ci ci-tile ci-core-bench ci-core-early
+
+# ------------------------------------------------------------------------------
+# Lint
+# ------------------------------------------------------------------------------
+
+lint:
+	$(VERILATOR_LINT) --top-module xbar_tile scripts/kit_models.vlt $(KIT_MODEL_ARGS) $(TILE_FILES)
+	$(VERILATOR_LINT) --top-module xbar_core scripts/kit_models.vlt $(KIT_MODEL_ARGS) $(CORE_FILES)
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM_DIR ?= $(BUILD)/sim
+
+sim: sim-verilator sim-simulator
+
+sim-verilator:
+	@mkdir -p $(SIM_DIR)/verilator
+	$(VERILATOR_BENCH) --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator/obj -o bench \
+	    $(KIT_MODEL_ARGS) $(CORE_FILES) $(BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
+	    || { tail -30 $(SIM_DIR)/verilator/build.log; exit 1; }
+	$(PYTHON) scripts/design_files.py designs/xbar_core.json plusargs \
+	    | scripts/bench_runs.sh $(SIM_DIR)/verilator +period_ns=$(BENCH_PERIOD) -- $(SIM_DIR)/verilator/obj/bench
+
+sim-simulator:
+	@mkdir -p $(SIM_DIR)/simulator
+	$(PYTHON) scripts/design_files.py designs/xbar_core.json plusargs \
+	    | scripts/bench_runs.sh $(SIM_DIR)/simulator +period_ns=$(BENCH_PERIOD) -- \
+	        $(SIM_RUN) --top $(BENCH_TOP) $(CORE_FILES) $(BENCH_FILES)
+
+# ------------------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------------------
+
+model:
+	$(PYTHON) -m unittest discover -s tests/cases -p 'model_*.py'
+	$(PYTHON) model/run_model.py
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR := $(BUILD)/synth
+
+SYNTH_FILES_xbar_tile := $(TILE_FILES)
+SYNTH_FILES_xbar_core := $(CORE_FILES)
+SYNTH_BOXES_xbar_tile :=
+SYNTH_BOXES_xbar_core := xbar_tile
+
+synth: synth-tile synth-core
+synth-tile: $(SYNTH_DIR)/xbar_tile/synth.v
+synth-core: $(SYNTH_DIR)/xbar_core/synth.v
+
+$(LEVELS:%=$(SYNTH_DIR)/%/inputs.sha): $(SYNTH_DIR)/%/inputs.sha: FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ $(SYNTH_SCRIPTS) constraints/$*.sdc $(SYNTH_FILES_$*) \
+	    --text "$(SYNTH_VERSION)" --text "libraries $(notdir $(KIT_LIBS_SS))" --text "boxes $(SYNTH_BOXES_$*)"
+
+# The SLVT share is held to 28% of the cells at every level
+$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha
+	@echo "synthesis of $*"
+	@$(SYNTH) $* $(@D) constraints/$*.sdc $(SYNTH_BOXES_$*) -- $(SYNTH_FILES_$*) \
+	    > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_categories.py $(@D)/synth.v --macro xbar_tile --json $(@D)/categories.json \
+	    --max-slvt-pct 28 | tee $(@D)/categories.txt
+	@cat $(@D)/results.txt
+
+cells: $(SYNTH_DIR)/xbar_tile/synth.v $(SYNTH_DIR)/xbar_core/synth.v
+	$(PYTHON) scripts/cell_categories.py $(SYNTH_DIR)/xbar_core/synth.v \
+	    --macro xbar_tile=$(SYNTH_DIR)/xbar_tile/synth.v --max-slvt-pct 28
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed tile
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through links, so it runs in the real folder
+EQ_DIR := $(shell mkdir -p $(BUILD)/eq && cd $(BUILD)/eq && pwd -P)/xbar_tile
+
+eq-tile: $(EQ_DIR)/equivalent
+
+$(EQ_DIR)/inputs.sha: $(TILE_PLACED_NETLIST) FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ $(TILE_PLACED_NETLIST) $(TILE_FILES) $(EQ_JOB_tile) \
+	    $(SYNTH_DIR)/xbar_tile/inputs.sha --text "$(EQ_VERSION)"
+
+# The scan outputs leave both sides and scan_en is held at 0, so the chains
+# are compared as the functional registers that they are.
+$(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha $(SYNTH_DIR)/xbar_tile/synth.v
+	@rm -rf $(EQ_DIR)/in $@
+	@mkdir -p $(EQ_DIR)/in/lib
+	@for lib in $(KIT_LIBS_SS); do \
+	    name=$$(basename $$lib .gz); \
+	    gzip -dcf $$lib > $(EQ_DIR)/in/lib/$$name; \
+	done
+	$(EQ_REFERENCE) --top xbar_tile $(addprefix --lib $(EQ_DIR)/in/lib/,$(notdir $(KIT_LIBS_SS:.gz=))) \
+	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(TILE_FILES) > $(EQ_DIR)/reference.log 2>&1 \
+	    || { cat $(EQ_DIR)/reference.log; exit 1; }
+	$(PYTHON) scripts/remove_ports.py $(TILE_PLACED_NETLIST) xbar_tile scan_out > $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/xbar_tile/stages $(EQ_DIR)/in/stages
+	cp $(EQ_JOB_tile) $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQ_RUN) job.yaml > run.log 2>&1 \
+	    || { status=$$?; tail -20 run.log; echo "equivalence check of xbar_tile failed ($$status)"; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/run.log | tail -1
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_QUICK ?= lock,design,bench,mutants
+
+signoff-bench:
+	$(SIGNOFF_RUN) signoff/xbar_tile.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-tile-bench
+	$(SIGNOFF_RUN) signoff/xbar_core.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-core-bench
+
+# Constraints and taps on the placed tile, else on the synthesized netlists
+EARLY_TILE_INPUT ?= $(if $(wildcard $(TILE_PLACED_DEF)),$(TILE_PLACED_DEF),$(SYNTH_DIR)/xbar_tile/synth.v)
+
+early: early-tile early-core
+
+early-tile: $(SYNTH_DIR)/xbar_tile/synth.v
+	$(SIGNOFF_RUN) signoff/xbar_tile.toml --early $(EARLY_TILE_INPUT) --out $(BUILD)/signoff-early-tile
+
+early-core: $(SYNTH_DIR)/xbar_core/synth.v
+	$(SIGNOFF_RUN) signoff/xbar_core.toml --early $(SYNTH_DIR)/xbar_core/synth.v --out $(BUILD)/signoff-early-core
+
+# The whole run of each level goes to its default folder, where the top's
+# check of levels finds the tile's verdict.
+signoff: $(SIGNOFF_TARGETS)
+	$(SIGNOFF_RUN) signoff/xbar_tile.toml
+	$(SIGNOFF_RUN) signoff/xbar_core.toml -D power_sources=$(CORE_POWER_SOURCES)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+check-floorplan:
+	@test -f $(CHECK_FLOORPLAN) || { echo "check-floorplan: $(CHECK_FLOORPLAN) is missing"; exit 1; }
+	$(PYTHON) $(CHECK_FLOORPLAN) $(CHECK_FLOORPLAN_ARGS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The core's mutants and early run take longest, so they run beside the
+# tile's steps
+ci: synth
+	$(MAKE) -j 3 ci-tile ci-core-bench ci-core-early
+
+ci-tile:
+	$(SIGNOFF_RUN) signoff/xbar_tile.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-tile-bench
+	$(MAKE) $(TILE_PLACE_TARGET)
+	$(MAKE) eq-tile
+	$(MAKE) early-tile
+	$(MAKE) check-floorplan
+
+ci-core-bench:
+	$(SIGNOFF_RUN) signoff/xbar_core.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-core-bench
+
+ci-core-early:
+	$(MAKE) early-core

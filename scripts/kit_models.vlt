@@ -1,0 +1,10 @@
+// ==============================================================================
+// kit_models.vlt
+// Lint waivers for the kit's cell models
+// ==============================================================================
+
+`verilator_config
+
+// The models come with the kit and are read only to resolve the wrapped cells
+lint_off -file "*/platforms/asap7/verilog/stdcell/*"
+lint_off -rule SPECIFYIGN -file "*/platforms/asap7/verilog/stdcell/*"
