@@ -17,7 +17,7 @@ package xbar_pkg;
 
   // Scheduler
   localparam int COUNT_WIDTH  = 6;
-  localparam int ITERATIONS   = 3;
+  localparam int ITERATIONS   = 2;
   localparam int LEAD         = 2;
   localparam int STARVE_LIMIT = 64;
 
