@@ -28,7 +28,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.62
+# The crossbar fills M3 and M5 to about 80% whatever the placement, so cells
+# are spread close to the utilization. At 0.62 the router left 130 faults in a
+# band across the middle of the tile, at 0.56 it left 66 and at 0.53 none.
+export PLACE_DENSITY          = 0.53
 
 # ---- Abstract ----------------------------------------------------------------
 export ABSTRACT_SOURCE     = 3_place
