@@ -4,12 +4,9 @@
 
 source $::env(TILE_FLOORPLAN_TCL)
 
-set tech  [ord::get_db_tech]
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set die_width  [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
 # ---- Track lookup --------------------------------------------------------------
 # Hooks run inside a procedure, so the track tables live in a namespace of

@@ -3,7 +3,6 @@
 # =============================================================================
 
 set block   [ord::get_db_block]
-set dbu     [$block getDbUnitsPerMicron]
 set scan_en [[$block findBTerm scan_en] getNet]
 set chains  $::env(TILE_SCAN_CHAINS)
 
