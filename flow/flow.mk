@@ -203,8 +203,23 @@ $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sha
 	  TILE_ABSTRACT_STAGE=3_place TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
 	touch $@
 
+# ---- Timing views ------------------------------------------------------------------
+# One session per corner, each with only that corner's libraries
+$(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,\
+  $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
+  $(FLOW_ROOT)/flow/timing_view.tcl $(TILE_CONFIG_FILES),$(TILE_SETTINGS),$(TILE_STAMPS)/final.done))
+
+$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha
+	@mkdir -p $(TILE_ABSTRACT)
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_view.tcl RUN_LOG_NAME_STEM=view_slow \
+	  CORNER=WC TILE_VIEW_CORNER=slow TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_view.tcl RUN_LOG_NAME_STEM=view_fast \
+	  CORNER=BC TILE_VIEW_CORNER=fast TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
+	touch $@
+
 # ---- Targets -----------------------------------------------------------------------
-.PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-final tile-abstract
+.PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-final tile-abstract \
+        tile-views
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-place-gp:  $(TILE_STAMPS)/place_gp.done
 tile-place:     $(TILE_STAMPS)/place.done
@@ -212,3 +227,4 @@ tile-cts:       $(TILE_STAMPS)/cts.done
 tile-route:     $(TILE_STAMPS)/route.done
 tile-final:     $(TILE_STAMPS)/final.done
 tile-abstract:  $(TILE_STAMPS)/abstract.done
+tile-views:     $(TILE_STAMPS)/views.done
