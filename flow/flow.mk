@@ -88,8 +88,12 @@ TILE_SETTINGS     := $(ROUTER_EXE) $(FLOW_CORES) $(TILE_DONT_USE) $(TILE_SCAN_MA
                      $(TILE_FLOP_MASTERS) $(TILE_SCAN_KEEP) $(TILE_SYNC_FIRST_STAGES)
 
 # ---- Netlist import ----------------------------------------------------------------
+# The netlist is an order-only prerequisite, named from the working folder as
+# synthesis rules name it, so that synthesis runs first where the including
+# make file knows how to build it.
 $(eval $(call content_stamp,$(TILE_STAMPS)/import.sha,\
-  $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG_FILES),$(TILE_SETTINGS)))
+  $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG_FILES),$(TILE_SETTINGS),\
+  $(patsubst $(CURDIR)/%,%,$(TILE_NETLIST))))
 
 $(TILE_STAMPS)/import.done: $(TILE_STAMPS)/import.sha
 	$(TILE_ORFS) do-yosys do-1_synth
