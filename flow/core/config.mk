@@ -1,0 +1,45 @@
+# =============================================================================
+# config.mk   Flow settings of the top xbar_core
+# =============================================================================
+
+# ---- Design ----------------------------------------------------------------------
+export DESIGN_NAME         = xbar_core
+export DESIGN_NICKNAME     = xbar_core
+export PLATFORM            = asap7
+export SYNTH_NETLIST_FILES = $(FC_NETLIST)
+export SDC_FILE            = $(FC_SDC)
+export ADDITIONAL_LEFS     = $(FC_TILE_LEF)
+export ADDITIONAL_LIBS     = $(FC_TILE_LIB)
+
+# LVT is the base flavour, RVT comes with the wrapped kit cells (clamps, clock
+# gates) and SLVT with the critical paths.
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+
+# ---- Floorplan -------------------------------------------------------------------
+include $(FC_FLOORPLAN_MK)
+export MAKE_TRACKS         = $(FC_DIR)/tracks.tcl
+export FOOTPRINT_TCL       = $(FC_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FC_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FC_DIR)/macros.tcl
+export PDN_TCL             = $(FC_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FC_DIR)/pdn_post.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---- Placement -------------------------------------------------------------------
+# Port buffers are put in by the first placement, grouped with the logic they
+# serve. The flow's own timing-driven setting would strip them again, so
+# timing-driven placement is asked for by argument instead.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(FC_DIR)/first_place.tcl
+export POST_GLOBAL_PLACE_TCL            = $(FC_DIR)/release_trees.tcl
+export PRE_RESIZE_TCL                   = $(FC_DIR)/repair_limits.tcl
+export PRE_DETAIL_PLACE_TCL             = $(FC_DIR)/clamp_tree.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FC_DIR)/repair_limits.tcl
+export DONT_BUFFER_PORTS      = 1
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS  = -timing_driven
+export PLACE_DENSITY          = 0.65
+export SKIP_REPORT_METRICS    = 1

@@ -1,0 +1,218 @@
+# =============================================================================
+# core.mk   Layout targets of the top xbar_core through placement
+# =============================================================================
+
+FC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(FC_ROOT)/tools/flow_core.mk
+
+# ---- Inputs ------------------------------------------------------------------------
+FC_NETLIST  ?= $(FC_ROOT)/build/synth/xbar_core/synth.v
+FC_SDC      ?= $(FC_ROOT)/constraints/xbar_core.sdc
+FC_TILE_LEF ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile.lef
+FC_TILE_LIB ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_slow.lib
+FC_CORES    ?= 4
+FC_VIEWER   ?= $(shell command -v openroad)
+PYTHON      ?= python3
+
+# ---- Floorplan -----------------------------------------------------------------------
+# Sizes follow from the cell areas of the netlist at these utilizations. A
+# channel must carry the drops to one tile's control edge on a share of its
+# vertical tracks, plus a repeater for each bus bit and control net.
+FC_MARGIN              := 1.08
+FC_HALO_X              := 1.08
+FC_HALO_Y              := 0.54
+FC_COLUMN_UTILIZATION  := 0.5
+FC_STRIP_UTILIZATION   := 0.6
+FC_CHANNEL_UTILIZATION := 0.5
+FC_CHANNEL_TRACK_SHARE := 0.5
+FC_CHANNEL_LIMIT       := 12
+
+# A row piece between tiles must meet an M9 strap of each supply, so it is at
+# least the 5 um same-net gap of the M9 pattern plus room for a stack.
+FC_M9_PITCH      := 6.0
+FC_MIN_ROW_PIECE := 5.5
+FC_PORT_BUFFER         := BUFx2_ASAP7_75t_L
+FC_REPEATER            := BUFx4f_ASAP7_75t_SL
+FC_TREE_FANOUT         := 16
+
+# ---- Power ---------------------------------------------------------------------------
+FC_SWITCHED_TILES := u_tile6 u_tile7
+FC_BUMP_PITCH     := 50
+FC_BUMP_PAD       := 16
+
+# ---- Scan ----------------------------------------------------------------------------
+# Chains 32 to 38 take the top's clk flops and chain 39 its ring_clk flops.
+FC_SCAN_MAP           := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+FC_SCAN_FIRST_CHAIN   := 32
+FC_SCAN_CLK_CHAINS    := 7
+FC_SYNC_FIRST_STAGES  := *u_sync*stage*
+FC_CLOCK_GATE_MASTERS := ICG*
+FC_ISO_INVERTER       := u_iso_inverter*
+
+# ---- Placement -----------------------------------------------------------------------
+# Nets that cross a tile get a repeater in each channel, and one every
+# FC_REPEATER_SPAN um where a column is wider.
+FC_MAX_FANOUT     := 20
+FC_REPEATER_SPAN  := 60
+
+# Nets of more loads than the threshold get a buffer tree split by place.
+FC_TREE_THRESHOLD := 64
+FC_TREE_BUFFER    := BUFx4f_ASAP7_75t_SL
+
+# The kit's plain flop with a Q output has no scan twin, so it is barred on
+# top of the platform's own list, which a setting here would replace.
+FC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ---- Work areas ----------------------------------------------------------------------
+FC_WORK      := $(FC_ROOT)/build/flow_core
+FC_RESULTS   := $(FC_WORK)/results/asap7/xbar_core/base
+FC_REPORTS   := $(FC_WORK)/reports/asap7/xbar_core/base
+FC_STAMPS    := $(FC_WORK)/stamps
+FC_FLOORPLAN := $(FC_WORK)/floorplan
+FC_POWER     := $(FC_WORK)/power
+FC_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+FC_CELL_LEFS := $(foreach vt,L R SL,$(FC_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+FC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FC_ROOT)/flow/core/config.mk \
+  WORK_HOME=$(FC_WORK) \
+  NUM_CORES=$(FC_CORES) \
+  OPENROAD_EXE=$(FC_ROUTER_EXE) \
+  DONT_USE_CELLS="$(FC_DONT_USE)" \
+  FC_ROOT=$(FC_ROOT) \
+  FC_DIR=$(FC_ROOT)/flow/core \
+  FC_NETLIST=$(FC_NETLIST) \
+  FC_SDC=$(FC_SDC) \
+  FC_TILE_LEF=$(FC_TILE_VIEWS)/xbar_tile.lef \
+  FC_TILE_LIB=$(FC_TILE_VIEWS)/xbar_tile.lib \
+  FC_FLOORPLAN_MK=$(FC_FLOORPLAN)/floorplan.mk \
+  FC_FLOORPLAN_TCL=$(FC_FLOORPLAN)/floorplan.tcl \
+  FC_POWER_DIR=$(FC_POWER) \
+  FC_SWITCHED_TILES="$(FC_SWITCHED_TILES)" \
+  FC_M9_PITCH=$(FC_M9_PITCH) \
+  FC_BUMP_PITCH=$(FC_BUMP_PITCH) \
+  FC_BUMP_PAD=$(FC_BUMP_PAD) \
+  FC_PORT_BUFFER=$(FC_PORT_BUFFER) \
+  FC_SCAN_FIRST_CHAIN=$(FC_SCAN_FIRST_CHAIN) \
+  FC_SCAN_CLK_CHAINS=$(FC_SCAN_CLK_CHAINS) \
+  FC_SYNC_FIRST_STAGES="$(FC_SYNC_FIRST_STAGES)" \
+  FC_CLOCK_GATE_MASTERS="$(FC_CLOCK_GATE_MASTERS)" \
+  FC_ISO_INVERTER="$(FC_ISO_INVERTER)" \
+  FC_MAX_FANOUT=$(FC_MAX_FANOUT) \
+  FC_REPEATER=$(FC_REPEATER) \
+  FC_REPEATER_SPAN=$(FC_REPEATER_SPAN) \
+  FC_TREE_FANOUT=$(FC_TREE_FANOUT) \
+  FC_TREE_THRESHOLD=$(FC_TREE_THRESHOLD) \
+  FC_TREE_BUFFER=$(FC_TREE_BUFFER) \
+  TILE_SCAN_MAP="$(FC_SCAN_MAP)" \
+  TILE_FLOP_MASTERS="DFFHQN*" \
+  TILE_SCAN_KEEP="*u_reset_sync*"
+
+# ---- Content stamps ------------------------------------------------------------------
+# A stage is redone when the content of its inputs or settings changes. The
+# stamp holds their hashes and is rewritten only when they differ, so make
+# sees it as new exactly then, whatever the dates of the files.
+.PHONY: fc-always
+fc-always:
+
+define fc_stamp
+$(1): fc-always | $(4)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@printf '%s\n' '$(3)' >> $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+endef
+
+FC_CONFIG   := $(FC_ROOT)/flow/core/core.mk $(FC_ROOT)/flow/core/config.mk $(FC_ROOT)/tools/flow_core.mk
+FC_SETTINGS := $(FC_ROUTER_EXE) $(FC_CORES) $(FC_DONT_USE) $(FC_SWITCHED_TILES) $(FC_M9_PITCH) $(FC_BUMP_PITCH) \
+               $(FC_BUMP_PAD) $(FC_SCAN_MAP) $(FC_SYNC_FIRST_STAGES) $(FC_ISO_INVERTER) $(FC_MAX_FANOUT) \
+               $(FC_REPEATER) $(FC_REPEATER_SPAN) $(FC_TREE_FANOUT) $(FC_TREE_THRESHOLD) $(FC_TREE_BUFFER)
+
+# ---- Tile views ----------------------------------------------------------------------
+# The flow works on its own copy of the tile's views, so that a rebuild of the
+# tile in the middle of a run cannot change the top under it.
+FC_TILE_VIEWS := $(FC_WORK)/tile
+
+$(eval $(call fc_stamp,$(FC_STAMPS)/tile.sha,$(FC_TILE_LEF) $(FC_TILE_LIB),$(FC_SETTINGS)))
+
+$(FC_STAMPS)/tile.done: $(FC_STAMPS)/tile.sha
+	@mkdir -p $(FC_TILE_VIEWS)
+	cp $(FC_TILE_LEF) $(FC_TILE_VIEWS)/xbar_tile.lef
+	cp $(FC_TILE_LIB) $(FC_TILE_VIEWS)/xbar_tile.lib
+	touch $@
+
+# ---- Floorplan data ------------------------------------------------------------------
+$(eval $(call fc_stamp,$(FC_STAMPS)/floorplan_data.sha,\
+  $(FC_NETLIST) $(FC_ROOT)/flow/core/floorplan.py $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/tile.done))
+
+$(FC_STAMPS)/floorplan_data.done: $(FC_STAMPS)/floorplan_data.sha $(FC_STAMPS)/tile.sha
+	$(PYTHON) $(FC_ROOT)/flow/core/floorplan.py \
+	  --netlist $(FC_NETLIST) --top xbar_core --tile xbar_tile --tile-lef $(FC_TILE_VIEWS)/xbar_tile.lef \
+	  --tech-lef $(FC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach lef,$(FC_CELL_LEFS),--cell-lef $(lef)) \
+	  --tracks $(FC_PLATFORM)/openRoad/make_tracks.tcl \
+	  --margin $(FC_MARGIN) --halo-x $(FC_HALO_X) --halo-y $(FC_HALO_Y) \
+	  --column-utilization $(FC_COLUMN_UTILIZATION) --strip-utilization $(FC_STRIP_UTILIZATION) \
+	  --channel-utilization $(FC_CHANNEL_UTILIZATION) --channel-track-share $(FC_CHANNEL_TRACK_SHARE) \
+	  --channel-limit $(FC_CHANNEL_LIMIT) --min-row-piece $(FC_MIN_ROW_PIECE) --port-buffer $(FC_PORT_BUFFER) --repeater $(FC_REPEATER) \
+	  --tree-fanout $(FC_TREE_FANOUT) --scan-map "$(FC_SCAN_MAP)" --out $(FC_FLOORPLAN)
+	touch $@
+
+# ---- Netlist import ------------------------------------------------------------------
+$(eval $(call fc_stamp,$(FC_STAMPS)/import.sha,\
+  $(FC_NETLIST) $(FC_SDC) $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/tile.done))
+
+$(FC_STAMPS)/import.done: $(FC_STAMPS)/import.sha $(FC_STAMPS)/tile.sha $(FC_STAMPS)/floorplan_data.done
+	$(FC_ORFS) do-yosys do-1_synth
+	touch $@
+
+# ---- Floorplan -----------------------------------------------------------------------
+FC_FLOORPLAN_SCRIPTS := $(addprefix $(FC_ROOT)/flow/core/,tracks.tcl pins.tcl macros.tcl pdn.tcl pdn_post.tcl \
+                        bumps.tcl) \
+                        $(FC_ROOT)/flow/scan_swap.tcl
+
+$(eval $(call fc_stamp,$(FC_STAMPS)/floorplan.sha,\
+  $(FC_RESULTS)/1_synth.odb $(FC_FLOORPLAN)/floorplan.tcl $(FC_FLOORPLAN)/floorplan.mk \
+  $(FC_FLOORPLAN)/pins.txt $(FC_FLOORPLAN_SCRIPTS) $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/import.done))
+
+$(FC_STAMPS)/floorplan.done: $(FC_STAMPS)/floorplan.sha
+	$(FC_ORFS) do-floorplan
+	touch $@
+
+# ---- Placement -----------------------------------------------------------------------
+FC_PLACE_SCRIPTS := $(addprefix $(FC_ROOT)/flow/core/,first_place.tcl regions.tcl scan_stitch.tcl \
+                    port_buffers.tcl repeaters.tcl fanout_trees.tcl release_trees.tcl repair_limits.tcl \
+                    clamp_tree.tcl)
+
+$(eval $(call fc_stamp,$(FC_STAMPS)/place.sha,\
+  $(FC_RESULTS)/2_floorplan.odb $(FC_RESULTS)/2_floorplan.sdc $(FC_PLACE_SCRIPTS) $(FC_CONFIG),\
+  $(FC_SETTINGS),$(FC_STAMPS)/floorplan.done))
+
+# Timing is repaired once the cells are legal, and that result is the placed
+# design that the clock tree starts from.
+$(FC_STAMPS)/place.done: $(FC_STAMPS)/place.sha
+	$(FC_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(FC_RESULTS)/3_6_place_repair_timing.odb $(FC_RESULTS)/3_place.odb
+	touch $@
+
+# ---- Placed reports, DEF and picture ---------------------------------------------------
+FC_REPORT_SCRIPTS := $(addprefix $(FC_ROOT)/flow/core/,report_place.tcl paths.py picture.tcl)
+
+$(eval $(call fc_stamp,$(FC_STAMPS)/report.sha,\
+  $(FC_RESULTS)/3_place.odb $(FC_RESULTS)/3_place.sdc $(FC_REPORT_SCRIPTS) $(FC_CONFIG),\
+  $(FC_SETTINGS),$(FC_STAMPS)/place.done))
+
+$(FC_STAMPS)/report.done: $(FC_STAMPS)/report.sha
+	$(FC_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	$(PYTHON) $(FC_ROOT)/flow/core/paths.py $(FC_REPORTS)/3_worst_paths.rpt > $(FC_REPORTS)/3_path_causes.rpt
+	QT_QPA_PLATFORM=offscreen FC_DEF=$(FC_RESULTS)/3_place.def FC_IMAGE=$(FC_WORK)/xbar_core_placed.png \
+	  FC_LEFS="$(FC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FC_CELL_LEFS) $(FC_TILE_VIEWS)/xbar_tile.lef" \
+	  $(FC_VIEWER) -exit -no_init -threads $(FC_CORES) $(FC_ROOT)/flow/core/picture.tcl
+	touch $@
+
+# ---- Targets -------------------------------------------------------------------------
+.PHONY: core-floorplan core-place core-place-report
+core-floorplan:    $(FC_STAMPS)/floorplan.done
+core-place:        $(FC_STAMPS)/place.done
+core-place-report: $(FC_STAMPS)/report.done
