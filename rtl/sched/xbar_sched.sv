@@ -53,6 +53,7 @@ module xbar_sched
   logic [VOQS-1:0]        returned;
   logic [PORTS-1:0]       token_row;
   logic [PORTS-1:0]       token_col;
+  logic                   token_pending;
   logic                   sw_ready;
 
   //----------------------------------------------------------------------------
@@ -89,16 +90,18 @@ module xbar_sched
     .request        (entry_request),
     .issue          (entry_issue),
     .issue_rows     (entry_issue_rows),
+    .token_pending  (token_pending),
     .overflow_count (overflow_count)
   );
 
   xbar_sched_starvation u_starvation (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .returned  (returned),
-    .granted   (granted),
-    .token_row (token_row),
-    .token_col (token_col)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .returned      (returned),
+    .granted       (granted),
+    .token_pending (token_pending),
+    .token_row     (token_row),
+    .token_col     (token_col)
   );
 
   //----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ module xbar_sched_starvation
   input  logic             rst_n,
   input  logic [VOQS-1:0]  returned,
   input  logic [VOQS-1:0]  granted,
+  input  logic             token_pending,
   output logic [PORTS-1:0] token_row,
   output logic [PORTS-1:0] token_col
 );
@@ -171,6 +172,26 @@ module xbar_sched_starvation
     end
   end
 
+  // Empty holder
+  // A request lives PIPELINE_CYCLES cycles from issue to its return, so a
+  // holder with nothing pending for that long has no cell left anywhere and
+  // would keep the token from every other VOQ. It is released then.
+  localparam int PIPELINE_CYCLES = 2 * ITERATIONS + 1;
+  localparam int IDLE_WIDTH      = $clog2(PIPELINE_CYCLES);
+
+  logic [IDLE_WIDTH-1:0] token_idle;
+  logic                  token_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !token_held || token_pending) begin
+      token_idle <= '0;
+    end else begin
+      token_idle <= token_idle + 1'b1;
+    end
+  end
+
+  assign token_empty = token_held & ~token_pending & (token_idle == IDLE_WIDTH'(PIPELINE_CYCLES - 1));
+
   // Hand-out and release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,7 +200,7 @@ module xbar_sched_starvation
       last_row  <= '1;
       last_col  <= '1;
     end else if (token_held) begin
-      if (token_granted) begin
+      if (token_granted || token_empty) begin
         token_row <= '0;
         token_col <= '0;
       end

@@ -19,6 +19,7 @@ module xbar_sched_voq_counters
   output logic [VOQS-1:0]       request,
   output logic [VOQS-1:0]       issue,
   output logic [PORTS-1:0]      issue_rows,
+  output logic                  token_pending,
   output logic [4:0]            overflow_count
 );
 
@@ -62,6 +63,8 @@ module xbar_sched_voq_counters
       end
     end
   end
+
+  assign token_pending = |(row_token_pending & token_row);
 
   // Withheld requests and issue
   // The first grant step arbitrates before the plane enable is applied, so
