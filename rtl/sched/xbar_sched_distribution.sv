@@ -40,8 +40,11 @@ module xbar_sched_distribution
   localparam int SWAP_STEP    = ((1 - SWAP_DELAY) % PLANES + PLANES) % PLANES;
   localparam int CELL_CYCLES  = LEAD + BEATS + TILE_LATENCY;
   localparam int WINDOW_WIDTH = $clog2(CELL_CYCLES);
+  localparam int SYNC_STAGES  = 2;
+  localparam int LOSS_WINDOW  = CELL_CYCLES + SYNC_STAGES;
   localparam int CELLS_WIDTH  = $clog2(PORTS + 1);
-  localparam int SUM_WIDTH    = $clog2(CELL_CYCLES * PORTS + 1);
+  localparam int SUM_WIDTH    = $clog2(LOSS_WINDOW * PORTS + 1);
+  localparam int LOSS_MAX     = 63;
 
   //----------------------------------------------------------------------------
   // Frame and plane enable
@@ -170,10 +173,12 @@ module xbar_sched_distribution
   // Isolation losses
   //----------------------------------------------------------------------------
 
-  // Cells granted to the switched planes in the last CELL_CYCLES cycles, this
-  // one included, are counted in the first cycle that sees isolation.
+  // The clamps act on the raw iso_req, which can rise SYNC_STAGES cycles
+  // before iso_sync. Cells granted to the switched planes in the last
+  // LOSS_WINDOW cycles, this one included, can therefore have a beat at a
+  // clamped output, and they are counted in the first cycle of iso_sync.
   logic [CELLS_WIDTH-1:0] switched_cells;
-  logic [CELLS_WIDTH-1:0] history [CELL_CYCLES-1];
+  logic [CELLS_WIDTH-1:0] history [LOSS_WINDOW-1];
   logic [SUM_WIDTH-1:0]   history_sum;
   logic [SUM_WIDTH-1:0]   window_sum;
   logic                   iso_seen;
@@ -194,32 +199,39 @@ module xbar_sched_distribution
 
   always_ff @(posedge history_clk) begin
     if (!rst_n) begin
-      for (int age = 0; age < CELL_CYCLES - 1; age++) begin
+      for (int age = 0; age < LOSS_WINDOW - 1; age++) begin
         history[age] <= '0;
       end
       history_sum <= '0;
     end else begin
       history[0] <= switched_cells;
-      for (int age = 1; age < CELL_CYCLES - 1; age++) begin
+      for (int age = 1; age < LOSS_WINDOW - 1; age++) begin
         history[age] <= history[age - 1];
       end
-      history_sum <= history_sum + SUM_WIDTH'(switched_cells) - SUM_WIDTH'(history[CELL_CYCLES - 2]);
+      history_sum <= history_sum + SUM_WIDTH'(switched_cells) - SUM_WIDTH'(history[LOSS_WINDOW - 2]);
     end
   end
 
   assign window_sum = history_sum + SUM_WIDTH'(switched_cells);
 
+  // Up to four switched grants fit in the window, 64 cells, one more than the
+  // count output carries. The excess is counted in the following cycles.
+  logic [SUM_WIDTH-1:0] loss_carry;
+  logic [SUM_WIDTH-1:0] loss_total;
+  logic [SUM_WIDTH-1:0] loss_now;
+
+  assign loss_total = loss_carry + ((iso_sync && !iso_seen) ? window_sum : '0);
+  assign loss_now   = (loss_total > SUM_WIDTH'(LOSS_MAX)) ? SUM_WIDTH'(LOSS_MAX) : loss_total;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       iso_seen             <= 1'b0;
+      loss_carry           <= '0;
       isolation_loss_count <= '0;
     end else begin
-      iso_seen <= iso_sync;
-      if (iso_sync && !iso_seen) begin
-        isolation_loss_count <= (window_sum > SUM_WIDTH'(63)) ? 6'd63 : window_sum[5:0];
-      end else begin
-        isolation_loss_count <= '0;
-      end
+      iso_seen             <= iso_sync;
+      loss_carry           <= loss_total - loss_now;
+      isolation_loss_count <= loss_now[5:0];
     end
   end
 
