@@ -66,7 +66,8 @@
       "+test=errors",
       "+test=starvation",
       "+test=saturate_start",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
