@@ -211,6 +211,7 @@ module xbar_core
   xbar_sched u_sched (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .req_valid            (req_valid),
     .req_dest             (req_dest),
     .req_ready            (req_ready),

@@ -10,6 +10,7 @@ module xbar_sched
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [PORTS-1:0]       req_valid,
   input  logic [DEST_WIDTH-1:0]  req_dest,
   output logic                   req_ready,
@@ -81,6 +82,7 @@ module xbar_sched
   xbar_sched_voq_counters u_voq_counters (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .report_valid   (report_valid),
     .report_dest    (report_dest),
     .entry_enable   (entry_enable),
@@ -97,6 +99,7 @@ module xbar_sched
   xbar_sched_starvation u_starvation (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .returned      (returned),
     .granted       (granted),
     .token_pending (token_pending),
@@ -111,6 +114,7 @@ module xbar_sched
   xbar_sched_matcher u_matcher (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .entry_request      (entry_request),
     .entry_issue        (entry_issue),
     .entry_issue_rows   (entry_issue_rows),
@@ -144,6 +148,7 @@ module xbar_sched
   xbar_sched_distribution u_distribution (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .plane_mask           (plane_mask),
     .iso_sync             (iso_sync),
     .sw_ready             (sw_ready),

@@ -10,6 +10,7 @@ module xbar_sched_distribution
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [PLANES-1:0]      plane_mask,
   input  logic                   iso_sync,
   input  logic                   sw_ready,
@@ -117,7 +118,7 @@ module xbar_sched_distribution
   xbar_clock_gate u_load_gate (
     .clk       (clk),
     .enable    (load_enable),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (load_clk)
   );
 
@@ -193,7 +194,7 @@ module xbar_sched_distribution
   xbar_clock_gate u_history_gate (
     .clk       (clk),
     .enable    (history_enable),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (history_clk)
   );
 

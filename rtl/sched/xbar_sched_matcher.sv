@@ -10,6 +10,7 @@ module xbar_sched_matcher
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [VOQS-1:0]        entry_request,
   input  logic [VOQS-1:0]        entry_issue,
   input  logic [PORTS-1:0]       entry_issue_rows,
@@ -134,6 +135,7 @@ module xbar_sched_matcher
     xbar_sched_request_register u_grant_request (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .request        (stage_request[GRANT_IN]),
       .request_rows   (stage_request_rows[GRANT_IN]),
       .request_q      (stage_request[ACCEPT_IN]),
@@ -174,6 +176,7 @@ module xbar_sched_matcher
     xbar_sched_request_register u_accept_request (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .request        (stage_request[ACCEPT_IN]),
       .request_rows   (stage_request_rows[ACCEPT_IN]),
       .request_q      (stage_request[ACCEPT_IN + 1]),

@@ -10,6 +10,7 @@ module xbar_sched_request_register
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [VOQS-1:0]      request,
   input  logic [PORTS-1:0]     request_rows,
   output logic [VOQS-1:0]      request_q,
@@ -36,7 +37,7 @@ module xbar_sched_request_register
     xbar_clock_gate u_gate (
       .clk       (clk),
       .enable    (row_enable),
-      .scan_en   (1'b0),
+      .scan_en   (scan_en),
       .gated_clk (row_clk)
     );
 

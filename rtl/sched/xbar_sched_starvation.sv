@@ -10,6 +10,7 @@ module xbar_sched_starvation
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [VOQS-1:0]  returned,
   input  logic [VOQS-1:0]  granted,
   input  logic             token_pending,
@@ -72,7 +73,7 @@ module xbar_sched_starvation
     xbar_clock_gate u_gate (
       .clk       (clk),
       .enable    (starve_enable),
-      .scan_en   (1'b0),
+      .scan_en   (scan_en),
       .gated_clk (starve_clk)
     );
 

@@ -10,6 +10,7 @@ module xbar_sched_voq_counters
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [PORTS-1:0]      report_valid,
   input  logic [DEST_WIDTH-1:0] report_dest,
   input  logic                  entry_enable,
@@ -108,7 +109,7 @@ module xbar_sched_voq_counters
     xbar_clock_gate u_gate (
       .clk       (clk),
       .enable    (count_enable),
-      .scan_en   (1'b0),
+      .scan_en   (scan_en),
       .gated_clk (count_clk)
     );
 
