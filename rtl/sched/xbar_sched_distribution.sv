@@ -216,21 +216,25 @@ module xbar_sched_distribution
   assign window_sum = history_sum + SUM_WIDTH'(switched_cells);
 
   // Up to four switched grants fit in the window, 64 cells, one more than the
-  // count output carries. The excess is counted in the following cycles.
+  // count output carries. The excess is counted in the following cycles. The
+  // window is registered first to keep the adders in separate cycles.
+  logic [SUM_WIDTH-1:0] loss_window;
   logic [SUM_WIDTH-1:0] loss_carry;
   logic [SUM_WIDTH-1:0] loss_total;
   logic [SUM_WIDTH-1:0] loss_now;
 
-  assign loss_total = loss_carry + ((iso_sync && !iso_seen) ? window_sum : '0);
+  assign loss_total = loss_carry + loss_window;
   assign loss_now   = (loss_total > SUM_WIDTH'(LOSS_MAX)) ? SUM_WIDTH'(LOSS_MAX) : loss_total;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       iso_seen             <= 1'b0;
+      loss_window          <= '0;
       loss_carry           <= '0;
       isolation_loss_count <= '0;
     end else begin
       iso_seen             <= iso_sync;
+      loss_window          <= (iso_sync && !iso_seen) ? window_sum : '0;
       loss_carry           <= loss_total - loss_now;
       isolation_loss_count <= loss_now[5:0];
     end
