@@ -23,7 +23,10 @@ module xbar_sched_starvation
   //----------------------------------------------------------------------------
 
   // Each counter is an XNOR LFSR that starts from zero, because only the
-  // STARVE_LIMIT-th return matters and an LFSR needs no incrementer.
+  // STARVE_LIMIT-th return matters and an LFSR needs no incrementer. The
+  // 7-bit taps are the maximal-length set whose state after 64 steps is told
+  // apart from every earlier state by four bits, so each saturation test is
+  // one AND4.
   localparam int STATE_WIDTH = $clog2(STARVE_LIMIT + 2);
 
   function automatic logic [STATE_WIDTH-1:0] lfsr_taps();
@@ -32,7 +35,7 @@ module xbar_sched_starvation
       4:       return STATE_WIDTH'('b1100);
       5:       return STATE_WIDTH'('b10100);
       6:       return STATE_WIDTH'('b110000);
-      7:       return STATE_WIDTH'('b1100000);
+      7:       return STATE_WIDTH'('b1000001);
       8:       return STATE_WIDTH'('b10111000);
       9:       return STATE_WIDTH'('b100010000);
       10:      return STATE_WIDTH'('b1001000000);
@@ -55,6 +58,32 @@ module xbar_sched_starvation
 
   localparam logic [STATE_WIDTH-1:0] STARVE_FULL = lfsr_after(STARVE_LIMIT);
 
+  // Fewest state bits in which the full state differs from every earlier one
+  function automatic logic [STATE_WIDTH-1:0] full_mask();
+    logic [STATE_WIDTH-1:0] state;
+    logic                   unique_bits;
+    for (int bits = 1; bits <= STATE_WIDTH; bits++) begin
+      for (int mask = 1; mask < 2 ** STATE_WIDTH; mask++) begin
+        if ($countones(mask) == bits) begin
+          state       = '0;
+          unique_bits = 1'b1;
+          for (int step = 0; step < STARVE_LIMIT; step++) begin
+            if (((state ^ STARVE_FULL) & STATE_WIDTH'(mask)) == '0) begin
+              unique_bits = 1'b0;
+            end
+            state = lfsr_step(state);
+          end
+          if (unique_bits) begin
+            return STATE_WIDTH'(mask);
+          end
+        end
+      end
+    end
+    return '1;
+  endfunction
+
+  localparam logic [STATE_WIDTH-1:0] FULL_MASK = full_mask();
+
   if (STATE_WIDTH < 3 || STATE_WIDTH > 10) begin : g_width_check
     $error("xbar_sched_starvation: no LFSR taps for STARVE_LIMIT %0d", STARVE_LIMIT);
   end
@@ -66,7 +95,7 @@ module xbar_sched_starvation
     logic                   starve_clk;
     logic [STATE_WIDTH-1:0] starve_state;
 
-    assign saturated[voq] = starve_state == STARVE_FULL;
+    assign saturated[voq] = (starve_state & FULL_MASK) == (STARVE_FULL & FULL_MASK);
 
     assign starve_enable = granted[voq] | (returned[voq] & ~saturated[voq]) | ~rst_n;
 
