@@ -101,6 +101,11 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets directly while it shifts"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync_core.stage[1]"]
+reason = "The core's synchronized reset enters the ring domain through a two-stage synchronizer, which marks the counter copies stale while the core is in reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["sw_rst_n"]
 reason = "Two-stage synchronizer into the scheduler, which drains planes 6 and 7 before it resets their tiles"
