@@ -22,7 +22,22 @@ module xbar_reset_sync (
     end
   end
 
-  // In test mode the raw reset drives the design, so scan controls it directly.
-  assign rst_sync_n = test_mode ? rst_n : stage[1];
+  // Test-mode bypass from kit cells, so that case analysis on test_mode cuts
+  // the raw reset in functional modes. A synthesized glitch-free mux keeps a
+  // consensus term through rst_n, which would reach the whole reset tree.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (stage[1]),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
