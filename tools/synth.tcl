@@ -59,6 +59,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # Clock gates that the RTL places are kept, also where an enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
+# Reset bypass cells stay as drawn, so that case analysis on test_mode cuts rst_n
+set_dont_touch [get_cells -hierarchical *u_bypass_*]
+
 # ------------------------------------------------------------------------------
 # Synthesis and reports
 # ------------------------------------------------------------------------------
