@@ -7,6 +7,8 @@
 source $::env(FC_DIR)/regions.tcl
 global_placement -density [place_density_with_lb_addon]
 source $::env(FC_DIR)/scan_stitch.tcl
+source $::env(FC_DIR)/slots.tcl
+::slots::init
 source $::env(FC_DIR)/port_buffers.tcl
 source $::env(FC_DIR)/fanout_trees.tcl
 source $::env(FC_DIR)/repeaters.tcl

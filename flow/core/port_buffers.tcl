@@ -51,7 +51,43 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-puts "port buffers: $buffered ports buffered"
+# ---- Lane buffers ----------------------------------------------------------------------
+# Each lane buffer is fixed in its strip straight under or over its pin, in
+# the row nearest the tile, or below the switched planes in the row nearest
+# the die edge, so that the clamps keep the rows next to the tile. Left to the
+# placer, a full strip pushed some buffers into the channels.
+set start_row [dict create north bottom south top clamp bottom]
+set fixed 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^lane_} [$bterm getName]]} {
+    continue
+  }
+  set buffer [port_buffer $bterm]
+  if {$buffer == "NULL" || [$buffer getGroup] == "NULL"} {
+    continue
+  }
+  set region [[$buffer getGroup] getRegion]
+  if {![dict exists $start_row [$region getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign $strip x0 y0 x1 y1
+  set y [expr {[dict get $start_row [$region getName]] eq "bottom" ? $y0 : $y1 - 1}]
+  lassign [::slots::take [[$buffer getMaster] getWidth] $x $y $strip] sx sy orient
+  $buffer setOrient $orient
+  $buffer setLocation $sx $sy
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+  incr fixed
+}
+
+puts "port buffers: $buffered ports buffered, $fixed lane buffers fixed in their strips"
 dict for {region count} $grouped {
   puts "port buffers: $count in region $region"
 }
