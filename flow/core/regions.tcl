@@ -32,6 +32,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Cells of the top level itself, such as the inverters that make Q of a
+# register's QN or the test bypass of a reset synchronizer, join the region
+# that most of the cells they connect to lie in. Left loose, they would be
+# placed anywhere along their nets.
+set adopted 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] != "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set group [[$other getInst] getGroup]
+      if {[$other getInst] != $inst && $group != "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+  if {[llength $ranked] == 2 || ([llength $ranked] > 2 && [lindex $ranked 1] > [lindex $ranked 3])} {
+    [lindex [[$block findRegion [lindex $ranked 0]] getGroups] 0] addInst $inst
+    incr adopted
+  }
+}
+puts "regions: $adopted top-level cells joined the region of most of their neighbours"
+
 dict for {name spec} $fc_regions {
   set count 0
   foreach prefix [dict get $spec prefixes] {

@@ -50,71 +50,12 @@ foreach gap $gaps {
   }
 }
 
-# ---- Free slots ----------------------------------------------------------------------
-# Each row of each gap fills from the site nearest the gap's planned x outward.
-set row  [lindex [$block getRows] 0]
-set site_width [[$row getSite] getWidth]
-set row_height [[$row getSite] getHeight]
-set width [$master getWidth]
-array set taken {}
-array set orient_of {}
-foreach row [$block getRows] {
-  set orient_of([lindex [$row getOrigin] 1]) [$row getOrient]
-}
-
-proc take_slot {x y x0 x1} {
-  upvar 1 taken taken site_width site_width row_height row_height width width core core orient_of orient_of
-  set row_index [expr {($y - [$core yMin]) / $row_height}]
-  for {set step 0} {$step < 40} {incr step} {
-    foreach dy [list $step [expr {-$step}]] {
-      set r [expr {$row_index + $dy}]
-      set ry [expr {[$core yMin] + $r * $row_height}]
-      if {![info exists orient_of($ry)]} {
-        continue
-      }
-      for {set dx 0} {$dx < ($x1 - $x0) / $site_width} {incr dx} {
-        foreach side {1 -1} {
-          set sx [expr {[$core xMin] + (($x - [$core xMin]) / $site_width + $side * $dx) * $site_width}]
-          if {$sx < $x0 || $sx + $width > $x1} {
-            continue
-          }
-          set free 1
-          for {set s 0} {$s < $width / $site_width} {incr s} {
-            if {[info exists taken($r,[expr {$sx + $s * $site_width}])]} {
-              set free 0
-            }
-          }
-          if {$free} {
-            for {set s 0} {$s < $width / $site_width} {incr s} {
-              set taken($r,[expr {$sx + $s * $site_width}]) 1
-            }
-            return [list $sx $ry $orient_of($ry)]
-          }
-        }
-      }
-    }
-  }
-  error "repeaters: no free slot near [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
-}
-
-# Cells already placed by the floorplan (taps) hold their slots
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set r [expr {([$box yMin] - [$core yMin]) / $row_height}]
-    for {set sx [$box xMin]} {$sx < [$box xMax]} {incr sx $site_width} {
-      set taken($r,$sx) 1
-    }
-  }
-}
-
 # ---- Connections across tiles ----------------------------------------------------------
 # The loads of a net that lie beyond a tile from its driver are served by a
 # chain of repeaters, one at each site in between, which moves on from site
-# to site as long as loads lie farther out. Near loads and scan inputs stay on
-# the driver, because a chain may jump between columns and its shift timing is
-# loose. Only ends whose place the floorplan fixes count: tile pins and members
-# of a region. Other cells move freely in the placement that follows.
+# to site as long as loads lie farther out. Near loads stay on the driver.
+# Only ends whose place the floorplan fixes count: tile pins and members of a
+# region. Other cells move freely in the placement that follows.
 proc pin_place {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {$found} {
@@ -159,7 +100,7 @@ foreach net [$block getNets] {
   lassign [pin_place $driver] dx dy
   set sides [dict create east {} west {}]
   foreach load $loads {
-    if {![anchored [$load getInst]] || [[$load getMTerm] getName] eq "SI"} {
+    if {![anchored [$load getInst]] || [[$load getInst] isDoNotTouch]} {
       continue
     }
     lassign [pin_place $load] lx ly
@@ -196,8 +137,8 @@ foreach chain $chains {
     }
     lassign [lindex $beyond 0] next next_distance next_y
     set y [expr {round($dy + ($next_y - $dy) * double($distance) / $next_distance)}]
-    set y [expr {min(max($y, $row_y0), $row_y1 - $row_height)}]
-    lassign [take_slot $x $y $x0 $x1] sx sy orient
+    set y [expr {min(max($y, $row_y0), $row_y1 - 1)}]
+    lassign [::slots::take [$master getWidth] $x $y [list $x0 $row_y0 $x1 $row_y1]] sx sy orient
     set name "repeater_[incr inserted]"
     set repeater [odb::dbInst_create $block $master $name]
     set out [odb::dbNet_create $block "${name}_out"]
