@@ -43,3 +43,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS  = -timing_driven
 export PLACE_DENSITY          = 0.65
 export SKIP_REPORT_METRICS    = 1
+
+# ---- Final report ----------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FC_DIR)/supply_rc.tcl

@@ -181,8 +181,8 @@ $(FC_STAMPS)/floorplan.done: $(FC_STAMPS)/floorplan.sha
 
 # ---- Placement -----------------------------------------------------------------------
 FC_PLACE_SCRIPTS := $(addprefix $(FC_ROOT)/flow/core/,first_place.tcl regions.tcl scan_stitch.tcl \
-                    port_buffers.tcl repeaters.tcl fanout_trees.tcl release_trees.tcl repair_limits.tcl \
-                    clamp_tree.tcl)
+                    slots.tcl port_buffers.tcl repeaters.tcl fanout_trees.tcl release_trees.tcl \
+                    repair_limits.tcl clamp_tree.tcl)
 
 $(eval $(call fc_stamp,$(FC_STAMPS)/place.sha,\
   $(FC_RESULTS)/2_floorplan.odb $(FC_RESULTS)/2_floorplan.sdc $(FC_PLACE_SCRIPTS) $(FC_CONFIG),\
@@ -197,15 +197,19 @@ $(FC_STAMPS)/place.done: $(FC_STAMPS)/place.sha
 	touch $@
 
 # ---- Placed reports, DEF and picture ---------------------------------------------------
-FC_REPORT_SCRIPTS := $(addprefix $(FC_ROOT)/flow/core/,report_place.tcl paths.py picture.tcl)
+FC_REPORT_SCRIPTS := $(addprefix $(FC_ROOT)/flow/core/,report_place.tcl report_modes.tcl paths.py picture.tcl)
 
 $(eval $(call fc_stamp,$(FC_STAMPS)/report.sha,\
-  $(FC_RESULTS)/3_place.odb $(FC_RESULTS)/3_place.sdc $(FC_REPORT_SCRIPTS) $(FC_CONFIG),\
+  $(FC_RESULTS)/3_place.odb $(FC_RESULTS)/3_place.sdc $(FC_SDC) $(FC_REPORT_SCRIPTS) $(FC_CONFIG),\
   $(FC_SETTINGS),$(FC_STAMPS)/place.done))
 
 $(FC_STAMPS)/report.done: $(FC_STAMPS)/report.sha
 	$(FC_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	$(PYTHON) $(FC_ROOT)/flow/core/paths.py $(FC_REPORTS)/3_worst_paths.rpt > $(FC_REPORTS)/3_path_causes.rpt
+	$(foreach mode,func func_sw_off shift,\
+	  $(FC_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/report_modes.tcl RUN_LOG_NAME_STEM=3_report_$(mode) \
+	    FC_MODE=$(mode) &&) true
+	$(PYTHON) $(FC_ROOT)/flow/core/paths.py $(FC_REPORTS)/3_timing_func.rpt > $(FC_REPORTS)/3_path_causes_func.rpt
 	QT_QPA_PLATFORM=offscreen FC_DEF=$(FC_RESULTS)/3_place.def FC_IMAGE=$(FC_WORK)/xbar_core_placed.png \
 	  FC_LEFS="$(FC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FC_CELL_LEFS) $(FC_TILE_VIEWS)/xbar_tile.lef" \
 	  $(FC_VIEWER) -exit -no_init -threads $(FC_CORES) $(FC_ROOT)/flow/core/picture.tcl
