@@ -26,14 +26,17 @@ FC_STRIP_UTILIZATION   := 0.6
 FC_CHANNEL_UTILIZATION := 0.5
 FC_CHANNEL_TRACK_SHARE := 0.5
 FC_CHANNEL_LIMIT       := 12
+FC_PORT_BUFFER         := BUFx2_ASAP7_75t_L
+FC_TREE_FANOUT         := 16
 
 # A row piece between tiles must meet an M9 strap of each supply, so it is at
 # least the 5 um same-net gap of the M9 pattern plus room for a stack.
-FC_M9_PITCH      := 6.0
-FC_MIN_ROW_PIECE := 5.5
-FC_PORT_BUFFER         := BUFx2_ASAP7_75t_L
+FC_M9_PITCH            := 6.0
+FC_MIN_ROW_PIECE       := 5.5
+
+# Repeaters and tree buffers are SLVT: they carry every path across the row
+# and are a few percent of the cells, well inside the SLVT share.
 FC_REPEATER            := BUFx4f_ASAP7_75t_SL
-FC_TREE_FANOUT         := 16
 
 # ---- Power ---------------------------------------------------------------------------
 FC_SWITCHED_TILES := u_tile6 u_tile7
@@ -52,12 +55,12 @@ FC_ISO_INVERTER       := u_iso_inverter*
 # ---- Placement -----------------------------------------------------------------------
 # Nets that cross a tile get a repeater in each channel, and one every
 # FC_REPEATER_SPAN um where a column is wider.
-FC_MAX_FANOUT     := 20
-FC_REPEATER_SPAN  := 60
+FC_MAX_FANOUT      := 20
+FC_REPEATER_SPAN   := 60
 
 # Nets of more loads than the threshold get a buffer tree split by place.
-FC_TREE_THRESHOLD := 64
-FC_TREE_BUFFER    := BUFx4f_ASAP7_75t_SL
+FC_TREE_THRESHOLD  := 64
+FC_TREE_BUFFER     := BUFx4f_ASAP7_75t_SL
 
 # The kit's plain flop with a Q output has no scan twin, so it is barred on
 # top of the platform's own list, which a setting here would replace.
