@@ -3,7 +3,7 @@
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TILE_ABSTRACT_STAGE).odb 2_floorplan.sdc
+load_design $::env(ABSTRACT_SOURCE).odb $::env(ABSTRACT_SOURCE).sdc
 
 # The tile uses every layer up to M5 throughout, so each is closed over the
 # whole outline and the top routes across on M6 and above.

@@ -83,7 +83,7 @@ $(1): flow-force | $(4)
 endef
 
 TILE_CONFIG_FILES := $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/tile_config.mk \
-                     $(FLOW_ROOT)/tools/flow_tools.mk
+                     $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/tools/flow_tools.mk
 TILE_SETTINGS     := $(ROUTER_EXE) $(FLOW_CORES) $(TILE_DONT_USE) $(TILE_SCAN_MAP) \
                      $(TILE_FLOP_MASTERS) $(TILE_SCAN_KEEP) $(TILE_SYNC_FIRST_STAGES)
 
@@ -168,47 +168,57 @@ $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.sha
 	cp $(TILE_RESULTS)/3_place.def $(TILE_WORK)/placed.def
 	cp $(TILE_RESULTS)/3_place.v $(TILE_WORK)/placed.v
 	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_RESULTS)/3_place.def \
-	  TILE_IMAGE=$(TILE_WORK)/xbar_tile_placed.png TILE_PLATFORM=$(TILE_PLATFORM) \
+	  TILE_IMAGE=$(TILE_WORK)/xbar_tile_placed.png TILE_IMAGE_WIDTH=1000 TILE_PLATFORM=$(TILE_PLATFORM) \
 	  $(VIEWER_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/save_image.tcl
 	touch $@
 
-# ---- Clock tree, routing and final ---------------------------------------------------
+# ---- Clock tree --------------------------------------------------------------------
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,\
-  $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG_FILES),$(TILE_SETTINGS),$(TILE_STAMPS)/place.done))
+  $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(FLOW_ROOT)/flow/post_cts.tcl $(TILE_CONFIG_FILES),\
+  $(TILE_SETTINGS),$(TILE_STAMPS)/place.done))
 
 $(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.sha
 	$(TILE_ORFS) do-cts
 	touch $@
 
+# ---- Routing -----------------------------------------------------------------------
 $(eval $(call content_stamp,$(TILE_STAMPS)/route.sha,\
-  $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG_FILES),$(TILE_SETTINGS),$(TILE_STAMPS)/cts.done))
+  $(TILE_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/fill_cells.tcl $(TILE_CONFIG_FILES),\
+  $(TILE_SETTINGS),$(TILE_STAMPS)/cts.done))
 
 $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha
 	$(TILE_ORFS) do-route
 	touch $@
 
+# ---- Final database, GDS and picture -----------------------------------------------
 $(eval $(call content_stamp,$(TILE_STAMPS)/final.sha,\
-  $(TILE_RESULTS)/5_route.odb $(TILE_CONFIG_FILES),$(TILE_SETTINGS),$(TILE_STAMPS)/route.done))
+  $(TILE_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/report_final.tcl \
+  $(FLOW_ROOT)/flow/save_image.tcl $(TILE_CONFIG_FILES),$(TILE_SETTINGS),$(TILE_STAMPS)/route.done))
 
 $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha
 	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_timing
+	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_RESULTS)/6_final.def \
+	  TILE_IMAGE=$(TILE_WORK)/xbar_tile_routed.png TILE_IMAGE_WIDTH=480 TILE_PLATFORM=$(TILE_PLATFORM) \
+	  $(VIEWER_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/save_image.tcl
 	touch $@
 
 # ---- Abstract ----------------------------------------------------------------------
-# Until the tile is routed the LEF comes from placement and is preliminary:
-# its pins and outline are final, its obstructions are not.
+# Outline, pins and obstructions come from the routed database
 $(eval $(call content_stamp,$(TILE_STAMPS)/abstract.sha,\
-  $(TILE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/abstract.tcl $(TILE_CONFIG_FILES),\
-  $(TILE_SETTINGS),$(TILE_STAMPS)/place.done))
+  $(TILE_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/abstract.tcl $(TILE_CONFIG_FILES),\
+  $(TILE_SETTINGS),$(TILE_STAMPS)/final.done))
 
 $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sha
 	@mkdir -p $(TILE_ABSTRACT)
 	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract \
-	  TILE_ABSTRACT_STAGE=3_place TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
+	  TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
 	touch $@
 
 # ---- Timing views ------------------------------------------------------------------
-# One session per corner, each with only that corner's libraries
+# One session per corner, each with only that corner's libraries, so CORNERS
+# is emptied and CORNER picks the set.
 $(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,\
   $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
   $(FLOW_ROOT)/flow/timing_view.tcl $(TILE_CONFIG_FILES),$(TILE_SETTINGS),$(TILE_STAMPS)/final.done))
@@ -216,9 +226,9 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,\
 $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha
 	@mkdir -p $(TILE_ABSTRACT)
 	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_view.tcl RUN_LOG_NAME_STEM=view_slow \
-	  CORNER=WC TILE_VIEW_CORNER=slow TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
+	  CORNERS= CORNER=WC TILE_VIEW_CORNER=slow TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
 	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_view.tcl RUN_LOG_NAME_STEM=view_fast \
-	  CORNER=BC TILE_VIEW_CORNER=fast TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
+	  CORNERS= CORNER=BC TILE_VIEW_CORNER=fast TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
 	touch $@
 
 # ---- Targets -----------------------------------------------------------------------

@@ -8,4 +8,4 @@ foreach flavour {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_def $::env(TILE_DEF)
-save_image -width 1000 $::env(TILE_IMAGE)
+save_image -width $::env(TILE_IMAGE_WIDTH) $::env(TILE_IMAGE)
