@@ -206,8 +206,10 @@ module xbar_sched_starvation
   // A request lives PIPELINE_CYCLES cycles from issue to its return, so a
   // holder with nothing pending for that long has no cell left anywhere and
   // would keep the token from every other VOQ. It is released then.
+  // token_pending comes one cycle late, so its first value after a hand-out
+  // says nothing of the holder and one more cycle is counted.
   localparam int PIPELINE_CYCLES = 2 * ITERATIONS + 1;
-  localparam int IDLE_WIDTH      = $clog2(PIPELINE_CYCLES);
+  localparam int IDLE_WIDTH      = $clog2(PIPELINE_CYCLES + 1);
 
   logic [IDLE_WIDTH-1:0] token_idle;
   logic                  token_empty;
@@ -220,7 +222,7 @@ module xbar_sched_starvation
     end
   end
 
-  assign token_empty = token_held & ~token_pending & (token_idle == IDLE_WIDTH'(PIPELINE_CYCLES - 1));
+  assign token_empty = token_held & ~token_pending & (token_idle == IDLE_WIDTH'(PIPELINE_CYCLES));
 
   // Hand-out and release
   always_ff @(posedge clk) begin

@@ -65,7 +65,15 @@ module xbar_sched_voq_counters
     end
   end
 
-  assign token_pending = |(row_token_pending & token_row);
+  // Registered, so that the empty-holder test adds no load to the withheld
+  // logic, which lies on the path from the port register to the drop count
+  logic [PORTS-1:0] token_row_pending_q;
+
+  always_ff @(posedge clk) begin
+    token_row_pending_q <= row_token_pending & token_row;
+  end
+
+  assign token_pending = |token_row_pending_q;
 
   // Withheld requests and issue
   // The first grant step arbitrates before the plane enable is applied, so
