@@ -67,7 +67,7 @@ def read_tracks(path, dbu):
 
 def read_layer_resistance(path):
     resistance = {}
-    for layer, value in re.findall(r"set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)",
+    for layer, value in re.findall(r"set_layer_rc\s+-(?:layer|via)\s+(\S+)\s+-resistance\s+(\S+)",
                                    Path(path).read_text()):
         resistance[layer] = float(value)
     return resistance
@@ -159,6 +159,8 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="V")
     parser.add_argument("--rail-drop-pct", type=float, required=True)
     parser.add_argument("--rail-layers", default="M1 M2")
+    parser.add_argument("--stack-cuts", type=int, default=2,
+                        help="least cuts of each via between the rails and a strap")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -220,14 +222,21 @@ def main():
     sites = core_width // site["width"]
 
     # ---- Power straps ---------------------------------------------------------
-    # Rails carry each row's current to the nearest strap, so the drop grows
-    # with the square of the strap pitch: j r p^2 / 8 per net.
-    rail_ohm_per_um = 1.0 / sum(1.0 / (resistance[n] * 1000.0) for n in args.rail_layers.split())
-    core_um2 = core_width * core_height / dbu ** 2
-    current = args.power_density * core_um2 * 1e-6 / args.supply
-    amps_per_um = current / rows / (core_width / dbu)
+    # Each rail carries the current of the half rows on both sides of it to the
+    # nearest strap, where a via stack takes it up to the strap. The drop is
+    # j (r p^2 / 8 + R p) for a rail current j per um, a rail resistance r per
+    # um, a stack resistance R and a strap pitch p.
+    rail_layers = args.rail_layers.split()
+    rail_ohm_per_um = 1.0 / sum(1.0 / (resistance[n] * 1000.0) for n in rail_layers)
+    first_cut = int(rail_layers[-1][1:])
+    last_cut = int(args.strap_layer[1:])
+    stack_ohm = sum(resistance[f"V{n}"] * 1000.0 for n in range(first_cut, last_cut)) / args.stack_cuts
+    row_um = site["height"] / dbu
+    amps_per_um = 2.0 * args.power_density * 1e-6 * row_um / args.supply
     drop_budget = args.supply * args.rail_drop_pct / 100.0
-    pitch_limit = math.sqrt(8.0 * drop_budget / (amps_per_um * rail_ohm_per_um)) * dbu
+    square = amps_per_um * rail_ohm_per_um / 8.0
+    linear = amps_per_um * stack_ohm
+    pitch_limit = (-linear + math.sqrt(linear ** 2 + 4.0 * square * drop_budget)) / (2.0 * square) * dbu
     pairs = max(2, math.ceil(core_width / pitch_limit))
     strap_track = tracks[args.strap_layer]["x_pitch"]
     strap_pitch = (core_width // pairs // strap_track) * strap_track
@@ -236,7 +245,7 @@ def main():
     # The offset places the centre of the first power strap, and the pair of
     # straps sits in the middle of each pitch.
     strap_offset = (strap_pitch - strap_width - strap_spacing) // 2
-    rail_drop = amps_per_um * rail_ohm_per_um * (strap_pitch / dbu) ** 2 / 8.0
+    rail_drop = square * (strap_pitch / dbu) ** 2 + linear * strap_pitch / dbu
     straps = []
     for index in range(pairs):
         left = margin_x + strap_offset + index * strap_pitch - strap_width // 2

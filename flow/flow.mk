@@ -12,17 +12,21 @@ FLOW_CORES   ?= 8
 PYTHON       ?= python3
 
 # ---- Floorplan targets -------------------------------------------------------------
-# Rails get 0.4 of the tile's 0.6 % drop budget. The power density is about
-# twice the estimate for the peak workload at the slow corner.
+# Rails and their via stacks get 0.4 of the tile's 0.6 % drop budget. The
+# power density is that of the busiest rows under the peak workload, where
+# sign-off read 2.7 W/mm2 over the whole tile and a drop in the lane input
+# rows that 6.2 W/mm2 explains. Each via of a stack under a 0.12 um strap has
+# two cuts at least.
 TILE_UTILIZATION   := 0.52
 TILE_ASPECT        := 0.6
 TILE_MARGIN_X      := 0.864
 TILE_MARGIN_Y      := 1.08
 TILE_STRAP_WIDTH   := 0.12
 TILE_STRAP_SPACING := 0.072
-TILE_POWER_DENSITY := 3.0
+TILE_POWER_DENSITY := 6.2
 TILE_SUPPLY        := 0.63
 TILE_RAIL_DROP_PCT := 0.4
+TILE_STACK_CUTS    := 2
 
 # ---- Scan --------------------------------------------------------------------------
 TILE_SCAN_CHAINS        := 4
@@ -117,7 +121,7 @@ $(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/floorplan.sha
 	  --margin-x $(TILE_MARGIN_X) --margin-y $(TILE_MARGIN_Y) \
 	  --strap-width $(TILE_STRAP_WIDTH) --strap-spacing $(TILE_STRAP_SPACING) \
 	  --power-density $(TILE_POWER_DENSITY) --supply $(TILE_SUPPLY) \
-	  --rail-drop-pct $(TILE_RAIL_DROP_PCT) --out $(TILE_FLOORPLAN)
+	  --rail-drop-pct $(TILE_RAIL_DROP_PCT) --stack-cuts $(TILE_STACK_CUTS) --out $(TILE_FLOORPLAN)
 	$(TILE_ORFS) do-floorplan
 	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl \
 	  TILE_VIEW_STAGE=2_floorplan RUN_LOG_NAME_STEM=2_def
