@@ -117,19 +117,20 @@ def saturated_start(options):
 # ==============================================================================
 
 def starvation(options):
-    deep = [(source, 0) for source in range(7)]
-    print("  inputs 0 to 6 keep VOQ (i,0) full, input 7 reports one cell for output 0")
+    trip = 2 * options.iterations + 1
+    deep = [(source, 0) for source in range(trip)]
+    print(f"  inputs 0 to {trip - 1} keep VOQ (i,0) full, input {trip} reports one cell for output 0")
     print(f"  {'token':>5}  {'report cycle':>12}  {'wait (cycles)':>13}")
     worst = {}
     for token in (False, True):
         config = Config(options.iterations, options.pointer_sets, token)
         waits = []
-        for phase in range(2 * options.iterations + 1):
+        for phase in range(trip):
             arrival = options.warmup // 4 + phase
-            system = System(config, [TopUp(deep), Scripted([(arrival, 7, 0)])], options.seed)
+            system = System(config, [TopUp(deep), Scripted([(arrival, trip, 0)])], options.seed)
             system.run(arrival + 1)
             scoreboard = system.scoreboard
-            cell = scoreboard.source.index(7)
+            cell = scoreboard.source.index(trip)
             while scoreboard.grant[cell] is None and system.cycle < arrival + options.patience:
                 system.run(BEATS)
             report = scoreboard.report[cell]
@@ -139,7 +140,7 @@ def starvation(options):
             shown = f"{wait}" if wait is not None else f"none in {options.patience}"
             print(f"  {'on' if token else 'off':>5}  {report:>12}  {shown:>13}")
         worst[token] = None if None in waits else max(waits)
-    bound = 64 * (2 * options.iterations + 1) + 256 * 16
+    bound = 64 * trip + 256 * 16
     print(f"  longest wait with the token: {worst[True]} cycles (bound {bound})")
     return worst[True] is not None and worst[True] <= bound
 
@@ -243,12 +244,12 @@ def main():
     parser = argparse.ArgumentParser(description="Run workloads on the reference model.")
     parser.add_argument("workloads", nargs="*", metavar="WORKLOAD",
                         help=f"any of {', '.join(WORKLOADS)} (default all)")
-    parser.add_argument("--iterations", type=int, default=3)
+    parser.add_argument("--iterations", type=int, default=2)
     parser.add_argument("--pointer-sets", type=int, default=2, choices=(1, 2))
     parser.add_argument("--no-token", action="store_true")
     parser.add_argument("--load", type=float, default=1.25)
-    parser.add_argument("--warmup", type=int, default=2000)
-    parser.add_argument("--cycles", type=int, default=10000)
+    parser.add_argument("--warmup", type=int, default=6000)
+    parser.add_argument("--cycles", type=int, default=6000)
     parser.add_argument("--settle", type=int, default=600)
     parser.add_argument("--patience", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=7)

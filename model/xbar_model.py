@@ -48,7 +48,7 @@ class ModelError(Exception):
 
 @dataclasses.dataclass
 class Config:
-    iterations: int = 3
+    iterations: int = 2
     pointer_sets: int = 2
     starvation_token: bool = True
 

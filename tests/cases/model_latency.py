@@ -45,12 +45,16 @@ class Latency(unittest.TestCase):
 
 class Starvation(unittest.TestCase):
 
+    # as many deep VOQs as a returned request takes to enter again
+    TRIP = 2 * Config().iterations + 1
+
     def wait_for_single_cell(self, token, arrival):
-        traffic = [TopUp([(source, 0) for source in range(7)]), Scripted([(arrival, 7, 0)])]
+        deep = [(source, 0) for source in range(self.TRIP)]
+        traffic = [TopUp(deep), Scripted([(arrival, self.TRIP, 0)])]
         system = System(Config(starvation_token=token), traffic)
         system.run(arrival + 1200)
         scoreboard = system.scoreboard
-        cell = scoreboard.source.index(7)
+        cell = scoreboard.source.index(self.TRIP)
         if scoreboard.grant[cell] is None:
             return None
         return scoreboard.grant[cell] - scoreboard.report[cell]
@@ -61,8 +65,8 @@ class Starvation(unittest.TestCase):
     def test_token_grants_the_single_cell(self):
         wait = self.wait_for_single_cell(True, 300)
         self.assertIsNotNone(wait)
-        self.assertLessEqual(wait, 64 * 7 + 256 * 16)
-        self.assertGreaterEqual(wait, 64 * 7)
+        self.assertLessEqual(wait, 64 * self.TRIP + 256 * 16)
+        self.assertGreaterEqual(wait, 64 * self.TRIP)
 
 
 if __name__ == "__main__":

@@ -11,7 +11,9 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
-from xbar_model import Config, PermutationTraffic, System  # noqa: E402
+from xbar_model import FRAME_ORDER, PLANES, SWITCHED_PLANES, Config, PermutationTraffic, System  # noqa: E402
+
+ITERATIONS = Config().iterations
 
 
 def grant_log(system):
@@ -62,12 +64,18 @@ class PlaneEnables(unittest.TestCase):
                 log = grant_log(system)
                 system.run(200 + phase)
                 raised = system.cycle
+                position = system.scheduler.frame_position
                 system.pins.iso_req = True
                 system.run(100)
+
+                # Matchings that entered before iso_sync rose, with their last accept after it
+                entries = range(3 - 2 * ITERATIONS, 2)
+                cancels = sum(FRAME_ORDER[(position + entry) % PLANES] in SWITCHED_PLANES
+                              for entry in entries)
                 self.assertTrue({6, 7} & planes_between(log, raised - 8, raised + 2))
                 self.assertFalse({6, 7} & planes_between(log, raised + 3, system.cycle))
                 self.assertGreater(system.core.errors.isolation_losses, 0)
-                self.assertGreater(system.core.errors.cancelled, 0)
+                self.assertEqual(system.core.errors.cancelled, cancels)
 
     def test_power_down_in_order_loses_nothing(self):
         system = busy_system()
@@ -123,7 +131,7 @@ class PlaneEnables(unittest.TestCase):
         system.run(60)
         first_switched = min(cycle for cycle, planes in log if {6, 7} & planes and cycle > raised)
         self.assertEqual(resets.index(False, raised), raised + 3)
-        self.assertGreaterEqual(first_switched, raised + 2 + 4 + 6)
+        self.assertGreaterEqual(first_switched, raised + 2 + 4 + 2 * ITERATIONS)
         self.assertEqual(system.scoreboard.errors, [])
         self.assertEqual(system.scoreboard.damaged, 0)
 
