@@ -43,14 +43,29 @@ Speedup over 16 x 200 Gb/s          2.18            1.63
 The peak workload loads all 16 ports with random payload and a new random
 permutation in every slot. Its throughput must be at least 6,615 Gb/s (95% of
 the eight-plane rate), counted as complete cells at the lane outputs over the
-measurement window. The latencies below are counted in cycles of ``clk``.
+measurement window. The rate climbs while the VOQ counters fill under
+overload, so the window must start after a warm-up. The results at two
+matching iterations are given in the next table.
+
+==========================================  ===================  ============
+Run                                         Window (cycles)      Throughput
+==========================================  ===================  ============
+Reference model, default peak run           6,000 to 11,999      6,722 Gb/s
+Reference model, peak run from cycle 2,000  2,000 to 7,999       6,606 Gb/s
+Testbench, ``test=workload``                8,439 to 12,438      6,713 Gb/s
+==========================================  ===================  ============
+
+Both use an offered load of 1.25 cells per port per cycle. The testbench
+measures 4,000 cycles after 8,000 cycles of overload.
+
+The latencies below are counted in cycles of ``clk``.
 
 +----------------------------------------------+------------+----------------------------+
-| Path                                         | Limit      | Design (three iterations)  |
+| Path                                         | Limit      | Design (two iterations)    |
 +==============================================+============+============================+
 | Lane input to lane output                    | 4          | 2                          |
 +----------------------------------------------+------------+----------------------------+
-| Report at the pins to the cycle in which its | 11         | 10, or 11 with planes 6    |
+| Report at the pins to the cycle in which its | 11         | 8, or 9 with planes 6      |
 | route vector routes beat 0                   |            | and 7 off                  |
 +----------------------------------------------+------------+----------------------------+
 | ``pt_in`` to ``pt_out``                      | exactly 2  | 2                          |
@@ -80,8 +95,7 @@ xbar_tile     u_tile0 to      one plane, hardened once and placed eight times
               u_tile7
 ============  ==============  ==================================================
 
-The package ``xbar_pkg`` fixes the parameters listed below. Only
-``ITERATIONS`` may change, and only once trial synthesis has given the area.
+The package ``xbar_pkg`` fixes the parameters listed below.
 
 ==============  ======================  ========================================
 Parameter       Value                   Meaning
@@ -91,7 +105,7 @@ PLANES          8                       crossbar tiles
 LANE_DATA       64                      data bits of a beat
 BEATS           8                       beats of a cell
 COUNT_WIDTH     6                       VOQ counter width (cap 63)
-ITERATIONS      3 (2 to 4 legal)        matching iterations
+ITERATIONS      2 (2 to 4 legal)        matching iterations
 LEAD            2                       cycles from grant to beat 0
 STARVE_LIMIT    64                      returns that make a VOQ starved
 RING_NODE_ID    0x10                    ring address bits [15:8]
@@ -100,6 +114,13 @@ ORDER           0, 1, 2, 6, 3, 4, 5, 7  plane of each frame position
 TILE_CHAINS     4                       scan chains of a tile
 CORE_CHAINS     7                       ``clk`` scan chains of the top
 ==============  ======================  ========================================
+
+Three iterations were planned. In trial synthesis at three iterations the
+top's own logic came to about 40,800 cells, of which the scheduler took
+33,806, against the ceiling of 36,000. At two iterations the scheduler took
+28,236 cells in the same trial. The reference model still meets the
+throughput goal at two iterations (section 1), so ``ITERATIONS`` is 2. The
+present synthesis figures are given in section 11.2.
 
 Clocks and modes
 ----------------
@@ -156,8 +177,13 @@ Resets
 
 Every functional flop has a synchronous reset or none, because the kit's scan
 flops have no asynchronous reset pin. Only the reset synchronizers use
-asynchronously asserted flops, and ``test_mode`` bypasses them. Each reset
-acts alone as the next table describes. The minimum low time is the length
+asynchronously asserted flops, and ``test_mode`` bypasses them. The bypass is
+built from kit cells (an AO22 and an inverter) instead of a synthesized
+multiplexer. A synthesized glitch-free multiplexer keeps a consensus term
+through the raw reset, and case analysis on ``test_mode`` = 0 would then
+leave a path from the pin to the whole reset tree in the functional modes.
+
+Each reset acts alone as the next table describes. The minimum low time is the length
 for which the pin must be held low.
 
 ===========  =========  ==============================================  ==================
@@ -186,11 +212,16 @@ behind it.
 * ``rst_n`` must reach the ring side through its two-stage synchronizer in
   the ``ring_clk`` domain, which then zeroes the baselines and last-read
   values. This takes 4 cycles of ``ring_clk`` (40 ns, 34 cycles of ``clk``).
-  The 48 cycles of ``clk`` also cover the synchronizers in the top and the
-  tiles, the seven-stage matcher and the 9 cycles in which beats of cells
-  granted before the reset can still arrive at the lane inputs, so no beat
-  of an old grant meets a route vector loaded after the reset. Both
-  conditions must hold, because in ``shift`` the two clocks are equal.
+  The ``clk`` side captures nothing while it is in reset, so with 4 ring
+  cycles a refresh captured before the reset has returned before the copies
+  become valid again. The first copy after the reset then holds only counts
+  from after it, and a clear can never take a value read before the reset off
+  a new count. The 48 cycles of ``clk`` also cover the synchronizers in the
+  top and the tiles, the matcher (five stages at two iterations, nine at
+  four) and the 9 cycles in which beats of cells granted before the reset can
+  still arrive at the lane inputs, so no beat of an old grant meets a route
+  vector loaded after the reset. Both conditions must hold, because in
+  ``shift`` the two clocks are equal.
 * ``sw_rst_n`` passes a two-stage synchronizer (2 cycles). A cell granted
   in the cycle in which the planes are disabled leaves its tile 12 cycles
   later. The registered tile reset and the tile's own synchronizer then add
@@ -256,7 +287,7 @@ Pipeline
 --------
 
 The scheduler is a pipeline that takes in one matching per cycle. The next
-table follows one report through it with ``ITERATIONS`` = 3. Cycle 0 is the
+table follows one report through it with ``ITERATIONS`` = 2. Cycle 0 is the
 cycle in which the report is at the ``req_*`` pins.
 
 =======  ======================================================================
@@ -267,23 +298,39 @@ Cycle    Event
 1        Request formation for plane ORDER[frame position], from the nonzero
          counters and the sampled report. Iteration 1 grant.
 2        Iteration 1 accept and update of the matching's pointer set.
-3, 4     Iteration 2 grant and accept.
-5, 6     Iteration 3 grant and accept. The plane enable is tested again, and
-         the grants and route vector are registered at the end of cycle 6.
-7        ``gnt_valid``, ``gnt_dest`` and ``gnt_plane`` at the pins. ``rv_load``
+3        Iteration 2 grant.
+4        Iteration 2 accept. The plane enable is tested again, and the grants
+         and route vector are registered at the end of the cycle.
+5        ``gnt_valid``, ``gnt_dest`` and ``gnt_plane`` at the pins. ``rv_load``
          to tile p with ``rv_valid`` and ``rv_src`` (the shadow captures at the
          end of the cycle). Unmatched requests return to their counters.
-9        ``rv_swap`` to tile p, so the active vector loads at the end of the
+7        ``rv_swap`` to tile p, so the active vector loads at the end of the
          cycle. Beat 0 at ``lane_in`` of plane ``gnt_plane``.
-9 to 16  Beats 0 to 7 at ``lane_in``.
-10       Beat 0 crosses the crossbar under the new vector.
-11       Beat 0 at ``lane_out``. Beat 7 follows in cycle 18.
+7 to 14  Beats 0 to 7 at ``lane_in``.
+8        Beat 0 crosses the crossbar under the new vector.
+9        Beat 0 at ``lane_out``. Beat 7 follows in cycle 16.
 =======  ======================================================================
 
+Each iteration adds a grant cycle and an accept cycle, so every event from
+the last accept on moves by two cycles per iteration. The next table gives
+the cycles for each legal value of ``ITERATIONS`` (written I).
+
+==================================  ===========  ======  ======  ======
+Event                               Cycle        I = 2   I = 3   I = 4
+==================================  ===========  ======  ======  ======
+Last accept, enable re-test         2I           4       6       8
+Grant at the pins, ``rv_load``      2I + 1       5       7       9
+``rv_swap``, beat 0 at ``lane_in``  2I + 3       7       9       11
+Route vector in force (beat 0       2I + 4       8       10      12
+crosses)
+Beat 0 at ``lane_out``              2I + 5       9       11      13
+==================================  ===========  ======  ======  ======
+
 With planes 6 and 7 off, a report can wait one disabled frame cycle, and
-every event after cycle 0 comes one cycle later. Each iteration added or
-removed moves the last accept, and every event after it, by two cycles. The
-latency limit of 11 cycles applies with three iterations.
+every event after cycle 0 comes one cycle later. The route vector is then in
+force 2I + 5 cycles after the report, which is 9 at two iterations. The
+limit of 11 cycles is stated for three iterations, at which the design gives
+10, or 11 with planes 6 and 7 off.
 
 ``rv_swap`` reaches every tile once per frame, eight cycles apart, whether
 or not a vector was loaded. The load for a slot comes two cycles before its
@@ -302,10 +349,14 @@ where ``arrival`` is a report of that VOQ in the port register, ``issue`` is
 1 when the entering matching's plane is enabled and count is nonzero or an
 arrival is present (unless the starvation token withholds the request), and
 ``return`` is 1 when a request of the leaving matching got no grant. All
-three can act in one cycle. If ``next`` would exceed 63, the arrival is
-dropped and counted in OVERFLOWS, while the issue and return still act. A
-counter plus its requests in flight never exceeds 63 while the link layers
-keep their cap (*Interface*, section 3).
+three can act in one cycle. A request that the starvation token withholds
+is not issued and stays in its counter. If ``next`` would exceed 63 with an
+arrival present, the arrival is dropped and counted in OVERFLOWS, while the
+issue and return still act. A counter plus its requests in flight never
+exceeds 63 while the link layers keep their cap (*Interface*, section 3), so
+only a link layer that breaks the cap can make a return overflow a counter.
+The counter then saturates at 63, and that return is lost without being
+counted.
 
 Matching and pointers
 ---------------------
@@ -321,33 +372,51 @@ accepted output.
 
 A matching's first accept falls in the same cycle as the next matching's
 first grant, so that grant sees pointers one matching old. With one pointer
-set, outputs settle in pairs on the same input under
-saturated load and throughput falls to about 10 cells per cycle. The
-scheduler therefore keeps two sets of grant and accept pointers. A matching
-that enters in an even cycle (by a free-running parity bit) reads and updates
-set 0, and one that enters in an odd cycle set 1. Each set is up to date when
-its next matching reads it two cycles later.
+set, outputs settle in pairs on the same input under saturated load, and the
+reference model gives 9.5 matches per cycle after a saturated start at two
+iterations. The scheduler therefore keeps two sets of grant and accept
+pointers. A matching that enters in an even cycle (by a free-running parity
+bit) reads and updates set 0, and one that enters in an odd cycle set 1. Each
+set is up to date when its next matching reads it two cycles later.
 
 Starvation token
 ----------------
 
-Each VOQ has a return counter that counts unmatched returns, saturates at
-STARVE_LIMIT (64) and clears when the VOQ is granted. A saturated VOQ is
-starved. At most one VOQ holds the token, which is given round-robin over
-the 256 VOQs to a starved one. In every matching that the token VOQ (``i``,
-``j``) requests, all other requests from input ``i`` and to output ``j`` are
-withheld and stay in their counters. The token VOQ is then the only
-requester at both ports, so it is matched in iteration 1, and the token is
-released at that grant. A cancelled matching keeps the token.
+Each VOQ has a return counter that counts unmatched returns, those of
+cancelled matchings included. It saturates at STARVE_LIMIT (64) and clears
+when the VOQ is granted. A saturated VOQ is starved. At most one VOQ holds the
+token. In every matching that the token VOQ (``i``, ``j``) requests, all other
+requests from input ``i`` and to output ``j`` are withheld. The token VOQ is
+then the only requester at both ports, so it is matched in iteration 1. A
+cancelled matching keeps the token.
+
+The token is released in either of two cases:
+
+* the token VOQ is granted, or
+* the token VOQ has had no cell in its counter or the port register for
+  2 x ``ITERATIONS`` + 1 cycles, the time a request takes through the matcher
+  and back, so no request of it is in flight either.
+
+The second case frees a token held by a VOQ with no cell left, which would
+otherwise keep it from every other starved VOQ. The next holder is chosen
+round-robin over the 256 VOQs, starting after the last holder, from the
+return counters as updated in the cycle of the hand-out. A VOQ granted in
+that cycle is passed over, because it may have no cell left.
 
 While the set of enabled planes does not change, a VOQ with a reported cell
-is granted within 64 x 7 + 256 x 16 = 4,544 cycles of its report. A lone
-request returns and enters again every seven cycles, so 64 returns take 448
-cycles, and each token holder is served within 16 cycles. With planes 6 and 7
-off, a return can wait one more cycle, and the bound is 64 x 8 + 256 x 16 =
-4,608 cycles. Withheld requests are not returns, so the bound assumes that
-no VOQ of the same input or output takes the token while this VOQ is still
-collecting its 64 returns.
+is granted within the bound below.
+
+   64 x (2 x ITERATIONS + 1) + 256 x 16 = 4,416 cycles at two iterations
+
+A lone request returns and enters again every 2 x ``ITERATIONS`` + 1 cycles
+(five), so 64 returns take 320 cycles, and each token holder gives up the
+token within 16 cycles. With planes 6 and 7 off, a return can wait one more
+cycle, and the bound becomes 64 x 6 + 256 x 16 = 4,480 cycles. Withheld
+requests are not returns, so the bound assumes that no VOQ of the same input
+or output takes the token while this VOQ is still collecting its 64 returns.
+The longest wait was 340 cycles in the testbench run ``test=starvation`` and
+325 cycles in the reference model's starvation run, both with five deep VOQs
+on the single cell's output.
 
 Plane enable, cancel and drain
 ------------------------------
@@ -362,8 +431,9 @@ position 0), so a mask change never acts within a frame. The ``iso_sync`` and
 requests and no grants, and its tile gets its ``rv_swap`` with no load.
 
 In the last accept cycle ``enabled(p)`` is tested again. If it is false, the
-matching is cancelled. It sends no grant and no ``rv_load``, every request
-returns to its counter, and CANCELLED counts one.
+matching is cancelled. It sends no grant and no ``rv_load``, and every
+request returns to its counter. CANCELLED counts the matching if it held at
+least one match. A matching with no match is neither loaded nor counted.
 
 Planes 6 and 7 are drained when the matcher holds no matching for them and
 no cell of theirs is between its grant and the cycle after its last beat
@@ -372,14 +442,20 @@ leaves the tile (grant + 12 cycles). STATUS shows the drain state.
 sw_rst_n sequencing
 -------------------
 
-``sw_rst_n`` is synchronized in two stages. While the synchronized value is
-low, ``sw_ready`` is 0, so planes 6 and 7 are disabled at once and their
-matchings in flight are cancelled at the enable test. The tile reset of
-``u_tile6`` and ``u_tile7`` is a registered signal that the top ANDs with the
-raw ``rst_n``. It asserts in the first cycle in which the planes are drained.
-When the synchronized ``sw_rst_n`` rises, the tile reset releases at once and
-``sw_ready`` rises four cycles later, after the tile's own synchronizer has
-released it. No ``rv_load`` therefore reaches a tile in reset.
+``sw_rst_n`` is synchronized in two stages. In the first cycle in which the
+synchronized value is low, ``sw_ready`` falls, so planes 6 and 7 are disabled
+at once and their matchings in flight are cancelled at the enable test. The
+scheduler drives a registered tile reset, ``sw_tile_rst_n``, which asserts
+in the first cycle in which the planes are drained. The top resets
+``u_tile6`` and ``u_tile7`` with
+
+   rst_n and (sw_tile_rst_n or test_mode)
+
+so that in test mode these tiles follow ``rst_n`` alone, and shifting the
+scheduler's registers never resets them. When the synchronized ``sw_rst_n``
+rises, the tile reset releases at once, and ``sw_ready`` rises 4 cycles after
+the first cycle in which the synchronized value is high. By then the tile's
+own synchronizer has released it, so no ``rv_load`` reaches a tile in reset.
 
 ================================
 Register ring and error counters
@@ -407,13 +483,34 @@ Counter             Increment in a cycle
 PARITY_ERRORS0..7   the number of ``par_err`` bits set on that plane (one
                     per bad beat)
 OVERFLOWS           the number of arrivals dropped (0 to 16)
-CANCELLED           1 for a cancelled matching
-ISOLATION_LOSSES    the cells granted to planes 6 and 7 in the 12 cycles up
-                    to and including the first cycle in which ``iso_sync``
-                    is high, counted once at that rise
+CANCELLED           1 for a cancelled matching that held at least one match
+                    (section 4.5)
+ISOLATION_LOSSES    the cells granted to planes 6 and 7 in the 14 grant
+                    cycles up to and including the first cycle in which
+                    ``iso_sync`` is high, at most 63 per cycle, with the
+                    rest carried into the following cycles
 ERROR_PORTS         a sticky bitmap, bit ``i`` set by ``par_err[i]`` of any
                     plane
 ==================  ========================================================
+
+CANCELLED counts events, not only errors. Every cause that disables a plane
+(a mask change, ``iso_req`` or ``sw_rst_n``) cancels the matchings of that
+plane that are past their entry and not yet past their last accept. A
+power-down in the order of *Interface*, section 8 therefore also adds to it.
+Clearing bits 6 and 7 of the mask cancels the matchings of planes 6 and 7
+whose last accept falls at or after the frame boundary at which the new mask
+takes effect. That is up to one matching (plane 7) at two iterations, and up
+to two at three or four.
+
+The window of ISOLATION_LOSSES is 14 grant cycles because the clamps act on
+the raw ``iso_req``, up to two cycles before ``iso_sync`` rises. A cell
+granted in cycle ``g`` leaves ``lane_out`` in cycles ``g`` + 4 to ``g`` + 11,
+so with a two-cycle synchronizer every cell that loses a beat at the clamps
+is counted, and no other. Four grants to planes 6 and 7 fit in the window,
+64 cells at most, which is why the excess over 63 is carried. Note that if
+``iso_req`` rises so close to a clock edge that the synchronizer takes a
+third cycle, a cell granted one cycle before the window can lose its last
+beat without being counted.
 
 Copies and refresh
 ------------------
@@ -472,11 +569,9 @@ switched tiles need no isolation, because their drivers are always on.
 The power-down and power-up orders and their waits are given in *Interface*,
 section 8. The enable terms and the cancel keep matchings away from an
 isolated plane in any order of events. Cells already granted to the plane
-when ``iso_req`` rises are lost and counted in ISOLATION_LOSSES. Note that
-the count is taken from ``iso_sync``, while the clamps act on the raw pin up
-to two cycles earlier. Cells granted 12 or 13 cycles before the first cycle
-of ``iso_sync`` can therefore lose their last beats without being counted.
-With the power-down order kept, no cell is granted in that window.
+when ``iso_req`` rises are lost and counted in ISOLATION_LOSSES over the
+window of section 5.2. With the power-down order kept, no cell is granted in
+that window.
 
 ================
 Pass-through bus
@@ -499,7 +594,9 @@ Row
 The top is one row of blocks, listed below from west to east. The control
 edge of each tile (route vector, clock, reset and scan inputs) faces the
 scheduler column, so ``u_tile0`` to ``u_tile3`` are mirrored about the
-vertical axis. All widths are estimates until synthesis gives the areas.
+vertical axis. The widths below are the plan's estimates. The layout flow
+sets every width from the cell areas of the netlist, as the section Outline
+of *Top layout flow* describes.
 
 ==================  ============  ============  ========================================
 Block               Width (um)    Orientation   Contents
@@ -524,8 +621,10 @@ Tile outline
 The tile's cells are estimated at 2,600 um2. At 52% utilization the core
 area is 2,600 / 0.52 = 5,000 um2, and at 0.6:1 (width to height) its height
 is the square root of 5,000 / 0.6, which is 91.3 um, and its width 54.8 um.
-The tile is therefore planned at 55 um by 91 um. Synthesis will replace the
-area estimate, and the outline will be scaled to keep 52% and 0.6:1.
+The tile is therefore planned at 55 um by 91 um. Synthesis gives 2,192.5 um2,
+and about 2,370 um2 with every flop counted at the size of its scan flop.
+Snapped to the row and track grids, this gives a die of 54.0 um by 90.72 um
+(*Tile layout flow*, Results of the present netlist).
 
 Tile pins
 ---------
@@ -566,14 +665,15 @@ The eight tiles take 440 um of the row. With the columns sized to their cell
 estimates and narrow channels, the row would be about 570 um long (5.4:1).
 The scheduler column is widened to 50 um, for the matcher's dense wiring, and
 the channels to 10 um (within the limit of 12 um), which gives 630 um by 105
-um, or 6.0:1. These figures are estimates and will be reset from the
-synthesized areas.
+um, or 6.0:1. With the present netlist the layout flow gives a die of
+598.2 um by 101.25 um (5.91:1), because the scheduler column needs about
+94 um for its cells and the channels about 8 um.
 
 Top pins
 --------
 
 The pins of the top are listed below by edge. The lane pins above and below
-each tile use the tile's layers and slice order, mirrored over ``u_tile0`` to
+each tile follow the tile's slice order, mirrored over ``u_tile0`` to
 ``u_tile3``, so each lane runs straight from its pin through its buffer to
 the tile.
 
@@ -649,21 +749,25 @@ the RTL ``scan_out`` is tied low. The chain map at the pins is given in
 
 The chains follow these rules.
 
-* Clock gates are the kit's ICG cells with SE on ``scan_en``.
+* Clock gates are the kit's ICG cells with SE on ``scan_en``. This includes
+  the gates inside the scheduler, which has a ``scan_en`` port of its own for
+  them, so the gated counter, request and grant registers shift.
 * ``test_mode`` bypasses the reset synchronizers, whose flops are not
-  scanned.
+  scanned. The switched tiles take ``rst_n`` alone in test mode (section
+  4.6).
 * No chain ends on the first stage of a synchronizer.
 * The ``scan_out`` pins of ``u_tile6`` and ``u_tile7`` pass through clamps,
   so those eight chains shift out zeros while ``iso_req`` is high.
 
-The chain lengths below are estimates from the flop counts of the plan.
+The chain lengths of the present netlists are given below, from the tile and
+top layout flows.
 
 ====================  ============  ==============  ==============================
 Chains                Count         Flops each      Basis
 ====================  ============  ==============  ==============================
-Tile                  4 each        about 575       2,300 flops per tile
-Top, clk              7             about 930       6,500 flops
-Top, ring_clk         1             about 700       node, copies, baselines
+Tile                  4 each        616 or 617      2,465 scan flops per tile
+Top, clk              7             961             6,727 scan flops
+Top, ring_clk         1             653             node, copies, baselines
 ====================  ============  ==============  ==============================
 
 =======
@@ -722,24 +826,37 @@ period before routing starts.
 Cell counts
 -----------
 
-The placed total will exceed the estimate of about 210,000 cells by the
+The placed total differs from the estimate of about 210,000 cells by the
 buffers that the top needs, so cells are counted and reported by category.
 The cell ceilings (48,000 for a tile, 36,000 for the top's own logic) apply
-to synthesized logic without those buffers.
+to synthesized logic without those buffers. The synthesis of the present RTL
+at the slow corner gives the figures below.
+
+==========  ========  ==========  ===========  ==========
+Level       Cells     Registers   Area (um2)   SLVT share
+==========  ========  ==========  ===========  ==========
+xbar_tile   14,388    2,467       2,192.5      5.9%
+xbar_core   34,936    7,408       4,855.4      0.1%
+==========  ========  ==========  ===========  ==========
+
+The ``xbar_core`` figure counts the eight tile instances as one cell each.
+Its own logic is 32,762 cells, of which the scheduler takes 28,191, and
+34,928 cells with the clamps, so it is under the ceiling either way. The
+next table gives the block's cells by category.
 
 ======================  ==================  ============================================
 Category                Cells               Basis
 ======================  ==================  ============================================
-Tiles                   192,000             8 x 24,000, estimate
-Top logic               18,000              estimate
-Clamps                  2,152               2 x 1,076 switched-tile outputs
+Tiles                   115,104             8 x 14,388, synthesis
+Top logic               32,762              synthesis
+Clamps                  2,166               2 x 1,076 AND gates, the ``iso_req``
+                                            inverter and its buffers, synthesis
 Lane port buffers       16,896              8 x 2 x 1,056 lane ports
 Other port buffers      866                 all other ports but the two clocks
-``iso_req`` tree        about 140           fanout of 16 to the clamps, estimate
 Repeaters               about 1,500         pass-through and route vector buses,
                                             estimate
 Clock tree (top)        about 500           estimate
 Hold cells              up to about 8,700   one for each lane and pass-through input,
                                             estimate
-Total                   about 240,000       estimate
+Total                   about 179,000       estimate
 ======================  ==================  ============================================
