@@ -99,7 +99,9 @@ Port          Dir    Width   Description
 pt_in         in     257     pass-through input
 pt_out        out    257     ``pt_in`` of two cycles before
 scan_en       in     1       shift enable, also SE of every clock gate
-test_mode     in     1       bypasses the reset synchronizers
+test_mode     in     1       bypasses the reset synchronizers, and resets
+                             ``u_tile6`` and ``u_tile7`` from ``rst_n``
+                             alone
 scan_in       in     40      chain inputs (map in *Integration Notes*, section 8)
 scan_out      out    40      chain outputs, tied low in the RTL
 ============  =====  ======  ====================================================
@@ -309,8 +311,9 @@ since either reset does nothing. A ring reset forgets every clear, so each
 counter then reads the events since the last core reset. A write to
 ERROR_PORTS clears the bits set in ``data[15:0]``.
 
-The timing of the copies is given below in cycles of ``ring_clk`` in the
-``func`` modes.
+The copies are refreshed continuously, and one refresh takes about 3 to 5
+cycles of ``ring_clk``. The timing of the copies is given below in cycles of
+``ring_clk`` in the ``func`` modes.
 
 ====================================================  ==================
 Rule                                                  Bound
@@ -346,24 +349,40 @@ rst_n        ``req_ready``, ``gnt_valid``    ``req_ready`` rises at the latest a
              ``clk`` after the fall.         cycle counts.
              Counter reads are stale.
              ``pt_out`` keeps running.
-sw_rst_n     No new matching for planes 6    Planes 6 and 7 take matchings again
-             and 7. ``req_ready`` and the    once the tiles have left reset and
-             grants of the other planes go   the other enable terms hold.
-             on. STATUS ``[9]`` shows the
-             tile reset.
-ring_rst_n   Every word passes, with         A word sampled at one of the first
-             ``ack`` clear on words to this  two rising edges of ``ring_clk``
-             node.                           after the rise may be refused, and
-                                             every later word is acted on.
-                                             PLANE_ENABLE reads 0xFF.
+sw_rst_n     No new matching for planes 6    Planes 6 and 7 are enabled again
+             and 7. ``req_ready`` and the    as *Specification*, section 4.6
+             grants of the other planes go   gives, if the other enable terms
+             on. STATUS ``[9]`` shows the    hold.
+             tile reset once planes 6 and
+             7 have drained.
+ring_rst_n   Every word passes, with         Words sampled at the first and
+             ``ack`` clear on words to this  second rising edges of ``ring_clk``
+             node.                           after the rise are refused, because
+                                             the reset synchronizer still holds
+                                             the node. A word at the third edge
+                                             is acted on unless the rise fell
+                                             within a setup time of the first
+                                             edge, and every later word is acted
+                                             on. PLANE_ENABLE reads 0xFF.
 ===========  ==============================  ====================================
 
-A core reset drops the cells in flight. A cell whose grant was at the pins
-less than 12 cycles before the first rising edge of ``clk`` after ``rst_n``
-falls can leave with fewer than eight valid beats, or not at all, and the
-egress link layer discards such a cell. Every other cell leaves whole.
+Every tile output loads zero at the first rising edge of ``clk`` after the
+tile's synchronized reset asserts, whether ``rst_n`` or the switched-tile
+reset asserts it.
+
 ``sw_rst_n`` drops no cell, and no ``rv_load`` or granted beat reaches
-``u_tile6`` or ``u_tile7`` while its reset is asserted.
+``u_tile6`` or ``u_tile7`` while their reset is asserted.
+
+Known limitation
+----------------
+
+A core reset drops the cells in flight without counting them. A cell whose
+grant was at the pins less than 12 cycles before the first rising edge of
+``clk`` after ``rst_n`` falls can leave with fewer than eight valid beats, or
+not at all, and the egress link layer must discard such a cell. Every other
+cell leaves whole. The link layers report every queued cell again after the
+reset (section 3), but a cell that was granted has left its queue, so it is
+lost unless a higher layer recovers it.
 
 =======================
 Power-down and power-up
@@ -426,6 +445,10 @@ resource, or states that their order is free.
 | Arrival that would take a counter  | The arrival is dropped and OVERFLOWS counts  |
 | past 63                            | one. The issue and return of that cycle      |
 |                                    | still act.                                   |
++------------------------------------+----------------------------------------------+
+| Return that would take a counter   | Possible only when a link layer breaks its   |
+| past 63                            | cap. The counter saturates at 63 and nothing |
+|                                    | is counted (*Specification*, section 4.2).   |
 +------------------------------------+----------------------------------------------+
 | Ring clear and a counter increment | The increment is kept and shows in a later   |
 | in one cycle                       | read. The clear removes only what the last   |
