@@ -14,12 +14,12 @@ Block
 =====
 
 ``xbar_core`` is a hard block that contains the central scheduler and eight
-placed copies of the hardened plane ``xbar_tile``. It is planned at about 630
-um by 105 um (estimate), and the LEF gives the final outline. Lanes enter on
-the north edge above their tile and leave on the south edge below it. The
-request and grant ports sit on the north edge of the scheduler column. The
-ring, the scan ports and ``pt_in`` are on the west edge, and ``pt_out`` on
-the east edge. Planes 6 and 7 sit on the switched supply VDD_SW, and the
+placed copies of the hardened plane ``xbar_tile``. With the present netlist
+its die is 598.2 um by 101.25 um, and the LEF gives the final outline. Lanes
+enter on the north edge above their tile and leave on the south edge below
+it. The request and grant ports sit on the north edge of the scheduler
+column. The ring, the scan ports and ``pt_in`` are on the west edge, and
+``pt_out`` on the east edge. Planes 6 and 7 sit on the switched supply VDD_SW, and the
 block's outputs stay valid while VDD_SW is off.
 
 ==============
@@ -116,7 +116,11 @@ side.
 The resets may be asserted and released at any time, since the block
 synchronizes them. Their minimum lengths are given in *Specification*,
 section 2.3. ``test_mode`` bypasses the reset synchronizers, so in test the
-resets act directly. The ring master must repeat a word that comes back
+resets act directly, and ``u_tile6`` and ``u_tile7`` then follow ``rst_n``
+alone. ``test_mode`` must be held at 0 in both functional modes. The bypass
+is built from kit cells, so that the chip's timing can set ``test_mode`` to 0
+by case analysis, and the raw resets then reach only the synchronizers'
+asynchronous flops. The ring master must repeat a word that comes back
 without ``ack``, and the link layers must follow ``req_ready`` as
 *Interface*, section 3 requires.
 
@@ -147,8 +151,9 @@ Index of scan_in, scan_out    Chain                               Clock
 ============================  ==================================  ==========
 
 Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at
-100 MHz. Chains 24 to 31 belong to the switched tiles and need VDD_SW on
-and ``iso_req`` low.
+100 MHz. ``scan_en`` also drives the test enable of every clock gate, the
+scheduler's included. Chains 24 to 31 belong to the switched tiles and need
+VDD_SW on and ``iso_req`` low.
 
 ==============
 Tile placement
