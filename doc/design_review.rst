@@ -15,28 +15,32 @@ Findings
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan then
-found four more cases (S1 to S4). Every finding below was shown with a
-failing case and has been fixed in the specification. Severity is high where
-a requirement was broken and medium where a mechanism would very likely
-fail. The last column names the testbench run, or the run record, that
-covers it.
+found four more cases (S1 to S4). Rows D1 to D3 record changes and limits
+that came up during design, each with the case behind it. Every R and S
+finding was shown with a failing case and has been fixed in the
+specification. Severity is high where a requirement was broken, medium where
+a mechanism would very likely fail, and low where a rare case loses data in
+a way that the interface states. The last column names the testbench run
+(``test=`` name), synthesis report or model run that covers the row. The
+runs named were all run on the present RTL and pass, and their figures are
+given in section 2.
 
 ===  ========================================  ======  ====================================  ========================
 ID   Failing case                              Sev.    Fix                                   Covered by
 ===  ========================================  ======  ====================================  ========================
 R1   The clamp ANDed each output of            High    Each output is ANDed with the         workload (traffic on
      ``u_tile6`` and ``u_tile7`` with                  inverted ``iso_req``, from an         planes 6 and 7),
-     ``iso_req`` itself. In normal operation           inverter and tree in the south strip  power_cycle (four-state,
-     all 2,152 outputs were held at 0, losing          fed straight from the pin.            final netlist)
-     a quarter of the cells, and with the
-     rail off the unknown outputs passed
+     ``iso_req`` itself. In normal operation           inverter and tree in the south strip  power_cycle on the RTL.
+     all 2,152 outputs were held at 0, losing          fed straight from the pin.            The four-state run on
+     a quarter of the cells, and with the                                                    the final netlist is
+     rail off the unknown outputs passed                                                     not done yet.
      through.
 R2   With the frame order 0 to 7, planes 6     High    Frame order 0, 1, 2, 6, 3, 4, 5, 7.   workload and six_plane
      and 7 off left two idle cycles in a row.          The sampled report joins request      (assertion on the cycle
      A report that met them had its route              formation, grants and vector are      in which the new vector
      vector in force 14 cycles later, against          registered in the last accept, and    routes beat 0)
-     the limit of 11.                                  LEAD is 2. The latency is 10, or 11
-                                                       with six planes.
+     the limit of 11.                                  LEAD is 2. The latency is 8, or 9
+                                                       with six planes, at two iterations.
 R3   A report in the first cycle after         High    ``req_ready`` shows when reports      core_reset, ring_reset,
      ``rst_n`` rose was dropped by a port              count, and the link layers report     all_resets (scoreboard
      register still in reset. After a core             every queued cell again when it       for lost and duplicated
@@ -63,10 +67,10 @@ R6   A ring word stays one ring cycle in the   High    The ring side keeps copie
      values, clear-on-read lost counts, and a          returns the copy. Clears work by      and ``rst_n``)
      core reset changed the held data while            baseline (S3).
      it was sampled.
-R7   Port buffers (16,896), clamps, repeaters  None    No change to the limits, because the  run record of the first
-     and tree buffers put about 41,000 placed          top's ceiling applies to synthesized  synthesis (cells by
-     cells in the top against its estimate of          logic. Cells are reported by          category)
-     18,000.                                           category at each level.
+R7   Port buffers (16,896), clamps, repeaters  None    No change to the limits, because the  synthesis reports of
+     and tree buffers put about 41,000 placed          top's ceiling applies to synthesized  cells by category
+     cells in the top against its estimate of          logic. Cells are reported by          (*Specification*,
+     18,000.                                           category at each level.               section 11.2)
 S1   All planes masked, every VOQ filled,      High    Two sets of grant and accept          saturate_start and
      then all planes enabled. A matching               pointers, chosen by the parity of     workload (throughput),
      grants before the previous matching's             the matching's entry cycle, each      the reference model on
@@ -83,24 +87,90 @@ S2   Inputs 0 to 6 keep output 0 loaded and    Medium  A VOQ with 64 unmatched r
      grant pointer's 14-matching rotation, so          matched at once. The bound is stated
      it loses for as long as the load lasts.           in the specification.
 S3   A counter held 5, was read and cleared,   Medium  The ``clk`` counters run freely. A    errors (repeated clear,
-     and was cleared again. The second clear           clear stores the value last read as   clear after an old read,
-     subtracted 5 again and wrapped the                a ring-side baseline, reads return    ``rst_n`` between read
-     counter. A read before a refresh                  copy minus baseline, and ``rst_n``    and clear)
-     followed by a clear, or ``rst_n``                 zeroes baseline and last-read.
+     and was cleared again. The second clear           clear stores the value last read as   clear after an old
+     subtracted 5 again and wrapped the                a ring-side baseline, reads return    read), core_reset (read,
+     counter. A read before a refresh                  copy minus baseline, and ``rst_n``    reset, clear, read
+     followed by a clear, or ``rst_n``                 zeroes baseline and last-read.        again)
      between read and clear, did the same.
-S4   A plane 6 matching passed its last        High    ``sw_rst_n`` first disables planes 6  sw_reset, all_resets (no
-     enable test, and ``sw_rst_n`` reset               and 7 and lets their cells drain,     lost or truncated cell)
+S4   A plane 6 matching passed its last        High    ``sw_rst_n`` first disables planes 6  sw_reset (no lost or
+     enable test, and ``sw_rst_n`` reset               and 7 and lets their cells drain,     truncated cell)
      ``u_tile6`` in the cycle of its grants.           then resets the tiles. The drain is
      The granted beats then entered a tile in          included in the reset's minimum
      reset, ``req_ready`` stayed high so the           length.
      cells were never reported again, and a
      cell already crossing the tile left
      short.
+D1   At three iterations the top's own logic   High    ``ITERATIONS`` is 2. The scheduler    synthesis reports of
+     synthesized to about 40,800 cells                 synthesizes to 28,191 cells and the   both levels, workload,
+     (scheduler 33,806) against the ceiling            top's own logic to 32,762 (34,928     six_plane and starvation
+     of 36,000.                                        with the clamps). Throughput and      at two iterations
+                                                       latency still meet their targets.
+D2   ISOLATION_LOSSES counted the cells        Medium  The window is 14 grant cycles, and a  power_cycle (``iso_req``
+     granted to planes 6 and 7 in the 12               count above 63 is carried into the    timed so that a grant to
+     grant cycles up to the first cycle of             next cycle, so a full window of 64    plane 6 falls at the
+     the synchronized ``iso_req``. The clamps          cells is counted whole.               edge of the window)
+     act on the raw pin up to two cycles
+     earlier, so a cell granted 12 or 13
+     cycles before that cycle lost its last
+     beats without being counted.
+D3   A core reset in mid-traffic cuts the      Low     None. The lanes have no ready         core_reset, all_resets
+     cells granted in the last 12 cycles               signal, and a granted cell has left   (only cells whose beats
+     before it. They leave short or not at             its link layer's queue, so only a     met the reset are lost,
+     all, and no counter records them.                 replay buffer there could keep it.    none is duplicated)
+                                                       The loss is stated as a known
+                                                       limitation in *Interface*, section
+                                                       7.1.
 ===  ========================================  ======  ====================================  ========================
 
-=========================
+=======
+Results
+=======
+
+The figures behind rows S1, S2 and D1 are given in the next table. The S1
+and S2 cases were reviewed against the plan at three iterations, so the model
+figures are given at both three and two iterations. The model figures come
+from the named workloads of its runner, and the testbench figures from the
+``test=`` runs.
+
++----------------------------------------+------------------------------+------------------------------+
+| Run                                    | Before the fix               | After the fix                |
++========================================+==============================+==============================+
+| S1, model, saturated start, matches    | one pointer set: 10.5 at     | two sets: 16.0 at three and  |
+| per cycle over the second half of 600  | three iterations, 9.5 at two | at two iterations            |
+| cycles                                 |                              |                              |
++----------------------------------------+------------------------------+------------------------------+
+| S1, model, peak load after 24,000      | one set: 13.5 cells per      | two sets: 98.6% of the peak  |
+| cycles of warm-up                      | cycle (5,875 Gb/s) at three  | at three iterations, 99.3%   |
+|                                        | iterations, 11.5 (5,005      | at two                       |
+|                                        | Gb/s) at two                 |                              |
++----------------------------------------+------------------------------+------------------------------+
+| S1, testbench, saturate_start          |                              | 99.4% of the peak at two     |
+|                                        |                              | iterations                   |
++----------------------------------------+------------------------------+------------------------------+
+| S2, model, single cell against as many | token off: never granted     | token on: granted within 455 |
+| deep VOQs on its output as a request's | within 2,000 cycles in 5 of  | cycles (three iterations)    |
+| trip takes cycles, every phase         | 7 phases (three iterations), | and 325 cycles (two)         |
+|                                        | in 3 of 5 phases (two)       |                              |
++----------------------------------------+------------------------------+------------------------------+
+| S2, testbench, starvation              |                              | longest wait 340 cycles      |
+|                                        |                              | against the bound of 4,416   |
++----------------------------------------+------------------------------+------------------------------+
+| D1, synthesis, top's own logic         | about 40,800 cells at three  | 32,762 cells at two          |
+|                                        | iterations                   | iterations, 34,928 with the  |
+|                                        |                              | clamps                       |
++----------------------------------------+------------------------------+------------------------------+
+| D1, throughput at two iterations       |                              | model 6,722 Gb/s, testbench  |
+|                                        |                              | workload 6,713 Gb/s, against |
+|                                        |                              | 6,615 Gb/s                   |
++----------------------------------------+------------------------------+------------------------------+
+
+In the power_cycle run the isolation raised while plane 6 was still enabled
+counted 45 cells in ISOLATION_LOSSES, and the testbench saw the same 45
+cells cut at the lane outputs.
+
+=======================
 Checked and found sound
-=========================
+=======================
 
 The reviews also checked the following and found them sound: VOQ
 reservations (a counter and its requests in flight stay within 63), the
