@@ -183,8 +183,8 @@ multiplexer. A synthesized glitch-free multiplexer keeps a consensus term
 through the raw reset, and case analysis on ``test_mode`` = 0 would then
 leave a path from the pin to the whole reset tree in the functional modes.
 
-Each reset acts alone as the next table describes. The minimum low time is the length
-for which the pin must be held low.
+Each reset acts alone as the next table describes. The minimum low time is
+the length for which the pin must be held low.
 
 ===========  =========  ==============================================  ==================
 Reset        Domain     Action when asserted alone                      Minimum low time
