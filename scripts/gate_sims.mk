@@ -1,0 +1,100 @@
+# ==============================================================================
+# gate_sims.mk
+# Gate-level checks on the netlists of both levels
+# ==============================================================================
+
+GATE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(GATE_ROOT)/tools/gate_sims.mk
+
+GATE_DIR     = $(or $(BUILD),build)/gatesim
+GATE_SCRIPTS = $(GATE_ROOT)/scripts/gate_sims
+GATE_MODELS  = $(GATE_DIR)/models/models.txt
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+GATE_FLOW_TILE    = $(or $(BUILD),build)/flow/xbar_tile/results/asap7/xbar_tile/base
+GATE_FLOW_CORE    = $(or $(BUILD),build)/flow_core/results/asap7/xbar_core/base
+GATE_TILE_SYNTH  ?= $(or $(BUILD),build)/synth/xbar_tile/synth.v
+GATE_TILE_FINAL  ?= $(GATE_FLOW_TILE)/6_final.v
+GATE_CORE_SYNTH  ?= $(or $(BUILD),build)/synth/xbar_core/synth.v
+
+# The top's layout netlist is its final one. Until the top is routed, give
+# GATE_CORE_STAGE=place to take the stitched netlist of its placed database.
+GATE_CORE_STAGE  ?= final
+GATE_CORE_LAYOUT  = $(GATE_CORE_LAYOUT_$(GATE_CORE_STAGE))
+GATE_CORE_LAYOUT_final = $(GATE_FLOW_CORE)/6_final.v
+GATE_CORE_LAYOUT_place = $(GATE_DIR)/netlists/xbar_core_place.v
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+GATE_SHIFT_PERIOD := 10
+GATE_TILE_CHAINS  := 4
+GATE_CORE_CHAINS  := 40
+
+GATE_SHIFT_TILE = --clock clk --hold rst_n=1 --hold test_mode=1 --hold scan_en=1
+GATE_SHIFT_CORE = --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 --hold sw_rst_n=1 \
+                  --hold iso_req=0 --hold test_mode=1 --hold scan_en=1 --through 'u_clamp*'
+
+# A chain link stuck at 0, which the scan check must find
+GATE_FAULT_SCAN  := 'u_tile3/g_lane_in[0].u_lane_in.data[44]$$_DFF_P_/SI=0'
+
+.PHONY: gate-tests gate-models gate-sims gate-scan-tile gate-scan-core gate-faults gate-fault-scan
+
+gate-sims: gate-scan-tile gate-scan-core
+
+gate-faults: gate-fault-scan
+
+# The netlist reader, chain tracer and verdicts on small made-up inputs
+gate-tests:
+	$(PYTHON) -m unittest discover -s $(GATE_ROOT)/tests/cases -p 'gate_*.py'
+
+# ------------------------------------------------------------------------------
+# Cell models and layout netlists
+# ------------------------------------------------------------------------------
+
+gate-models: $(GATE_MODELS)
+
+$(GATE_MODELS): $(GATE_SCRIPTS)/cell_models.py
+	$(PYTHON) $(GATE_SCRIPTS)/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+	    $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --out $(@D)
+
+$(GATE_CORE_LAYOUT_place): $(GATE_FLOW_CORE)/3_place.odb $(GATE_SCRIPTS)/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call gate_db_netlist,$(abspath $<),$(abspath $@))
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# gate_scan NAME,NETLISTS,TOP,CHAINS,SETTINGS: traces, shifts and compares
+define gate_scan
+	$(PYTHON) $(GATE_SCRIPTS)/scan_shift.py prepare $(addprefix --netlist ,$(2)) --top $(3) \
+	    --models $(GATE_MODELS) --chains $(4) --period $(GATE_SHIFT_PERIOD) $(5) --out $(GATE_DIR)/$(1)
+	$(call gate_sim,$(GATE_DIR)/$(1),sim.log)
+	$(PYTHON) $(GATE_SCRIPTS)/scan_shift.py check --out $(GATE_DIR)/$(1) | tee $(GATE_DIR)/$(1)/report.txt
+endef
+
+gate-scan-tile: $(GATE_MODELS)
+	$(call gate_scan,scan-tile,$(GATE_TILE_FINAL),xbar_tile,$(GATE_TILE_CHAINS),$(GATE_SHIFT_TILE))
+
+# Each tile is its final netlist
+gate-scan-core: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$(GATE_CORE_LAYOUT_place))
+	$(call gate_scan,scan-core,$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL),xbar_core,$(GATE_CORE_CHAINS),$(GATE_SHIFT_CORE))
+
+# ------------------------------------------------------------------------------
+# Faults each check must find
+# ------------------------------------------------------------------------------
+
+gate-fault-scan: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$(GATE_CORE_LAYOUT_place))
+	$(PYTHON) $(GATE_SCRIPTS)/scan_shift.py prepare $(addprefix --netlist ,$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL)) \
+	    --top xbar_core --models $(GATE_MODELS) --chains $(GATE_CORE_CHAINS) --period $(GATE_SHIFT_PERIOD) \
+	    $(GATE_SHIFT_CORE) --force $(GATE_FAULT_SCAN) --out $(GATE_DIR)/fault-scan
+	$(call gate_sim,$(GATE_DIR)/fault-scan,sim.log)
+	! $(PYTHON) $(GATE_SCRIPTS)/scan_shift.py check --out $(GATE_DIR)/fault-scan > $(GATE_DIR)/fault-scan/report.txt
+	grep -E '^ +1[2-5]  u_tile3[.][0-3] .*FAIL$$' $(GATE_DIR)/fault-scan/report.txt
+	grep -q '^SCAN SHIFT FAIL 1 of' $(GATE_DIR)/fault-scan/report.txt
