@@ -31,6 +31,8 @@ GATE_CORE_LAYOUT_place = $(GATE_DIR)/netlists/xbar_core_place.v
 # Settings
 # ------------------------------------------------------------------------------
 
+GATE_CLK_PERIOD   := 1.176
+GATE_RING_PERIOD  := 10
 GATE_SHIFT_PERIOD := 10
 GATE_TILE_CHAINS  := 4
 GATE_CORE_CHAINS  := 40
@@ -39,14 +41,29 @@ GATE_SHIFT_TILE = --clock clk --hold rst_n=1 --hold test_mode=1 --hold scan_en=1
 GATE_SHIFT_CORE = --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 --hold sw_rst_n=1 \
                   --hold iso_req=0 --hold test_mode=1 --hold scan_en=1 --through 'u_clamp*'
 
-# A chain link stuck at 0, which the scan check must find
+# Resets held low for their minimum lengths, every input known
+GATE_RESET_TILE = --clock clk=$(GATE_CLK_PERIOD) --reset rst_n:48:clk \
+                  --hold test_mode=0 --hold scan_en=0 \
+                  --check lane_out_valid --check par_err
+GATE_RESET_CORE = --clock clk=$(GATE_CLK_PERIOD) --clock ring_clk=$(GATE_RING_PERIOD) \
+                  --reset rst_n:48:clk --reset rst_n:4:ring_clk --reset ring_rst_n:4:ring_clk \
+                  --reset sw_rst_n:64:clk --hold iso_req=0 --hold test_mode=0 --hold scan_en=0 \
+                  --input-clock 'ring_in_*=ring_clk' \
+                  --check req_ready --check gnt_valid --check gnt_plane --check 'lane_out_valid_p*' \
+                  --check 'lane_out_par_p*' --check ring_out_valid@ring_clk --check ring_out_ack@ring_clk
+
+# Faults that each check must find: a chain link stuck at 0 and an unknown
+# left on a route vector register
 GATE_FAULT_SCAN  := 'u_tile3/g_lane_in[0].u_lane_in.data[44]$$_DFF_P_/SI=0'
+GATE_FAULT_RESET := 'u_route_vector.select[17]$$_SDFF_PP0_/QN=x'
 
-.PHONY: gate-tests gate-models gate-sims gate-scan-tile gate-scan-core gate-faults gate-fault-scan
+.PHONY: gate-tests gate-models gate-sims gate-scan-tile gate-scan-core gate-reset-tile-synth gate-reset-tile-final \
+        gate-reset-core-synth gate-reset-core-layout gate-faults gate-fault-scan gate-fault-reset
 
-gate-sims: gate-scan-tile gate-scan-core
+gate-sims: gate-scan-tile gate-scan-core gate-reset-tile-synth gate-reset-tile-final gate-reset-core-synth \
+           gate-reset-core-layout
 
-gate-faults: gate-fault-scan
+gate-faults: gate-fault-scan gate-fault-reset
 
 # The netlist reader, chain tracer and verdicts on small made-up inputs
 gate-tests:
@@ -87,6 +104,31 @@ gate-scan-core: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$(GATE_CO
 	$(call gate_scan,scan-core,$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL),xbar_core,$(GATE_CORE_CHAINS),$(GATE_SHIFT_CORE))
 
 # ------------------------------------------------------------------------------
+# Reset in four states
+# ------------------------------------------------------------------------------
+
+# gate_reset NAME,NETLISTS,TOP,SETTINGS
+define gate_reset
+	$(PYTHON) $(GATE_SCRIPTS)/reset_check.py prepare $(addprefix --netlist ,$(2)) --top $(3) \
+	    --models $(GATE_MODELS) $(4) --out $(GATE_DIR)/$(1)
+	$(call gate_sim,$(GATE_DIR)/$(1),sim.log)
+	$(PYTHON) $(GATE_SCRIPTS)/reset_check.py check --out $(GATE_DIR)/$(1)
+endef
+
+gate-reset-tile-synth: $(GATE_MODELS)
+	$(call gate_reset,reset-tile-synth,$(GATE_TILE_SYNTH),xbar_tile,$(GATE_RESET_TILE))
+
+gate-reset-tile-final: $(GATE_MODELS)
+	$(call gate_reset,reset-tile-final,$(GATE_TILE_FINAL),xbar_tile,$(GATE_RESET_TILE))
+
+# The top's netlist of each stage runs with the tiles of the same stage
+gate-reset-core-synth: $(GATE_MODELS)
+	$(call gate_reset,reset-core-synth,$(GATE_CORE_SYNTH) $(GATE_TILE_SYNTH),xbar_core,$(GATE_RESET_CORE))
+
+gate-reset-core-layout: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$(GATE_CORE_LAYOUT_place))
+	$(call gate_reset,reset-core-$(GATE_CORE_STAGE),$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL),xbar_core,$(GATE_RESET_CORE))
+
+# ------------------------------------------------------------------------------
 # Faults each check must find
 # ------------------------------------------------------------------------------
 
@@ -98,3 +140,10 @@ gate-fault-scan: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$(GATE_C
 	! $(PYTHON) $(GATE_SCRIPTS)/scan_shift.py check --out $(GATE_DIR)/fault-scan > $(GATE_DIR)/fault-scan/report.txt
 	grep -E '^ +1[2-5]  u_tile3[.][0-3] .*FAIL$$' $(GATE_DIR)/fault-scan/report.txt
 	grep -q '^SCAN SHIFT FAIL 1 of' $(GATE_DIR)/fault-scan/report.txt
+
+gate-fault-reset: $(GATE_MODELS)
+	$(PYTHON) $(GATE_SCRIPTS)/reset_check.py prepare --netlist $(GATE_TILE_FINAL) --top xbar_tile \
+	    --models $(GATE_MODELS) $(GATE_RESET_TILE) --force $(GATE_FAULT_RESET) --out $(GATE_DIR)/fault-reset
+	$(call gate_sim,$(GATE_DIR)/fault-reset,sim.log)
+	! $(PYTHON) $(GATE_SCRIPTS)/reset_check.py check --out $(GATE_DIR)/fault-reset
+	grep -q 'GATE FAIL [1-9][0-9]* unknown samples' $(GATE_DIR)/fault-reset/sim.log
