@@ -46,6 +46,8 @@ if {$xbar_mode eq "func_sw_off"} {
 if {$xbar_mode eq "shift"} {
     # Chains shift and test_mode hands the resets to the pins
     set_case_analysis 1 [get_ports {scan_en test_mode}]
+    # Test runs with every plane powered and isolation off, so the clamps pass
+    set_case_analysis 0 [get_ports iso_req]
 }
 
 # ------------------------------------------------------------------------------
@@ -127,20 +129,26 @@ set core_scan_outputs [get_ports $core_scan_outputs]
 set ring_scan_input   [get_ports {scan_in[39]}]
 set ring_scan_output  [get_ports {scan_out[39]}]
 
-# Outside shift the scan ports keep the 40% share of the period that shift
-# gives them, so that the flow builds the shift paths at the functional clock.
+# Shift runs at 10 ns. The flow mode gives the scan ports the whole
+# functional period instead of a share of it, because the 470 ps share leaves
+# less than the tile's own way from scan_in to its first flop after the wire
+# from the west edge to u_tile7. The whole period still keeps those wires
+# buffered and is tighter than shift.
 if {$xbar_mode eq "shift"} {
     set scan_budget 4000
+} elseif {$xbar_mode eq "flow"} {
+    set scan_budget 0
 } else {
     set scan_budget 470
 }
 
 # test_mode is set before a test starts and never moves with the clocks
-# running, so the flow gives it the whole period.
+# running, and every sign-off mode holds it by case analysis. The flow times
+# only its hold paths, because its setup paths end on the tiles' reset pins
+# behind the synchronizer bypass.
 if {$xbar_mode eq "flow"} {
     set_input_delay {*}$clk_reference -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$clk_reference -min 0            [get_ports scan_en]
-    set_input_delay {*}$clk_reference -max 0            [get_ports test_mode]
     set_input_delay {*}$clk_reference -min 0            [get_ports test_mode]
 }
 
@@ -152,6 +160,18 @@ set_input_delay  {*}$ring_reference -max 4000         $ring_scan_input
 set_input_delay  {*}$ring_reference -min 0            $ring_scan_input
 set_output_delay {*}$ring_reference -max 4000         $ring_scan_output
 set_output_delay {*}$ring_reference -min 0            $ring_scan_output
+
+# The functional modes hold scan_en at 0. The placement check proves both
+# chain ends on the netlist, and hold stays timed on both.
+if {$xbar_mode in {func func_sw_off}} {
+    # Every load of a clk scan input is the scan data pin of a chain's first
+    # flop, in the top or inside a tile, whose scan enable is scan_en, so it
+    # is never captured. The tile's timing view carries no such condition.
+    set_false_path -setup -from $core_scan_inputs
+    # A scan output carries a chain's last flop, which the tester reads only
+    # while shifting
+    set_false_path -setup -to $core_scan_outputs
+}
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
@@ -167,14 +187,17 @@ set_false_path -hold -from $reset_inputs
 
 # iso_req has no clock. Its synchronizer for the scheduler gets the reset bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports iso_req]
-# The clamps below planes 6 and 7 act on iso_req without a register. The power
-# controller waits 16 cycles before cutting the rail, so 2000 ps to the clamped
-# ports, their 470 ps budget included, is ample and still keeps the tree short.
-set clamped_outputs {lane_out_*_p6* lane_out_*_p7*}
-for {set chain 24} {$chain < 32} {incr chain} {
-    lappend clamped_outputs "scan_out\[$chain\]"
-}
-set_max_delay 2000 -ignore_clock_latency -from [get_ports iso_req] -to [get_ports $clamped_outputs]
+set clamps [get_pins {u_clamp6.g_bit*.u_and/Y u_clamp7.g_bit*.u_and/Y}]
+
+# The clamps below planes 6 and 7 act on iso_req without a register, on their
+# way to the lane and scan ports and to the error counters' parity registers.
+# The power controller raises iso_req only after both planes have drained, so
+# every clamped output is already zero and no clamp changes its value, and it
+# cuts the rail at least 16 cycles (18.8 ns) later. 2000 ps, port budgets
+# included, puts the clamps in force within the two cycles of the scheduler's
+# synchronizer, which the isolation loss count assumes, and far ahead of the
+# cut.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports iso_req] -through $clamps
 # Isolation is asynchronous at the pin, so no hold relation exists there
 set_false_path -hold -from [get_ports iso_req]
 
