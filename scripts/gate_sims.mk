@@ -36,6 +36,7 @@ GATE_RING_PERIOD  := 10
 GATE_SHIFT_PERIOD := 10
 GATE_TILE_CHAINS  := 4
 GATE_CORE_CHAINS  := 40
+GATE_SWITCHED     := u_tile6 u_tile7
 
 GATE_SHIFT_TILE = --clock clk --hold rst_n=1 --hold test_mode=1 --hold scan_en=1
 GATE_SHIFT_CORE = --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 --hold sw_rst_n=1 \
@@ -52,18 +53,25 @@ GATE_RESET_CORE = --clock clk=$(GATE_CLK_PERIOD) --clock ring_clk=$(GATE_RING_PE
                   --check req_ready --check gnt_valid --check gnt_plane --check 'lane_out_valid_p*' \
                   --check 'lane_out_par_p*' --check ring_out_valid@ring_clk --check ring_out_ack@ring_clk
 
-# Faults that each check must find: a chain link stuck at 0 and an unknown
-# left on a route vector register
+GATE_POWER = --top xbar_core $(addprefix --switched ,$(GATE_SWITCHED)) --clock clk
+
+# Faults that each check must find: a chain link stuck at 0, an unknown left
+# on a route vector register, the isolation enable of a branch of clamps held
+# open (the force reaches the whole net behind the clamp's pin), and iso_req
+# lost in its synchronizer
 GATE_FAULT_SCAN  := 'u_tile3/g_lane_in[0].u_lane_in.data[44]$$_DFF_P_/SI=0'
 GATE_FAULT_RESET := 'u_route_vector.select[17]$$_SDFF_PP0_/QN=x'
+GATE_FAULT_CLAMP := 'u_clamp6.g_bit[1060].u_and/B=1'
+GATE_FAULT_GRANT := 'u_sync_iso.synced$$_DFF_P_/D=0'
 
 .PHONY: gate-tests gate-models gate-sims gate-scan-tile gate-scan-core gate-reset-tile-synth gate-reset-tile-final \
-        gate-reset-core-synth gate-reset-core-layout gate-faults gate-fault-scan gate-fault-reset
+        gate-reset-core-synth gate-reset-core-layout gate-power-core-synth gate-power-core-layout \
+        gate-faults gate-fault-scan gate-fault-reset gate-fault-power
 
 gate-sims: gate-scan-tile gate-scan-core gate-reset-tile-synth gate-reset-tile-final gate-reset-core-synth \
-           gate-reset-core-layout
+           gate-reset-core-layout gate-power-core-layout
 
-gate-faults: gate-fault-scan gate-fault-reset
+gate-faults: gate-fault-scan gate-fault-reset gate-fault-power
 
 # The netlist reader, chain tracer and verdicts on small made-up inputs
 gate-tests:
@@ -129,6 +137,26 @@ gate-reset-core-layout: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$
 	$(call gate_reset,reset-core-$(GATE_CORE_STAGE),$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL),xbar_core,$(GATE_RESET_CORE))
 
 # ------------------------------------------------------------------------------
+# Power cycle of planes 6 and 7
+# ------------------------------------------------------------------------------
+
+# gate_power NAME,NETLISTS,SETTINGS: both scenarios on one bench
+define gate_power
+	$(PYTHON) $(GATE_SCRIPTS)/power_cycle.py prepare $(addprefix --netlist ,$(2)) --models $(GATE_MODELS) \
+	    $(GATE_POWER) $(3) --out $(GATE_DIR)/$(1)
+	$(call gate_sim,$(GATE_DIR)/$(1),ordered.log,+scenario=ordered)
+	$(call gate_sim,$(GATE_DIR)/$(1),early.log,+scenario=early)
+	$(PYTHON) $(GATE_SCRIPTS)/power_cycle.py check --out $(GATE_DIR)/$(1) --log ordered.log --log early.log
+endef
+
+# The tiles are their final netlists, which the forces need
+gate-power-core-synth: $(GATE_MODELS)
+	$(call gate_power,power-core-synth,$(GATE_CORE_SYNTH) $(GATE_TILE_FINAL))
+
+gate-power-core-layout: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$(GATE_CORE_LAYOUT_place))
+	$(call gate_power,power-core-$(GATE_CORE_STAGE),$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL))
+
+# ------------------------------------------------------------------------------
 # Faults each check must find
 # ------------------------------------------------------------------------------
 
@@ -147,3 +175,15 @@ gate-fault-reset: $(GATE_MODELS)
 	$(call gate_sim,$(GATE_DIR)/fault-reset,sim.log)
 	! $(PYTHON) $(GATE_SCRIPTS)/reset_check.py check --out $(GATE_DIR)/fault-reset
 	grep -q 'GATE FAIL [1-9][0-9]* unknown samples' $(GATE_DIR)/fault-reset/sim.log
+
+gate-fault-power: $(GATE_MODELS)
+	$(PYTHON) $(GATE_SCRIPTS)/power_cycle.py prepare $(addprefix --netlist ,$(GATE_CORE_SYNTH) $(GATE_TILE_FINAL)) \
+	    --models $(GATE_MODELS) $(GATE_POWER) --force $(GATE_FAULT_CLAMP) --out $(GATE_DIR)/fault-clamp
+	$(call gate_sim,$(GATE_DIR)/fault-clamp,ordered.log,+scenario=ordered)
+	! $(PYTHON) $(GATE_SCRIPTS)/power_cycle.py check --out $(GATE_DIR)/fault-clamp --log ordered.log
+	grep -q 'unknown block outputs:.* lane_out_valid_p6' $(GATE_DIR)/fault-clamp/ordered.log
+	$(PYTHON) $(GATE_SCRIPTS)/power_cycle.py prepare $(addprefix --netlist ,$(GATE_CORE_SYNTH) $(GATE_TILE_FINAL)) \
+	    --models $(GATE_MODELS) $(GATE_POWER) --force $(GATE_FAULT_GRANT) --out $(GATE_DIR)/fault-grant
+	$(call gate_sim,$(GATE_DIR)/fault-grant,early.log,+scenario=early)
+	! $(PYTHON) $(GATE_SCRIPTS)/power_cycle.py check --out $(GATE_DIR)/fault-grant --log early.log
+	grep -q 'grant to plane [67] for port [0-9]* while it is isolated' $(GATE_DIR)/fault-grant/early.log
