@@ -17,8 +17,8 @@ each corner in a session of its own. The picture shows the routed tile.
 1 Runs
 ======
 
-Two whole sign-off runs were made on the tile, with a partial run between
-them. The runs are listed below.
+Three whole sign-off runs were made on the tile, with a partial run after
+the first. The runs are listed below.
 
 ======  ==================================  ==========  =========================
 Run     Layout                              Time        Verdict
@@ -30,6 +30,8 @@ Run     Layout                              Time        Verdict
         the layout with 6 strap pairs
 3       netlist of 14,388 cells, 6 strap    31 min      FAIL: coverage, record
         pairs
+4       the same, with both items in the    24 min      OPEN: coverage, record
+        pending list
 ======  ==================================  ==========  =========================
 
 The tile's layout flow takes about 4 minutes on 8 threads from the netlist to
@@ -139,7 +141,8 @@ cycles), while the same run passed in the bench check after 5,730 cycles. The
 run starts every flop at a random value, which the coverage build and the
 bench build need not draw alike. The cause is not known.
 ``record`` has no row for the tile, since the figures are recorded from an
-accepted run. Both stand in the pending list.
+accepted run. Both stand in the pending list, and the fourth run gave SIGNOFF
+OPEN with the same figures.
 
 The flow's own drop analysis uses a vectorless activity and reads 0.30% and
 0.34%, against the 0.39% and 0.42% of sign-off, which uses the workload. The
