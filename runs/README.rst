@@ -1,0 +1,63 @@
+==============================================================================
+Run table
+==============================================================================
+
+Every run that decided something is listed below, failed ones too. Slack is
+at the slow corner for setup and at the fast corner for hold, in the mode
+named, with 5% OCV and the specified uncertainty. Overflow is that of the
+last global route. DRC counts the markers that sign-off judges. Area is
+standard-cell area without fill and taps. A record of the run, where there is
+one, is named in the last column.
+
+1 Tile (``xbar_tile``)
+======================
+
+The runs of the tile are listed in order.
+
+===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
+No.  Commit      Stage reached          WNS (ps)   TNS    Hold (ps)  Overflow    DRC    Area (um2)  Result and record
+===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
+T1   f0a1328     trial synthesis        +17 est.   0      n/a        n/a         n/a    1,892       15,681 cells, no register removed
+T2   ea16f5c     placement, density     -3.2       n/a    n/a        n/a         130    n/a         130 router faults in a band across the
+                 0.62                                                                               middle
+T3   ea16f5c     routed, density 0.53   +9.7       0      -11.8      not kept    0      3,689       hold repaired at the slow corner only;
+                                                                                                    density 0.53 chosen (Tile layout flow)
+T4   ba26da9     sign-off run 1         +41.2      0      +9.3       117 edges   0      3,093       FAIL: ir 1.00/1.11%, reset crossing,
+                                                                                                    six-plane bench
+                                                                                                    (First sign-off of the crossbar tile)
+T5   0db5bed     sign-off run 3         +41.7      0      +10.1      774 edges   0      3,073       FAIL: coverage, record; ir 0.39/0.42%
+T6   7e83eef     sign-off run 4         +41.7      0      +10.1      774 edges   0      3,073       OPEN: coverage, record
+===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
+
+2 Top (``xbar_core``)
+=====================
+
+The runs of the top are listed in order. The top has not been routed.
+
+===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
+No.  Commit      Stage reached          WNS (ps)             TNS (ns)    Hold   Overflow   DRC         Area   Result and record
+===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
+C1   ec4d050     trial synthesis,       +6 (scheduler)       0           n/a    n/a        n/a         5,467  40,892 cells against the 36,000 ceiling,
+                 three iterations                                                                             so ITERATIONS = 2 (a02f1b7)
+C2   b129f51     trial synthesis,       +10                  0           n/a    n/a        n/a         4,905  35,392 cells with 2,165 clamps
+                 two iterations
+C3   870f0c9     placement              func -349,           func -9.0   n/a    82 tracks  n/a         n/a    scan ports given 470 ps in the flow
+                                        flow -400,                                                            mode, func setup on scan_in, iso_req
+                                        shift -3,235                                                          bounds (Top layout flow)
+C4   fc4bd39     placement              func +27, flow +26,  0           n/a    n/a        n/a         n/a    constraints fixed, each with its reason
+                                        shift +254
+===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
+
+3 Behaviour
+===========
+
+The runs that decided the architecture's open parameters are listed below.
+
+=====================================  ==========================  ==============================================
+Run                                    Figure                      Decision
+=====================================  ==========================  ==============================================
+Reference model, peak, two iterations  6,722 Gb/s from cycle 6000  two iterations meet the 6,615 Gb/s goal
+Reference model, one pointer set       10.5 matches a cycle        two pointer sets (Design review, second review)
+Bench test=workload (724f38e)          6,713 Gb/s                  goal met in the RTL
+Bench test=starvation                  longest wait 340 cycles     starvation token kept, bound 4,416 cycles
+=====================================  ==========================  ==============================================
