@@ -33,6 +33,9 @@ export CORE_SDC     := $(CURDIR)/constraints/xbar_core.sdc
 
 -include flow/flow.mk
 
+# The project's own gate-level checks
+include scripts/gate_sims.mk
+
 # What the flow hands back. TILE_PLACE_TARGET runs the tile through global
 # placement and leaves the stitched netlist and the placed DEF.
 TILE_PLACE_TARGET   ?= tile-place-gp
