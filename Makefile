@@ -36,6 +36,11 @@ export CORE_SDC     := $(CURDIR)/constraints/xbar_core.sdc
 # The project's own gate-level checks
 include scripts/gate_sims.mk
 
+# The top's layout flow places this netlist around the tile's views
+FC_NETLIST := $(CORE_NETLIST)
+FC_SDC     := $(CORE_SDC)
+include flow/core/core.mk
+
 # What the flow hands back. TILE_PLACE_TARGET runs the tile through global
 # placement and leaves the stitched netlist and the placed DEF.
 TILE_PLACE_TARGET   ?= tile-place-gp

@@ -18,7 +18,6 @@ export CORNER              = WC
 
 # ---- Floorplan -------------------------------------------------------------------
 include $(FC_FLOORPLAN_MK)
-export MAKE_TRACKS         = $(FC_DIR)/tracks.tcl
 export FOOTPRINT_TCL       = $(FC_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FC_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FC_DIR)/macros.tcl

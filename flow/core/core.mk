@@ -10,6 +10,8 @@ FC_NETLIST  ?= $(FC_ROOT)/build/synth/xbar_core/synth.v
 FC_SDC      ?= $(FC_ROOT)/constraints/xbar_core.sdc
 FC_TILE_LEF ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile.lef
 FC_TILE_LIB ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_slow.lib
+FC_TILE_FAST_LIB ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_fast.lib
+FC_TILE_GDS ?= $(FC_ROOT)/build/flow/xbar_tile/results/asap7/xbar_tile/base/6_final.gds
 FC_CORES    ?= 4
 FC_VIEWER   ?= $(shell command -v openroad)
 PYTHON      ?= python3
@@ -76,8 +78,12 @@ FC_POWER     := $(FC_WORK)/power
 FC_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 FC_CELL_LEFS := $(foreach vt,L R SL,$(FC_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# The platform sets the track script unconditionally, so the top's own is
+# given on the command line. Without it the M4 and M5 tracks kept the kit's
+# phase, and the router found no access to any of the tiles' control pins.
 FC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FC_ROOT)/flow/core/config.mk \
+  MAKE_TRACKS=$(FC_ROOT)/flow/core/tracks.tcl \
   WORK_HOME=$(FC_WORK) \
   NUM_CORES=$(FC_CORES) \
   OPENROAD_EXE=$(FC_ROUTER_EXE) \
@@ -88,6 +94,8 @@ FC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FC_SDC=$(FC_SDC) \
   FC_TILE_LEF=$(FC_TILE_VIEWS)/xbar_tile.lef \
   FC_TILE_LIB=$(FC_TILE_VIEWS)/xbar_tile.lib \
+  FC_TILE_FAST_LIB=$(FC_TILE_VIEWS)/xbar_tile_fast.lib \
+  FC_TILE_GDS=$(FC_TILE_VIEWS)/xbar_tile.gds \
   FC_FLOORPLAN_MK=$(FC_FLOORPLAN)/floorplan.mk \
   FC_FLOORPLAN_TCL=$(FC_FLOORPLAN)/floorplan.tcl \
   FC_POWER_DIR=$(FC_POWER) \
@@ -133,15 +141,25 @@ FC_SETTINGS := $(FC_ROUTER_EXE) $(FC_CORES) $(FC_DONT_USE) $(FC_SWITCHED_TILES) 
 
 # ---- Tile views ----------------------------------------------------------------------
 # The flow works on its own copy of the tile's views, so that a rebuild of the
-# tile in the middle of a run cannot change the top under it.
+# tile in the middle of a run cannot change the top under it. The views are
+# not built from here, because that would start the tile's whole flow.
 FC_TILE_VIEWS := $(FC_WORK)/tile
 
-$(eval $(call fc_stamp,$(FC_STAMPS)/tile.sha,$(FC_TILE_LEF) $(FC_TILE_LIB),$(FC_SETTINGS)))
+.PHONY: fc-tile-views
+fc-tile-views:
+	@for view in $(FC_TILE_LEF) $(FC_TILE_LIB) $(FC_TILE_FAST_LIB) $(FC_TILE_GDS); do \
+	  test -f $$view || { echo "core flow: $$view is missing, run make tile-abstract tile-views"; exit 1; }; \
+	done
+
+$(eval $(call fc_stamp,$(FC_STAMPS)/tile.sha,\
+  $(FC_TILE_LEF) $(FC_TILE_LIB) $(FC_TILE_FAST_LIB) $(FC_TILE_GDS),$(FC_SETTINGS),fc-tile-views))
 
 $(FC_STAMPS)/tile.done: $(FC_STAMPS)/tile.sha
 	@mkdir -p $(FC_TILE_VIEWS)
 	cp $(FC_TILE_LEF) $(FC_TILE_VIEWS)/xbar_tile.lef
 	cp $(FC_TILE_LIB) $(FC_TILE_VIEWS)/xbar_tile.lib
+	cp $(FC_TILE_FAST_LIB) $(FC_TILE_VIEWS)/xbar_tile_fast.lib
+	cp $(FC_TILE_GDS) $(FC_TILE_VIEWS)/xbar_tile.gds
 	touch $@
 
 # ---- Floorplan data ------------------------------------------------------------------
@@ -162,8 +180,11 @@ $(FC_STAMPS)/floorplan_data.done: $(FC_STAMPS)/floorplan_data.sha $(FC_STAMPS)/t
 	touch $@
 
 # ---- Netlist import ------------------------------------------------------------------
+# The netlist is an order-only prerequisite, named as synthesis names it, so
+# that a clean checkout synthesizes before it places.
 $(eval $(call fc_stamp,$(FC_STAMPS)/import.sha,\
-  $(FC_NETLIST) $(FC_SDC) $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/tile.done))
+  $(FC_NETLIST) $(FC_SDC) $(FC_CONFIG),$(FC_SETTINGS),\
+  $(FC_STAMPS)/tile.done $(patsubst $(CURDIR)/%,%,$(FC_NETLIST))))
 
 $(FC_STAMPS)/import.done: $(FC_STAMPS)/import.sha $(FC_STAMPS)/tile.sha $(FC_STAMPS)/floorplan_data.done
 	$(FC_ORFS) do-yosys do-1_synth
@@ -187,15 +208,28 @@ FC_PLACE_SCRIPTS := $(addprefix $(FC_ROOT)/flow/core/,first_place.tcl regions.tc
                     slots.tcl port_buffers.tcl repeaters.tcl fanout_trees.tcl release_trees.tcl \
                     repair_limits.tcl clamp_tree.tcl)
 
-$(eval $(call fc_stamp,$(FC_STAMPS)/place.sha,\
-  $(FC_RESULTS)/2_floorplan.odb $(FC_RESULTS)/2_floorplan.sdc $(FC_PLACE_SCRIPTS) $(FC_CONFIG),\
-  $(FC_SETTINGS),$(FC_STAMPS)/floorplan.done))
+# Global placement ends with the checks that CI makes on the top: every
+# endpoint constrained and every constraint matching something in each
+# sign-off mode, the tiles legal, every supply pin on its supply, and the scan
+# chain ends that the functional modes' exceptions rely on.
+$(eval $(call fc_stamp,$(FC_STAMPS)/place_gp.sha,\
+  $(FC_RESULTS)/2_floorplan.odb $(FC_RESULTS)/2_floorplan.sdc $(FC_SDC) $(FC_PLACE_SCRIPTS) \
+  $(FC_ROOT)/flow/core/check_placed.tcl $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/floorplan.done))
+
+$(FC_STAMPS)/place_gp.done: $(FC_STAMPS)/place_gp.sha
+	$(FC_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(foreach mode,func func_sw_off shift,\
+	  $(FC_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/check_placed.tcl RUN_LOG_NAME_STEM=3_check_$(mode) \
+	    FC_MODE=$(mode) &&) true
+	touch $@
 
 # Timing is repaired once the cells are legal, and that result is the placed
 # design that the clock tree starts from.
+$(eval $(call fc_stamp,$(FC_STAMPS)/place.sha,\
+  $(FC_RESULTS)/3_3_place_gp.odb $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/place_gp.done))
+
 $(FC_STAMPS)/place.done: $(FC_STAMPS)/place.sha
-	$(FC_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
-	  do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	$(FC_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(FC_RESULTS)/3_6_place_repair_timing.odb $(FC_RESULTS)/3_place.odb
 	touch $@
 
@@ -211,15 +245,16 @@ $(FC_STAMPS)/report.done: $(FC_STAMPS)/report.sha
 	$(PYTHON) $(FC_ROOT)/flow/core/paths.py $(FC_REPORTS)/3_worst_paths.rpt > $(FC_REPORTS)/3_path_causes.rpt
 	$(foreach mode,func func_sw_off shift,\
 	  $(FC_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/report_modes.tcl RUN_LOG_NAME_STEM=3_report_$(mode) \
-	    FC_MODE=$(mode) &&) true
-	$(PYTHON) $(FC_ROOT)/flow/core/paths.py $(FC_REPORTS)/3_timing_func.rpt > $(FC_REPORTS)/3_path_causes_func.rpt
-	QT_QPA_PLATFORM=offscreen FC_DEF=$(FC_RESULTS)/3_place.def FC_IMAGE=$(FC_WORK)/xbar_core_placed.png \
+	    FC_MODE=$(mode) FC_STAGE=3_place &&) true
+	$(PYTHON) $(FC_ROOT)/flow/core/paths.py $(FC_REPORTS)/3_place_timing_func.rpt > $(FC_REPORTS)/3_path_causes_func.rpt
+	QT_QPA_PLATFORM=offscreen FC_DEF=$(FC_RESULTS)/3_place.def FC_IMAGE=$(FC_WORK)/xbar_core_placed.png FC_IMAGE_WIDTH=1200 \
 	  FC_LEFS="$(FC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FC_CELL_LEFS) $(FC_TILE_VIEWS)/xbar_tile.lef" \
 	  $(FC_VIEWER) -exit -no_init -threads $(FC_CORES) $(FC_ROOT)/flow/core/picture.tcl
 	touch $@
 
 # ---- Targets -------------------------------------------------------------------------
-.PHONY: core-floorplan core-place core-place-report
+.PHONY: core-floorplan core-place-gp core-place core-place-report
 core-floorplan:    $(FC_STAMPS)/floorplan.done
+core-place-gp:     $(FC_STAMPS)/place_gp.done
 core-place:        $(FC_STAMPS)/place.done
 core-place-report: $(FC_STAMPS)/report.done

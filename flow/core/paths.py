@@ -30,7 +30,7 @@ def parse(text):
         end = re.search(r"Endpoint: (\S+)\s+\((.*?)\)", block, re.S)
         group = re.search(r"Path Group: (\S+)", block)
         slack = re.search(r"(-?[\d.]+)\s+slack", block)
-        if not (start and end and slack):
+        if not (start and end and slack) or "Path Type: min" in block:
             continue
         cell = wire = worst_net = 0.0
         stages = repeaters = 0

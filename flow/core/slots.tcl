@@ -5,17 +5,22 @@
 namespace eval ::slots {
   variable taken
   variable orient_of
+  variable spans
   array set taken {}
   array set orient_of {}
+  array set spans {}
 }
 
-# Rows and the sites that fixed cells already hold
+# Rows, their extents, and the sites that fixed cells already hold
 proc ::slots::init {} {
   variable taken
   variable orient_of
+  variable spans
   set block [ord::get_db_block]
   foreach row [$block getRows] {
-    set orient_of([lindex [$row getOrigin] 1]) [$row getOrient]
+    set box [$row getBBox]
+    set orient_of([$box yMin]) [$row getOrient]
+    lappend spans([$box yMin]) [list [$box xMin] [$box xMax]]
   }
   set site [[lindex [$block getRows] 0] getSite]
   foreach inst [$block getInsts] {
@@ -28,9 +33,19 @@ proc ::slots::init {} {
   }
 }
 
-# The free place for a cell of this width near (x, y) inside the box. Rows are
-# tried outward from y within a window of sites around x, and the window is
-# widened until a place is found.
+# The free place for a cell of this width near (x, y) inside the box and on a
+# row. Rows are tried outward from y within a window of sites around x, and
+# the window is widened until a place is found.
+proc ::slots::inside_row {ry x0 x1} {
+  variable spans
+  foreach span $spans($ry) {
+    if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc ::slots::take {width x y box} {
   variable taken
   variable orient_of
@@ -56,7 +71,8 @@ proc ::slots::take {width x y box} {
     foreach ry $rows {
       for {set dx 0} {$dx <= $window} {incr dx} {
         foreach sx [list [expr {$home + $dx * $site_width}] [expr {$home - $dx * $site_width}]] {
-          if {$sx < $x0 || $sx + $sites * $site_width > $x1} {
+          if {$sx < $x0 || $sx + $sites * $site_width > $x1 \
+                || ![inside_row $ry $sx [expr {$sx + $sites * $site_width}]]} {
             continue
           }
           set free 1
