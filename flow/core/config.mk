@@ -43,5 +43,30 @@ export GLOBAL_PLACEMENT_ARGS  = -timing_driven
 export PLACE_DENSITY          = 0.65
 export SKIP_REPORT_METRICS    = 1
 
+# ---- Corners ---------------------------------------------------------------------
+# From the clock tree on, setup is repaired at the slow corner and hold at the
+# fast one, each with the tile's view of that corner. core.mk names the two
+# corners for those stages only, so placement keeps reading the slow corner.
+# Hold is repaired to zero slack. A margin padded every lane whose tile clock
+# came to rest a few ps inside its window, some 15,000 buffers in the strips,
+# and global routing overflowed there.
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(FC_TILE_LIB)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(FC_TILE_FAST_LIB)
+export HOLD_SLACK_MARGIN = 0
+
+# ---- Clock tree ------------------------------------------------------------------
+# The tree starts from root buffers at the clock pins. The tree builder
+# balances each tile's clock pin by the insertion delay in the tile's timing
+# view, and the hook then centres each pin in its lane hold window. Port
+# budgets count from the mean clock arrival, which exists only once the tree
+# stands, so repair waits for that hook, which reads the constraints again.
+export PRE_CTS_TCL            = $(FC_DIR)/clock_roots.tcl
+export CTS_ARGS               = $(FC_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FC_DIR)/post_cts.tcl
+
+# ---- GDS -------------------------------------------------------------------------
+export ADDITIONAL_GDS = $(FC_TILE_GDS)
+
 # ---- Final report ----------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(FC_DIR)/supply_rc.tcl

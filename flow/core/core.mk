@@ -40,6 +40,17 @@ FC_MIN_ROW_PIECE       := 5.5
 # and are a few percent of the cells, well inside the SLVT share.
 FC_REPEATER            := BUFx4f_ASAP7_75t_SL
 
+# ---- Clock tree ----------------------------------------------------------------------
+# Each clock enters through a root buffer at its pin. A tile clock pin that
+# the tree leaves outside its lane hold window is moved onto a nearby net of
+# the tree within the reach, after that many trials, or fed from the root
+# through its own buffers, and then delayed one cell at a time.
+FC_CLOCK_ROOT          := BUFx24_ASAP7_75t_R
+FC_CLOCK_BUFFER        := BUFx12f_ASAP7_75t_R
+FC_CLOCK_DELAY         := BUFx2_ASAP7_75t_R
+FC_TILE_CLOCK_REACH    := 80
+FC_TILE_CLOCK_TRIALS   := 8
+
 # ---- Power ---------------------------------------------------------------------------
 FC_SWITCHED_TILES := u_tile6 u_tile7
 FC_BUMP_PITCH     := 50
@@ -115,6 +126,13 @@ FC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FC_TREE_FANOUT=$(FC_TREE_FANOUT) \
   FC_TREE_THRESHOLD=$(FC_TREE_THRESHOLD) \
   FC_TREE_BUFFER=$(FC_TREE_BUFFER) \
+  FC_CTS_ARGS="$(FC_CTS_ARGS)" \
+  FC_KEEP_TREE_TCL=$(FC_KEEP_TREE_TCL) \
+  FC_CLOCK_ROOT=$(FC_CLOCK_ROOT) \
+  FC_CLOCK_BUFFER=$(FC_CLOCK_BUFFER) \
+  FC_CLOCK_DELAY=$(FC_CLOCK_DELAY) \
+  FC_TILE_CLOCK_REACH=$(FC_TILE_CLOCK_REACH) \
+  FC_TILE_CLOCK_TRIALS=$(FC_TILE_CLOCK_TRIALS) \
   TILE_SCAN_MAP="$(FC_SCAN_MAP)" \
   TILE_FLOP_MASTERS="DFFHQN*" \
   TILE_SCAN_KEEP="*u_reset_sync*"
@@ -137,7 +155,9 @@ endef
 FC_CONFIG   := $(FC_ROOT)/flow/core/core.mk $(FC_ROOT)/flow/core/config.mk $(FC_ROOT)/tools/flow_core.mk
 FC_SETTINGS := $(FC_ROUTER_EXE) $(FC_CORES) $(FC_DONT_USE) $(FC_SWITCHED_TILES) $(FC_M9_PITCH) $(FC_BUMP_PITCH) \
                $(FC_BUMP_PAD) $(FC_SCAN_MAP) $(FC_SYNC_FIRST_STAGES) $(FC_ISO_INVERTER) $(FC_MAX_FANOUT) \
-               $(FC_REPEATER) $(FC_REPEATER_SPAN) $(FC_TREE_FANOUT) $(FC_TREE_THRESHOLD) $(FC_TREE_BUFFER)
+               $(FC_REPEATER) $(FC_REPEATER_SPAN) $(FC_TREE_FANOUT) $(FC_TREE_THRESHOLD) $(FC_TREE_BUFFER) \
+               $(FC_CTS_ARGS) $(FC_CLOCK_ROOT) $(FC_CLOCK_BUFFER) $(FC_CLOCK_DELAY) $(FC_TILE_CLOCK_REACH) \
+               $(FC_TILE_CLOCK_TRIALS)
 
 # ---- Tile views ----------------------------------------------------------------------
 # The flow works on its own copy of the tile's views, so that a rebuild of the
@@ -252,9 +272,52 @@ $(FC_STAMPS)/report.done: $(FC_STAMPS)/report.sha
 	  $(FC_VIEWER) -exit -no_init -threads $(FC_CORES) $(FC_ROOT)/flow/core/picture.tcl
 	touch $@
 
+# ---- Clock tree ----------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at the fast one from here on
+FC_LATE = CORNERS="slow fast"
+
+$(eval $(call fc_stamp,$(FC_STAMPS)/cts.sha,\
+  $(FC_RESULTS)/3_place.odb $(FC_RESULTS)/3_place.sdc $(FC_SDC) \
+  $(addprefix $(FC_ROOT)/flow/core/,clock_roots.tcl tile_clock.tcl post_cts.tcl repair_limits.tcl slots.tcl \
+  report_modes.tcl) $(FC_KEEP_TREE_TCL) \
+  $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/place.done))
+
+$(FC_STAMPS)/cts.done: $(FC_STAMPS)/cts.sha
+	$(FC_ORFS) $(FC_LATE) do-cts
+	$(foreach mode,func func_sw_off shift,\
+	  $(FC_ORFS) $(FC_LATE) run RUN_SCRIPT=$(FC_ROOT)/flow/core/report_modes.tcl RUN_LOG_NAME_STEM=4_report_$(mode) \
+	    FC_MODE=$(mode) FC_STAGE=4_cts &&) true
+	touch $@
+
+# ---- Routing ---------------------------------------------------------------------------
+$(eval $(call fc_stamp,$(FC_STAMPS)/route.sha,\
+  $(FC_RESULTS)/4_cts.odb $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/cts.done))
+
+$(FC_STAMPS)/route.done: $(FC_STAMPS)/route.sha
+	$(FC_ORFS) $(FC_LATE) do-route
+	touch $@
+
+# ---- Final database, GDS and reports ---------------------------------------------------
+$(eval $(call fc_stamp,$(FC_STAMPS)/final.sha,\
+  $(FC_RESULTS)/5_route.odb $(FC_SDC) $(FC_REPORT_SCRIPTS) $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/route.done))
+
+$(FC_STAMPS)/final.done: $(FC_STAMPS)/final.sha
+	$(FC_ORFS) $(FC_LATE) do-finish
+	$(FC_ORFS) $(FC_LATE) do-gds
+	$(foreach mode,func func_sw_off shift,\
+	  $(FC_ORFS) $(FC_LATE) run RUN_SCRIPT=$(FC_ROOT)/flow/core/report_modes.tcl RUN_LOG_NAME_STEM=6_report_$(mode) \
+	    FC_MODE=$(mode) FC_STAGE=6_final &&) true
+	QT_QPA_PLATFORM=offscreen FC_DEF=$(FC_RESULTS)/6_final.def FC_IMAGE=$(FC_WORK)/xbar_core_routed.png FC_IMAGE_WIDTH=1200 \
+	  FC_LEFS="$(FC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FC_CELL_LEFS) $(FC_TILE_VIEWS)/xbar_tile.lef" \
+	  $(FC_VIEWER) -exit -no_init -threads $(FC_CORES) $(FC_ROOT)/flow/core/picture.tcl
+	touch $@
+
 # ---- Targets -------------------------------------------------------------------------
-.PHONY: core-floorplan core-place-gp core-place core-place-report
+.PHONY: core-floorplan core-place-gp core-place core-place-report core-cts core-route core-final
 core-floorplan:    $(FC_STAMPS)/floorplan.done
 core-place-gp:     $(FC_STAMPS)/place_gp.done
 core-place:        $(FC_STAMPS)/place.done
 core-place-report: $(FC_STAMPS)/report.done
+core-cts:          $(FC_STAMPS)/cts.done
+core-route:        $(FC_STAMPS)/route.done
+core-final:        $(FC_STAMPS)/final.done

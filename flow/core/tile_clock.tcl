@@ -1,0 +1,290 @@
+# =============================================================================
+# tile_clock.tcl   Each tile's clock pin centred in its lane hold window
+# =============================================================================
+
+# A tile's flops lie one insertion delay behind its clock pin, and the tree
+# builder places the pin by the insertion in the tile's timing view. Too late,
+# the tile misses hold on its lane inputs, whose minimum delay counts from the
+# mean register arrival. Too early, its lane outputs miss hold there. The
+# builder leaves the eight pins up to 100 ps either way, more than the window.
+# Each pin is therefore moved one step at a time, for as long as that raises
+# the worse of its lane input and output hold slacks at either corner: up the
+# tree onto a nearby net, or onto a feed of its own from the root, or down
+# behind one more delay cell.
+set block [ord::get_db_block]
+set delay [[ord::get_db] findMaster $::env(FC_CLOCK_DELAY)]
+
+# New cells go straight onto free sites and stay there, so that the delay
+# measured here is the delay that legalizing leaves.
+source $::env(FC_DIR)/slots.tcl
+::slots::init
+set core [$block getCoreArea]
+set ::tile_clock_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+# Repair would otherwise take the delay cells out again as needless buffers
+proc place_fixed {inst x y} {
+  lassign [::slots::take [[$inst getMaster] getWidth] [expr {round($x)}] [expr {round($y)}] $::tile_clock_box] sx sy orient
+  $inst setOrient $orient
+  $inst setLocation $sx $sy
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+# The port delays count from the register nearest the mean arrival. Moves
+# onto the tree load it and shift that arrival, so the constraints are read
+# again whenever another register comes nearest.
+set ::tile_clock_reference [at_mean_arrival clk]
+
+proc lane_hold {tile} {
+  set reference [at_mean_arrival clk]
+  if {$reference ne $::tile_clock_reference} {
+    read_sdc $::env(FC_SDC)
+    set ::tile_clock_reference $reference
+  }
+  set index [string range $tile end end]
+  set inputs  [get_pins $tile/lane_in*]
+  set outputs [get_ports lane_out_*_p${index}*]
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach ends [list $inputs $outputs] {
+      set path [lindex [find_timing_paths -path_delay min -scenes $corner -to $ends] 0]
+      lappend slacks [get_property $path slack]
+    }
+  }
+  return $slacks
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [string match *INV* [[$inst getMaster] getName]]
+}
+
+# The net one buffer, or one pair of inverters, nearer the root
+proc upstream {net} {
+  set driver [driver_of $net]
+  if {$driver == "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  if {[is_buffer $inst]} {
+    return $input
+  }
+  if {[is_inverter $inst]} {
+    set before [driver_of $input]
+    if {$before != "NULL" && [is_inverter [$before getInst]]} {
+      return [[[$before getInst] findITerm A] getNet]
+    }
+  }
+  return NULL
+}
+
+# Nets of the tree that carry the clock ungated, with their polarity from the
+# root, and where their drivers stand
+set ::tile_clock_nets [dict create]
+set pending [list [list [$block findNet clk_root] 0]]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net polarity
+  set pending [lrange $pending 1 end]
+  set driver [driver_of $net]
+  dict set ::tile_clock_nets [$net getName] [list $polarity {*}[lrange [$driver getAvgXY] 1 end]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || !([is_buffer $inst] || [is_inverter $inst])} {
+      continue
+    }
+    set next [[$inst findITerm Y] getNet]
+    if {$next != "NULL" && ![dict exists $::tile_clock_nets [$next getName]]} {
+      lappend pending [list $next [expr {$polarity ^ [is_inverter $inst]}]]
+    }
+  }
+}
+
+# Ungated nets of the pin's polarity whose driver lies within reach of it,
+# nearest first
+proc polarity_of {net} {
+  set inverted 0
+  while {![dict exists $::tile_clock_nets [$net getName]]} {
+    set inst [[driver_of $net] getInst]
+    set inverted [expr {$inverted ^ [is_inverter $inst]}]
+    set net [[$inst findITerm A] getNet]
+  }
+  return [expr {[lindex [dict get $::tile_clock_nets [$net getName]] 0] ^ $inverted}]
+}
+
+proc nearby {net x y reach} {
+  set own [polarity_of $net]
+  set found {}
+  dict for {name place} $::tile_clock_nets {
+    lassign $place polarity dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$name ne [$net getName] && $polarity == $own && $distance <= $reach} {
+      lappend found [list $name $distance]
+    }
+  }
+  return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
+}
+
+set reach  [expr {round($::env(FC_TILE_CLOCK_REACH) * [$block getDbUnitsPerMicron])}]
+set span   [expr {round($::env(FC_REPEATER_SPAN) * [$block getDbUnitsPerMicron])}]
+set buffer [[ord::get_db] findMaster $::env(FC_CLOCK_BUFFER)]
+set added 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set tile  [$inst getName]
+  set pin   [$inst findITerm clk]
+  set side  [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set cell_x [expr {$pin_x + $side * 2000}]
+  set slacks [lane_hold $tile]
+  set worst  [tcl::mathfunc::min {*}$slacks]
+  set start  $worst
+  set moves  {}
+
+  for {set step 0} {$step < 16} {incr step} {
+    lassign $slacks in_slow out_slow in_fast out_fast
+    set net [$pin getNet]
+    if {min($in_slow, $in_fast) < min($out_slow, $out_fast)} {
+      # Earlier: onto whichever nearby ungated net of the same polarity does
+      # best, the one upstream of the pin's driver among them
+      set candidates [nearby $net $pin_x $pin_y $reach]
+      set earlier [upstream $net]
+      if {$earlier != "NULL" && [dict exists $::tile_clock_nets [$earlier getName]]} {
+        set candidates [linsert $candidates 0 [$earlier getName]]
+      }
+      set choice NULL
+      set choice_worst $worst
+      foreach name [lrange $candidates 0 $::env(FC_TILE_CLOCK_TRIALS)] {
+        $pin disconnect
+        $pin connect [$block findNet $name]
+        estimate_parasitics -placement
+        set candidate_worst [tcl::mathfunc::min {*}[lane_hold $tile]]
+        if {$candidate_worst > $choice_worst} {
+          set choice $name
+          set choice_worst $candidate_worst
+        }
+      }
+      $pin disconnect
+      if {$choice != "NULL"} {
+        set move [list up $net]
+        $pin connect [$block findNet $choice]
+      } elseif {![info exists fed($tile)]} {
+        # No part of the tree nearby is early enough: a feed of its own from
+        # the root, one buffer every span along the row
+        set fed($tile) 1
+        set move [list feed $net]
+        set root_driver [driver_of [$block findNet clk_root]]
+        lassign [$root_driver getAvgXY] found x y
+        set feed [$block findNet clk_root]
+        set stops [expr {max(1, int(ceil(abs($pin_x - $x) / double($span))))}]
+        for {set stop 1} {$stop <= $stops} {incr stop} {
+          set cell [odb::dbInst_create $block $buffer ${tile}_clock_feed_$stop]
+          set out  [odb::dbNet_create $block ${tile}_clock_feed_$stop]
+          $out setSigType CLOCK
+          [$cell findITerm A] connect $feed
+          [$cell findITerm Y] connect $out
+          place_fixed $cell [expr {$x + ($cell_x - $x) * $stop / $stops}] $pin_y
+          lappend move $cell $out
+          set feed $out
+        }
+        $pin connect $feed
+
+        # The feed comes early on purpose, so delay cells go in behind it
+        # before it is judged
+        estimate_parasitics -placement
+        set fed_worst [tcl::mathfunc::min {*}[lane_hold $tile]]
+        while {1} {
+          set cell [odb::dbInst_create $block $delay ${tile}_clock_delay_[incr added]]
+          set out  [odb::dbNet_create $block ${tile}_clock_delay_$added]
+          $out setSigType CLOCK
+          [$cell findITerm A] connect [$pin getNet]
+          [$cell findITerm Y] connect $out
+          $pin disconnect
+          $pin connect $out
+          place_fixed $cell $cell_x $pin_y
+          estimate_parasitics -placement
+          set trial_worst [tcl::mathfunc::min {*}[lane_hold $tile]]
+          if {$trial_worst <= $fed_worst} {
+            $pin disconnect
+            $pin connect [[$cell findITerm A] getNet]
+            $cell setDoNotTouch 0
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $out
+            break
+          }
+          lappend move $cell $out
+          set fed_worst $trial_worst
+        }
+      } else {
+        $pin connect $net
+        estimate_parasitics -placement
+        break
+      }
+    } else {
+      set cell [odb::dbInst_create $block $delay ${tile}_clock_delay_[incr added]]
+      set out  [odb::dbNet_create $block ${tile}_clock_delay_$added]
+      $out setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $out
+      $pin disconnect
+      $pin connect $out
+      place_fixed $cell $cell_x $pin_y
+      set move [list down $net $cell $out]
+    }
+    estimate_parasitics -placement
+    set trial [lane_hold $tile]
+    set trial_worst [tcl::mathfunc::min {*}$trial]
+    if {$trial_worst <= $worst} {
+      $pin disconnect
+      $pin connect [lindex $move 1]
+      if {[lindex $move 0] in {down feed}} {
+        foreach {cell out} [lrange $move 2 end] {
+          $cell setDoNotTouch 0
+        }
+        foreach {cell out} [lrange $move 2 end] {
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $out
+        }
+      }
+      estimate_parasitics -placement
+      break
+    }
+    lappend moves [lindex $move 0]
+    set slacks $trial
+    set worst  $trial_worst
+  }
+
+  puts [format "tile clock: %s %s, lane hold %.1f to %.1f ps (slow in %.1f out %.1f, fast in %.1f out %.1f)" \
+    $tile [expr {[llength $moves] ? [join $moves] : "unchanged"}] $start $worst {*}$slacks]
+}
+
+# Buffers of the tree that the moves left without a load
+set removed 0
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] && ![is_inverter $inst]} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out != "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr removed
+  }
+}
+puts "tile clock: $added delay cells, $removed idle tree buffers removed"
+estimate_parasitics -placement
