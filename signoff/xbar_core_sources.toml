@@ -3,8 +3,8 @@
 # Bump feed points of the core's supplies
 # ==============================================================================
 
-# The flow's bump plan rewrites this file from the placed grid, with one feed
-# point on the M9 straps under each VDD bump and each VDD_SW bump (50 um
-# pitch, VDD_SW only over u_tile6 and u_tile7). Until then the grid is fed over
-# its top straps.
+# The floorplan writes the bump array's feed points, one on each M9 strap
+# under each pad (50 um pitch, VDD_SW only over u_tile6 and u_tile7), to
+# build/flow_core/power/power_sources.toml, which a whole run names in place
+# of this file. Runs that reach no drop analysis read this empty table.
 [power]
