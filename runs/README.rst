@@ -32,7 +32,7 @@ T6   7e83eef     sign-off run 4         +41.7      0      +10.1      774 edges  
 2 Top (``xbar_core``)
 =====================
 
-The runs of the top are listed in order. The top has not been routed.
+The runs of the top are listed in order. Figures after the tree are the flow's own extraction, not sign-off's.
 
 ===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
 No.  Commit      Stage reached          WNS (ps)             TNS (ns)    Hold   Overflow   DRC         Area   Result and record
@@ -46,6 +46,12 @@ C3   870f0c9     placement              func -349,           func -9.0   n/a    
                                         shift -3,235                                                          bounds (Top layout flow)
 C4   fc4bd39     placement              func +27, flow +26,  0           n/a    n/a        n/a         n/a    constraints fixed, each with its reason
                                         shift +254
+C5   16edbba     placement, final flow  func -167.3,         -0.37       +31.5  51 tracks  n/a         7,986  six parity paths through the clamps
+                                        shift +212.6                     ideal                                made worse by placement repair
+C6   16edbba     clock tree             func +7.3,           0           -9.2   n/a        n/a         8,530  tile clock pins centred in their lane
+                                        func_sw_off -3.7                                                      hold windows
+C7   16edbba     routed, GDS            func +58.9,          0           -3.8   63 tracks  0 router    9,096  lane inputs miss hold, listed pending
+                                        shift +243.8                     fast              violations         (Top layout flow)
 ===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
 
 3 Behaviour

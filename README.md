@@ -13,8 +13,9 @@ hardened tiles (`xbar_tile`) with the scheduler column in the middle
 ![Placed top: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7](runs/xbar_core_placed.png)
 
 **Status: not signed off.** The tile has been through whole sign-off runs and
-fails only the items listed in `signoff/pending`. The top is placed and has
-not yet been routed or run through sign-off. The RTL is not frozen.
+fails only the items listed in `signoff/pending`. The top is routed to a merged
+GDS with no router violation, but still misses hold on the lane inputs and
+has not been run through sign-off. The RTL is not frozen.
 
 ## Targets and results
 
@@ -22,8 +23,8 @@ Each figure names the run that gave it. Run records are in `runs/`.
 
 | Target | Limit | Tile (`xbar_tile`) | Top (`xbar_core`) |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +41.7 ps, all modes, routed (tile sign-off run 3) | +27 ps func, +26 ps flow, +254 ps shift, placed (fc4bd39) |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | +10.1 ps (tile sign-off run 3) | not run |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +41.7 ps, all modes, routed (tile sign-off run 3) | +58.9 ps func, +243.8 ps shift, routed, flow's extraction (16edbba) |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | +10.1 ps (tile sign-off run 3) | -3.8 ps fast, -29.6 ps slow on lane inputs, routed, flow's extraction (16edbba) |
 | Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,713 Gb/s, bench run test=workload over cycles 8,439 to 12,438 (724f38e) |
 | Lane in to lane out | <= 4 cycles | 2 cycles (all bench runs) | |
 | Report to route vector in force | <= 11 cycles | | 8 cycles, 9 with planes 6 and 7 off (bench) |
@@ -33,7 +34,7 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Static IR drop at peak workload | <= 0.6% tile, <= 1.8% top (3% at 1.25x peak) | 0.39% VDD, 0.42% VSS (tile sign-off run 3) | not run |
 | Outline | tile about 0.6:1 at 52%, top about 6:1 | 54.00 x 90.72 um (0.595:1), 51.3% at floorplan | 598.21 x 101.25 um (5.91:1) |
 | Channels between tiles | <= 12 um | | 7.99 um |
-| Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 grid | M1 to M5, 0 router faults, 0 DRC markers | not routed |
+| Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, 0 router violations; DRC and LVS not run (16edbba) |
 
 The matcher runs two iterations. Trial synthesis at three gave the top's own
 logic about 40,800 cells against its ceiling of 36,000, and two iterations
