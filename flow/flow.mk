@@ -233,6 +233,8 @@ $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha
 	  CORNERS= CORNER=WC TILE_VIEW_CORNER=slow TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
 	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_view.tcl RUN_LOG_NAME_STEM=view_fast \
 	  CORNERS= CORNER=BC TILE_VIEW_CORNER=fast TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_view.tcl RUN_LOG_NAME_STEM=view_typical \
+	  CORNERS= CORNER=TC TILE_VIEW_CORNER=typical TILE_ABSTRACT_DIR=$(TILE_ABSTRACT)
 	touch $@
 
 # ---- Targets -----------------------------------------------------------------------
