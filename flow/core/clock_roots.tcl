@@ -19,7 +19,7 @@ foreach port {clk ring_clk} region {scheduler west} {
   set net   [$bterm getNet]
   set sinks [$net getITerms]
 
-  set inst [odb::dbInst_create $block $master ${port}_root]
+  set inst [odb::dbInst_create $block $master ${port}_root_buffer]
   set root [odb::dbNet_create $block ${port}_root]
   $root setSigType CLOCK
   foreach iterm $sinks {

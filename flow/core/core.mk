@@ -29,6 +29,7 @@ FC_CHANNEL_UTILIZATION := 0.5
 FC_CHANNEL_TRACK_SHARE := 0.5
 FC_CHANNEL_LIMIT       := 12
 FC_PORT_BUFFER         := BUFx2_ASAP7_75t_L
+FC_LANE_INPUT_BUFFER   := HB2xp67_ASAP7_75t_R
 FC_TREE_FANOUT         := 16
 
 # A row piece between tiles must meet an M9 strap of each supply, so it is at
@@ -115,6 +116,7 @@ FC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FC_BUMP_PITCH=$(FC_BUMP_PITCH) \
   FC_BUMP_PAD=$(FC_BUMP_PAD) \
   FC_PORT_BUFFER=$(FC_PORT_BUFFER) \
+  FC_LANE_INPUT_BUFFER=$(FC_LANE_INPUT_BUFFER) \
   FC_SCAN_FIRST_CHAIN=$(FC_SCAN_FIRST_CHAIN) \
   FC_SCAN_CLK_CHAINS=$(FC_SCAN_CLK_CHAINS) \
   FC_SYNC_FIRST_STAGES="$(FC_SYNC_FIRST_STAGES)" \
@@ -157,7 +159,7 @@ FC_SETTINGS := $(FC_ROUTER_EXE) $(FC_CORES) $(FC_DONT_USE) $(FC_SWITCHED_TILES) 
                $(FC_BUMP_PAD) $(FC_SCAN_MAP) $(FC_SYNC_FIRST_STAGES) $(FC_ISO_INVERTER) $(FC_MAX_FANOUT) \
                $(FC_REPEATER) $(FC_REPEATER_SPAN) $(FC_TREE_FANOUT) $(FC_TREE_THRESHOLD) $(FC_TREE_BUFFER) \
                $(FC_CTS_ARGS) $(FC_CLOCK_ROOT) $(FC_CLOCK_BUFFER) $(FC_CLOCK_DELAY) $(FC_TILE_CLOCK_REACH) \
-               $(FC_TILE_CLOCK_TRIALS)
+               $(FC_TILE_CLOCK_TRIALS) $(FC_LANE_INPUT_BUFFER)
 
 # ---- Tile views ----------------------------------------------------------------------
 # The flow works on its own copy of the tile's views, so that a rebuild of the

@@ -58,6 +58,8 @@ foreach bterm [$block getBTerms] {
 # placer, a full strip pushed some buffers into the channels.
 set start_row [dict create north bottom south top clamp bottom]
 set fixed 0
+set delayed 0
+set lane_input_master [[ord::get_db] findMaster $::env(FC_LANE_INPUT_BUFFER)]
 foreach bterm [$block getBTerms] {
   if {![regexp {^lane_} [$bterm getName]]} {
     continue
@@ -78,6 +80,15 @@ foreach bterm [$block getBTerms] {
     }
   }
   lassign $strip x0 y0 x1 y1
+
+  # The lane inputs reach the tiles through one buffer, too fast for the hold
+  # of the tiles' flops, which stand one tile insertion behind the mean
+  # register arrival. A delay cell of the same footprint takes the buffer's
+  # place, since the strips have no room for padding beside it.
+  if {[$bterm getIoType] eq "INPUT"} {
+    $buffer swapMaster $lane_input_master
+    incr delayed
+  }
   set y [expr {[dict get $start_row [$region getName]] eq "bottom" ? $y0 : $y1 - 1}]
   lassign [::slots::take [[$buffer getMaster] getWidth] $x $y $strip] sx sy orient
   $buffer setOrient $orient
@@ -87,7 +98,7 @@ foreach bterm [$block getBTerms] {
   incr fixed
 }
 
-puts "port buffers: $buffered ports buffered, $fixed lane buffers fixed in their strips"
+puts "port buffers: $buffered ports buffered, $fixed lane buffers fixed in their strips, $delayed of them delay cells"
 dict for {region count} $grouped {
   puts "port buffers: $count in region $region"
 }

@@ -93,7 +93,7 @@ foreach bterm [$block getBTerms] {
   set place "no buffer"
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set group [$inst getGroup]
       set place [expr {$group == "NULL" ? "no region" : [$group getName]}]
     }

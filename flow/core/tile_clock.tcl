@@ -192,7 +192,7 @@ foreach inst [$block getInsts] {
         set feed [$block findNet clk_root]
         set stops [expr {max(1, int(ceil(abs($pin_x - $x) / double($span))))}]
         for {set stop 1} {$stop <= $stops} {incr stop} {
-          set cell [odb::dbInst_create $block $buffer ${tile}_clock_feed_$stop]
+          set cell [odb::dbInst_create $block $buffer ${tile}_clock_feed_buffer_$stop]
           set out  [odb::dbNet_create $block ${tile}_clock_feed_$stop]
           $out setSigType CLOCK
           [$cell findITerm A] connect $feed
@@ -208,7 +208,7 @@ foreach inst [$block getInsts] {
         estimate_parasitics -placement
         set fed_worst [tcl::mathfunc::min {*}[lane_hold $tile]]
         while {1} {
-          set cell [odb::dbInst_create $block $delay ${tile}_clock_delay_[incr added]]
+          set cell [odb::dbInst_create $block $delay ${tile}_clock_delay_cell_[incr added]]
           set out  [odb::dbNet_create $block ${tile}_clock_delay_$added]
           $out setSigType CLOCK
           [$cell findITerm A] connect [$pin getNet]
@@ -235,7 +235,7 @@ foreach inst [$block getInsts] {
         break
       }
     } else {
-      set cell [odb::dbInst_create $block $delay ${tile}_clock_delay_[incr added]]
+      set cell [odb::dbInst_create $block $delay ${tile}_clock_delay_cell_[incr added]]
       set out  [odb::dbNet_create $block ${tile}_clock_delay_$added]
       $out setSigType CLOCK
       [$cell findITerm A] connect $net
