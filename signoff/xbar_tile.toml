@@ -90,11 +90,6 @@ module = "xbar_pkg"
 text   = ["function automatic logic [PLANE_WIDTH-1:0] frame_position", "for (int k = 0; k < PLANES; k++)", "if (FRAME_ORDER[k] == plane)"]
 reason = "The frame order functions serve the scheduler, and no module of the tile calls them"
 
-[[coverage.exclude]]
-module = "xbar_reset_sync"
-text   = ["assign rst_sync_n = test_mode ? rst_n : stage[1];"]
-reason = "test_mode is raised only for scan test, and the functional bench keeps it low"
-
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
