@@ -223,7 +223,7 @@ def isolation(options):
         label = f"iso_req first, phase {phase}"
         print(f"  {label:<28}  {errors.cancelled:>9}  {errors.isolation_losses:>16}  {lost:>10}")
     print(f"  {undercounts} of {BEATS} phases lose cells that ISOLATION_LOSSES does not count")
-    return passed
+    return passed and undercounts == 0
 
 
 # ==============================================================================

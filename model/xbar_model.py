@@ -29,6 +29,8 @@ SWITCHED_PLANES = (6, 7)
 ERR_WIDTH       = 16
 SW_READY_DELAY  = 4
 IN_FLIGHT       = 12
+LOSS_WINDOW     = IN_FLIGHT + 2
+LOSS_MAX        = 63
 CLOCK_MHZ       = 850
 CELL_BITS       = BEATS * LANE_DATA
 
@@ -143,13 +145,17 @@ class Scheduler:
         self.pipeline = []
         self.token = None
         self.token_pointer = 0
+        self.token_pending = False
+        self.token_idle = 0
         self.frame_position = 0
         self.mask_effective = plane_mask
         self.port_valid = np.zeros(PORTS, bool)
         self.port_dest = np.zeros(PORTS, np.intp)
         self.sw_ready_count = 0
         self.iso_previous = False
-        self.switched_grants = collections.deque([0] * IN_FLIGHT, maxlen=IN_FLIGHT)
+        self.switched_grants = collections.deque([0] * LOSS_WINDOW, maxlen=LOSS_WINDOW)
+        self.loss_window = 0
+        self.loss_carry = 0
 
         # registered outputs
         self.req_ready = False
@@ -247,11 +253,20 @@ class Scheduler:
         count_next = np.minimum(total, COUNT_MAX).astype(np.int16)
 
         # starvation token
+        # The holder's pending state is registered before the idle count sees
+        # it, so a holder is released once it has shown no cell for
+        # 2 x iterations + 1 cycles from the hand-out, and one cycle later
+        # when its last cell leaves while it holds the token.
         token_next = self.token
+        holding = self.token is not None
+        token_empty = (holding and not self.token_pending
+                       and self.token_idle == self.exit_stage + 1)
+        if token_empty:
+            token_next = None
         if leaving is not None:
             self.returns[granted] = 0
             self.returns[returned] = np.minimum(self.returns[returned] + 1, STARVE_LIMIT)
-            if self.token is not None and granted[self.token]:
+            if holding and granted[self.token]:
                 token_next = None
         if self.config.starvation_token and self.token is None:
             # Pick from the updated return counters, so that a VOQ granted in
@@ -263,12 +278,16 @@ class Scheduler:
                 self.token_pointer = (int(chosen) + 1) % (PORTS * PORTS)
 
         # drain and isolation losses
+        # Cells of the last LOSS_WINDOW grant cycles are counted, because the
+        # clamps act on the raw iso_req up to two cycles before iso_sync. The
+        # count is registered once and leaves at most LOSS_MAX a cycle.
         switched_now = 0
         if self.gnt_plane in SWITCHED_PLANES:
             switched_now = int(self.gnt_valid.sum())
         self.switched_grants.append(switched_now)
-        in_flight = sum(self.switched_grants)
-        lost = in_flight if iso_sync and not self.iso_previous else 0
+        in_flight = sum(list(self.switched_grants)[-IN_FLIGHT:])
+        loss_total = self.loss_carry + self.loss_window
+        lost = min(loss_total, LOSS_MAX)
         in_pipeline = any(matching.plane in SWITCHED_PLANES
                           for matching in active if matching.stage < self.exit_stage)
         drained = not in_pipeline and in_flight == 0
@@ -284,7 +303,12 @@ class Scheduler:
             matching.stage += 1
 
         # state update
+        pending = False
+        if holding:
+            pending = self.count[self.token] > 0 or arrival[self.token]
         self.count = count_next
+        self.token_idle = 0 if not holding or self.token_pending else self.token_idle + 1
+        self.token_pending = bool(pending)
         self.token = token_next
         self.port_valid = np.asarray(req_valid, bool) & self.req_ready
         self.port_dest = np.asarray(req_dest, np.intp).copy()
@@ -296,30 +320,30 @@ class Scheduler:
             self.sw_ready_count = min(self.sw_ready_count + 1, SW_READY_DELAY)
         else:
             self.sw_ready_count = 0
+        self.loss_window = sum(self.switched_grants) if iso_sync and not self.iso_previous else 0
+        self.loss_carry = loss_total - lost
         self.iso_previous = bool(iso_sync)
 
         # registered outputs
+        # An empty matching is neither loaded nor counted when cancelled. The
+        # bus registers load only with a route vector and hold otherwise.
         self.req_ready = True
-        if finishing is not None and not finishing.cancelled:
+        nonempty = finishing is not None and bool((finishing.input_match >= 0).any())
+        self.gnt_valid = np.zeros(PORTS, bool)
+        self.rv_load = 0
+        if nonempty and not finishing.cancelled:
             self.gnt_valid = finishing.input_match >= 0
             self.gnt_dest = np.where(self.gnt_valid, finishing.input_match, 0)
             self.gnt_plane = finishing.plane
             self.rv_load = 1 << finishing.plane
             self.rv_valid = finishing.output_match >= 0
             self.rv_src = np.where(self.rv_valid, finishing.output_match, 0)
-        else:
-            self.gnt_valid = np.zeros(PORTS, bool)
-            self.gnt_dest = np.zeros(PORTS, np.intp)
-            self.gnt_plane = 0
-            self.rv_load = 0
-            self.rv_valid = np.zeros(PORTS, bool)
-            self.rv_src = np.zeros(PORTS, np.intp)
         self.rv_swap = sum(1 << tile for tile in range(PLANES)
                            if self.swap_position[tile] == self.frame_position)
         self.plane_enabled = enabled
         self.sw_drained = drained
         self.overflow_count = int(overflow.any(axis=1).sum())
-        self.cancel_pulse = finishing is not None and finishing.cancelled
+        self.cancel_pulse = nonempty and finishing.cancelled
         self.isolation_loss_count = lost
 
 

@@ -68,6 +68,47 @@ class Starvation(unittest.TestCase):
         self.assertLessEqual(wait, 64 * self.TRIP + 256 * 16)
         self.assertGreaterEqual(wait, 64 * self.TRIP)
 
+    def test_token_leaves_a_holder_with_cells_only_by_its_grant(self):
+        deep = [(source, 0) for source in range(self.TRIP)]
+        system = System(Config(), [TopUp(deep), Scripted([(300, self.TRIP, 0)])])
+        releases = []
+        previous = [None, False]
+
+        def observe(system):
+            scheduler = system.scheduler
+            token, granted = previous
+            if token is not None and scheduler.token != token:
+                releases.append(granted)
+            granted = False
+            if scheduler.token is not None:
+                source, dest = scheduler.token
+                granted = bool(scheduler.gnt_valid[source]) and scheduler.gnt_dest[source] == dest
+            previous[:] = [scheduler.token, granted]
+
+        system.monitors.append(observe)
+        system.run(1500)
+        self.assertGreater(len(releases), 0)
+        self.assertTrue(all(releases))
+
+    def test_empty_holder_gives_up_the_token(self):
+        system = System(Config())
+        system.run(20)
+        system.scheduler.token = (3, 5)
+        held = 0
+        while system.scheduler.token is not None and held < 50:
+            system.run(1)
+            held += 1
+        # the holder's pending state reaches the idle count one cycle late
+        self.assertEqual(held, self.TRIP + 1)
+
+    def test_holder_with_a_cell_keeps_the_token(self):
+        system = System(Config(), [Scripted([(10, 3, 5)])], pins=Pins(plane_mask=0))
+        system.run(20)
+        self.assertEqual(int(system.scheduler.count[3, 5]), 1)
+        system.scheduler.token = (3, 5)
+        system.run(100)
+        self.assertEqual(system.scheduler.token, (3, 5))
+
 
 if __name__ == "__main__":
     unittest.main()

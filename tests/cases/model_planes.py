@@ -11,7 +11,8 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
-from xbar_model import FRAME_ORDER, PLANES, SWITCHED_PLANES, Config, PermutationTraffic, System  # noqa: E402
+from xbar_model import (FRAME_ORDER, PLANES, PORTS, SWITCHED_PLANES, Config,  # noqa: E402
+                        PermutationTraffic, System, TopUp)
 
 ITERATIONS = Config().iterations
 
@@ -39,6 +40,21 @@ def busy_system(seed=4):
 
 def planes_between(log, first, last):
     return set().union(*[planes for cycle, planes in log if first <= cycle <= last])
+
+
+def switched_cells_lost(system):
+    scoreboard = system.scoreboard
+    return sum(1 for cell, plane in enumerate(scoreboard.plane)
+               if plane in SWITCHED_PLANES and scoreboard.route[cell] is None)
+
+
+def isolate_at(system, cycle):
+    counts = []
+    system.monitors.append(lambda system: counts.append(system.scheduler.isolation_loss_count))
+    system.run(cycle)
+    system.pins.iso_req = True
+    system.run(40)
+    return counts
 
 
 class PlaneEnables(unittest.TestCase):
@@ -76,6 +92,44 @@ class PlaneEnables(unittest.TestCase):
                 self.assertFalse({6, 7} & planes_between(log, raised + 3, system.cycle))
                 self.assertGreater(system.core.errors.isolation_losses, 0)
                 self.assertEqual(system.core.errors.cancelled, cancels)
+
+    def test_isolation_losses_count_every_lost_cell(self):
+        for phase in range(8):
+            with self.subTest(phase=phase):
+                system = busy_system()
+                isolate_at(system, 200 + phase)
+                lost = switched_cells_lost(system)
+                self.assertGreater(lost, 0)
+                self.assertEqual(system.core.errors.isolation_losses, lost)
+
+    def test_four_full_grants_carry_past_the_count_width(self):
+        pairs = [(source, (5 * source + 3) % PORTS) for source in range(PORTS)]
+        totals = {}
+        for phase in range(8):
+            with self.subTest(phase=phase):
+                system = System(Config(), [TopUp(pairs)])
+                counts = isolate_at(system, 200 + phase)
+                self.assertLessEqual(max(counts), 63)
+                self.assertEqual(system.core.errors.isolation_losses, switched_cells_lost(system))
+                totals[phase] = [count for count in counts if count]
+        # Switched grants come every four cycles, so four of them fit in the
+        # 14-cycle window in two of every four phases
+        full = [counts for counts in totals.values() if sum(counts) == 4 * PORTS]
+        self.assertEqual(full, [[63, 1]] * 4)
+
+    def test_empty_matchings_are_neither_loaded_nor_counted(self):
+        for phase in range(8):
+            with self.subTest(phase=phase):
+                system = System(Config())
+                loads = []
+                system.monitors.append(lambda system: loads.append(system.scheduler.rv_load))
+                system.run(50 + phase)
+                system.pins.iso_req = True
+                system.run(20)
+                system.pins.plane_mask = 0
+                system.run(30)
+                self.assertEqual(system.core.errors.cancelled, 0)
+                self.assertEqual(set(loads), {0})
 
     def test_power_down_in_order_loses_nothing(self):
         system = busy_system()
