@@ -61,6 +61,15 @@ EQ_RUN       = $(EQCHECK) --config
 EQ_VERSION   = $(shell $(EQCHECK) --version)
 
 # ------------------------------------------------------------------------------
+# Static timing
+# ------------------------------------------------------------------------------
+
+# STA_RUN SCRIPT: one timing session. The router reads the flat top with
+# every tile and its parasitics in about 20 s, many times faster than sta.
+STA_THREADS ?= $(THREADS)
+STA_RUN      = $(LAYPNR) -no_init -no_splash -threads $(STA_THREADS) -exit
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
