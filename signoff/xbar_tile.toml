@@ -88,7 +88,7 @@ reason = "test_mode bypasses the synchronizer so that the tester drives the rese
 [[coverage.exclude]]
 module = "xbar_pkg"
 text   = ["function automatic logic [PLANE_WIDTH-1:0] frame_position", "for (int k = 0; k < PLANES; k++)", "if (FRAME_ORDER[k] == plane)"]
-reason = "The frame order functions serve the scheduler, and no module of the tile calls them"
+reason = "No module of the design calls frame_position, the inverse of the frame order"
 
 # ------------------------------------------------------------------------------
 # Scan
