@@ -138,6 +138,15 @@ from   = ["u_ring.port_clear"]
 reason = "The clear mask is loaded with the request toggle and stays until the acknowledge returns, and the core samples it only on the synchronized request"
 
 # ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "xbar_pkg"
+text   = ["function automatic logic [PLANE_WIDTH-1:0] frame_position", "for (int k = 0; k < PLANES; k++)", "if (FRAME_ORDER[k] == plane)"]
+reason = "No module of the design calls frame_position, the inverse of the frame order"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
