@@ -101,6 +101,20 @@ class Starvation(unittest.TestCase):
         # the holder's pending state reaches the idle count one cycle late
         self.assertEqual(held, self.TRIP + 1)
 
+    def test_holder_left_empty_gives_up_the_token_a_cycle_later(self):
+        for pending in range(1, 4):
+            with self.subTest(pending=pending):
+                system = System(Config(), pins=Pins(plane_mask=0))
+                system.run(20)
+                scheduler = system.scheduler
+                scheduler.token = (3, 5)
+                held = 0
+                while scheduler.token is not None and held < 50:
+                    scheduler.count[3, 5] = 1 if held < pending else 0
+                    system.run(1)
+                    held += 1
+                self.assertEqual(held - pending, self.TRIP + 2)
+
     def test_holder_with_a_cell_keeps_the_token(self):
         system = System(Config(), [Scripted([(10, 3, 5)])], pins=Pins(plane_mask=0))
         system.run(20)
