@@ -314,8 +314,42 @@ $(FC_STAMPS)/final.done: $(FC_STAMPS)/final.sha
 	  $(FC_VIEWER) -exit -no_init -threads $(FC_CORES) $(FC_ROOT)/flow/core/picture.tcl
 	touch $@
 
+# ---- Routed ECO ------------------------------------------------------------------------
+# Tile clock pins and setup judged on the routed extraction, then the top is
+# routed again from those edits, with repair at global routing, into a flow
+# variant of its own. Its final database is the one that sign-off reads.
+FC_ECO_RESULTS     := $(FC_WORK)/results/asap7/xbar_core/eco
+FC_ECO_HOLD_MARGIN := 10
+
+# Margins of the repair after the new global route, in ps. The detailed route
+# moved a few scheduler paths by 2 ps either way, and the lane nets stay out
+# of repair, so a small margin costs no strip room.
+FC_ECO_HOLD_REPAIR  := 5
+FC_ECO_SETUP_REPAIR := 10
+FC_ECO_ORFS         = $(FC_ORFS) $(FC_LATE) FLOW_VARIANT=eco
+
+$(eval $(call fc_stamp,$(FC_STAMPS)/eco.sha,\
+  $(FC_RESULTS)/6_final.odb $(FC_RESULTS)/6_final.spef $(FC_RESULTS)/4_cts.sdc $(FC_SDC) \
+  $(FC_ROOT)/flow/core/eco.tcl $(FC_REPORT_SCRIPTS) $(FC_CONFIG),$(FC_SETTINGS) $(FC_ECO_HOLD_MARGIN) $(FC_ECO_HOLD_REPAIR) $(FC_ECO_SETUP_REPAIR),$(FC_STAMPS)/final.done))
+
+$(FC_STAMPS)/eco.done: $(FC_STAMPS)/eco.sha
+	@mkdir -p $(FC_ECO_RESULTS)
+	cp $(FC_RESULTS)/4_cts.sdc $(FC_ECO_RESULTS)/4_cts.sdc
+	$(FC_ECO_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/eco.tcl RUN_LOG_NAME_STEM=5_0_eco \
+	  FC_ECO_SOURCE=$(FC_RESULTS) FC_ECO_HOLD_MARGIN=$(FC_ECO_HOLD_MARGIN)
+	$(FC_ECO_ORFS) HOLD_SLACK_MARGIN=$(FC_ECO_HOLD_REPAIR) SETUP_SLACK_MARGIN=$(FC_ECO_SETUP_REPAIR) do-route
+	$(FC_ECO_ORFS) do-finish
+	$(FC_ECO_ORFS) do-gds
+	$(foreach mode,func func_sw_off shift,\
+	  $(FC_ECO_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/report_modes.tcl RUN_LOG_NAME_STEM=6_report_$(mode) \
+	    FC_MODE=$(mode) FC_STAGE=6_final &&) true
+	QT_QPA_PLATFORM=offscreen FC_DEF=$(FC_ECO_RESULTS)/6_final.def FC_IMAGE=$(FC_WORK)/xbar_core_eco.png FC_IMAGE_WIDTH=1200 \
+	  FC_LEFS="$(FC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FC_CELL_LEFS) $(FC_TILE_VIEWS)/xbar_tile.lef" \
+	  $(FC_VIEWER) -exit -no_init -threads $(FC_CORES) $(FC_ROOT)/flow/core/picture.tcl
+	touch $@
+
 # ---- Targets -------------------------------------------------------------------------
-.PHONY: core-floorplan core-place-gp core-place core-place-report core-cts core-route core-final
+.PHONY: core-floorplan core-place-gp core-place core-place-report core-cts core-route core-final core-eco
 core-floorplan:    $(FC_STAMPS)/floorplan.done
 core-place-gp:     $(FC_STAMPS)/place_gp.done
 core-place:        $(FC_STAMPS)/place.done
@@ -323,3 +357,4 @@ core-place-report: $(FC_STAMPS)/report.done
 core-cts:          $(FC_STAMPS)/cts.done
 core-route:        $(FC_STAMPS)/route.done
 core-final:        $(FC_STAMPS)/final.done
+core-eco:          $(FC_STAMPS)/eco.done
