@@ -36,6 +36,9 @@ export CORE_SDC     := $(CURDIR)/constraints/xbar_core.sdc
 # The project's own gate-level checks
 include scripts/gate_sims.mk
 
+# Flat timing across both levels and clocks at the port registers
+include scripts/flat_timing.mk
+
 # The top's layout flow places this netlist around the tile's views
 FC_NETLIST := $(CORE_NETLIST)
 FC_SDC     := $(CORE_SDC)
@@ -46,7 +49,7 @@ include flow/core/core.mk
 TILE_PLACE_TARGET   ?= tile-place-gp
 TILE_PLACED_NETLIST ?= $(BUILD)/flow/xbar_tile/placed.v
 TILE_PLACED_DEF     ?= $(BUILD)/flow/xbar_tile/placed.def
-SIGNOFF_TARGETS     ?= tile-final tile-abstract core-final
+SIGNOFF_TARGETS     ?= tile-final tile-abstract tile-views core-eco
 CORE_POWER_SOURCES  ?= $(BUILD)/flow_core/power/power_sources.toml
 CHECK_FLOORPLAN     ?= scripts/check_floorplan.py
 CHECK_FLOORPLAN_ARGS ?=
@@ -165,7 +168,8 @@ $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha $(SYNTH_DIR)/xbar_tile/synth.v
 # Sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_QUICK ?= lock,design,bench,mutants
+# Coverage joined at RTL freeze
+SIGNOFF_QUICK ?= lock,design,bench,coverage,mutants
 
 signoff-bench:
 	$(SIGNOFF_RUN) signoff/xbar_tile.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-tile-bench
@@ -211,6 +215,8 @@ ci-tile:
 	$(MAKE) eq-tile
 	$(MAKE) early-tile
 	$(MAKE) check-floorplan
+	$(MAKE) tile-final tile-abstract tile-views
+	$(MAKE) core-place-gp
 
 ci-core-bench:
 	$(SIGNOFF_RUN) signoff/xbar_core.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-core-bench

@@ -52,7 +52,7 @@ FLAT_LEFS    ?=
 # ------------------------------------------------------------------------------
 
 FLAT_FINAL_tile = $(FLAT_BUILD)/flow/xbar_tile/results/asap7/xbar_tile/base/6_final
-FLAT_FINAL_core = $(FLAT_BUILD)/flow_core/results/asap7/xbar_core/base/6_final
+FLAT_FINAL_core = $(FLAT_BUILD)/flow_core/results/asap7/xbar_core/eco/6_final
 FLAT_TOP_tile   = xbar_tile
 FLAT_TOP_core   = xbar_core
 FLAT_SDC_tile   = $(FLAT_ROOT)/constraints/xbar_tile.sdc
@@ -62,7 +62,7 @@ FLAT_SDC_core   = $(FLAT_ROOT)/constraints/xbar_core.sdc
 # are taken when both levels have one newer than their final database, and
 # the flow's extraction otherwise, so that the two levels never mix.
 FLAT_SIGNOFF_tile ?= $(FLAT_BUILD)/signoff/xbar_tile
-FLAT_SIGNOFF_core ?= $(FLAT_BUILD)/signoff/xbar_core $(FLAT_BUILD)/signoff/core_timing
+FLAT_SIGNOFF_core ?= $(FLAT_BUILD)/signoff/xbar_core $(FLAT_BUILD)/signoff/core_partial
 FLAT_EXTRACTION_slow := SS
 FLAT_EXTRACTION_fast := FF
 

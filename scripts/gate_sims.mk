@@ -15,7 +15,7 @@ GATE_MODELS  = $(GATE_DIR)/models/models.txt
 # ------------------------------------------------------------------------------
 
 GATE_FLOW_TILE    = $(or $(BUILD),build)/flow/xbar_tile/results/asap7/xbar_tile/base
-GATE_FLOW_CORE    = $(or $(BUILD),build)/flow_core/results/asap7/xbar_core/base
+GATE_FLOW_CORE    = $(or $(BUILD),build)/flow_core/results/asap7/xbar_core/eco
 GATE_TILE_SYNTH  ?= $(or $(BUILD),build)/synth/xbar_tile/synth.v
 GATE_TILE_FINAL  ?= $(GATE_FLOW_TILE)/6_final.v
 GATE_CORE_SYNTH  ?= $(or $(BUILD),build)/synth/xbar_core/synth.v

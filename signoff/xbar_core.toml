@@ -15,8 +15,8 @@ power_sources = "signoff/xbar_core_sources.toml"
 
 [files]
 synth = "build/synth/xbar_core/synth.v"
-def   = "build/flow_core/results/asap7/xbar_core/base/6_final.def"
-gds   = "build/flow_core/results/asap7/xbar_core/base/6_final.gds"
+def   = "build/flow_core/results/asap7/xbar_core/eco/6_final.def"
+gds   = "build/flow_core/results/asap7/xbar_core/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Hardened tile
