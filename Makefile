@@ -56,7 +56,7 @@ CHECK_FLOORPLAN_ARGS ?=
 
 .PHONY: FORCE lint sim sim-verilator sim-simulator model synth synth-tile synth-core cells \
         clean-synth eq-tile signoff-bench early early-tile early-core signoff check-floorplan \
-        ci ci-tile ci-core-bench ci-core-early
+        ci ci-tile ci-core-bench ci-core-early ci-layout
 
 # ------------------------------------------------------------------------------
 # Lint
@@ -208,6 +208,7 @@ check-floorplan:
 # tile's steps
 ci: synth
 	$(MAKE) -j 3 ci-tile ci-core-bench ci-core-early
+	$(MAKE) -j1 ci-layout
 
 ci-tile:
 	$(SIGNOFF_RUN) signoff/xbar_tile.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-tile-bench
@@ -215,6 +216,9 @@ ci-tile:
 	$(MAKE) eq-tile
 	$(MAKE) early-tile
 	$(MAKE) check-floorplan
+
+# After the early runs, which would else read tile views that are half written
+ci-layout:
 	$(MAKE) tile-final tile-abstract tile-views
 	$(MAKE) core-place-gp
 

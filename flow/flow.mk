@@ -52,7 +52,7 @@ TILE_FLOORPLAN := $(TILE_WORK)/floorplan
 TILE_ABSTRACT  := $(TILE_WORK)/abstract
 TILE_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/tile_config.mk \
   WORK_HOME=$(TILE_WORK) \
   NUM_CORES=$(FLOW_CORES) \

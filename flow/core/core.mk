@@ -93,7 +93,7 @@ FC_CELL_LEFS := $(foreach vt,L R SL,$(FC_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_2
 # The platform sets the track script unconditionally, so the top's own is
 # given on the command line. Without it the M4 and M5 tracks kept the kit's
 # phase, and the router found no access to any of the tiles' control pins.
-FC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FC_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FC_ROOT)/flow/core/config.mk \
   MAKE_TRACKS=$(FC_ROOT)/flow/core/tracks.tcl \
   WORK_HOME=$(FC_WORK) \
