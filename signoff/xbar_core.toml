@@ -88,6 +88,21 @@ output_ns = [0.0, 0.470]
 # Asynchronous inputs and crossings
 # ------------------------------------------------------------------------------
 
+# Listed ahead of the reset scheme, which would take these pins as its own
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_tile*.rst_n"]
+modes  = ["func", "func_sw_off"]
+reason = "Each tile synchronizes its raw reset in a two-stage synchronizer of its own, which the tile's own crossing check verifies; the top sees only the hardened tile's pin"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+modes  = ["func", "func_sw_off"]
+reason = "The tiles' scan inputs are read only while scan_en is high, and the tester drives scan_in only while it shifts, so no functional register samples them"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
