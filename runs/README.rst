@@ -27,6 +27,8 @@ T4   ba26da9     sign-off run 1         +41.2      0      +9.3       117 edges  
                                                                                                     (First sign-off of the crossbar tile)
 T5   0db5bed     sign-off run 3         +41.7      0      +10.1      774 edges   0      3,073       FAIL: coverage, record; ir 0.39/0.42%
 T6   7e83eef     sign-off run 4         +41.7      0      +10.1      774 edges   0      3,073       OPEN: coverage, record
+T7   5005f8d     sign-off run 5         +41.7      0      +10.1      774 edges   0      3,073       PASS (First sign-off runs of the
+                                                                                                    routed top)
 ===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
 
 2 Top (``xbar_core``)
@@ -52,6 +54,14 @@ C6   16edbba     clock tree             func +7.3,           0           -9.2   
                                         func_sw_off -3.7                                                      hold windows
 C7   16edbba     routed, GDS            func +58.9,          0           -3.8   63 tracks  0 router    9,096  lane inputs miss hold, listed pending
                                         shift +243.8                     fast              violations         (Top layout flow)
+C8   1803bb1     sign-off timing        func +56.1 (flat)    0           -13.7  63 tracks  n/a         9,096  hold on 813 lane inputs of u_tile2;
+                                                                         slow                                 audit stopped after 75 minutes
+C9   949e027     routed, lane delay     func -72.0,          -0.77       -11.9  88 tracks  0 router    n/a    lane windows wider, tile pins off by
+                 cells                  shift +75.2                      fast              violations         up to 30 ps; hold buffers on setup paths
+C10  73fd193     routed ECO, repair     func +41.3,          0           -1.8   n/a        0 router    n/a    lane hold +6.6 ps fast worst
+                 without margins        shift +203.2                     slow              violations
+C11  0d07c4f     routed ECO, partial    func +23.0,          0           -4.7   n/a        not run     9,255  OPEN slack, FAIL ir, rtl; 15 checks pass
+                 sign-off               shift +160.1 (flow)              slow                                 (First sign-off runs of the routed top)
 ===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
 
 3 Behaviour
