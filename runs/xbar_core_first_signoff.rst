@@ -101,8 +101,13 @@ drc            not run
 =============  ============================================================
 
 The drop is worst at the die's two ends (``u_pass_east`` at x = 591 um, the
-clock root's first buffer at x = 11 um) and over ``u_tile6``. Its cause in the
-feed points or the M8 and M9 grid at the ends has not been found.
+clock root's first buffer at x = 11 um) and over ``u_tile6``. The bump plan
+gives VDD feed points only between x = 49 and 463 um, since the pads over
+``u_tile6`` and ``u_tile7`` all carry VDD_SW, and no point of either rail
+lies west of x = 49 um. The always-on strips, channels and pass-through
+column beside the switched tiles are therefore fed through up to 140 um of
+lower metal. The bump array needs points of both rails there and at the
+die's ends.
 
 The rtl check pairs registers by name. The RTL reading names the scheduler's
 grant and load registers after the outputs that they drive, and the netlist
