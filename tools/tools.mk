@@ -57,6 +57,7 @@ VERILATOR_BENCH = $(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal
 # EQ_REFERENCE TOP OUT SOURCE ...: word-level reference without scan outputs
 EQ_REFERENCE = $(GATESYN) ref --threads $(THREADS) --remove-port scan_out
 EQ_JOB_tile  = tools/eq_tile.yaml
+EQ_JOB_core  = tools/eq_core.yaml
 EQ_RUN       = $(EQCHECK) --config
 EQ_VERSION   = $(shell $(EQCHECK) --version)
 
