@@ -165,6 +165,41 @@ $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha $(SYNTH_DIR)/xbar_tile/synth.v
 	@touch $@
 
 # ------------------------------------------------------------------------------
+# Equivalence of the routed top
+# ------------------------------------------------------------------------------
+
+.PHONY: eq-core
+
+EQ_CORE_DIR        := $(dir $(EQ_DIR))xbar_core
+CORE_FINAL_NETLIST ?= $(GATE_CORE_LAYOUT_final)
+
+eq-core: $(EQ_CORE_DIR)/equivalent
+
+$(EQ_CORE_DIR)/inputs.sha: $(CORE_FINAL_NETLIST) FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ $(CORE_FINAL_NETLIST) $(CORE_FILES) $(EQ_JOB_core) \
+	    $(SYNTH_DIR)/xbar_core/inputs.sha --text "$(EQ_VERSION)"
+
+# The tiles stay black boxes on both sides and are compared at their pins
+$(EQ_CORE_DIR)/equivalent: $(EQ_CORE_DIR)/inputs.sha $(SYNTH_DIR)/xbar_core/synth.v
+	@rm -rf $(EQ_CORE_DIR)/in $@
+	@mkdir -p $(EQ_CORE_DIR)/in/lib
+	@for lib in $(KIT_LIBS_SS); do \
+	    name=$$(basename $$lib .gz); \
+	    gzip -dcf $$lib > $(EQ_CORE_DIR)/in/lib/$$name; \
+	done
+	$(EQ_REFERENCE) --top xbar_core --blackbox xbar_tile \
+	    $(addprefix --lib $(EQ_CORE_DIR)/in/lib/,$(notdir $(KIT_LIBS_SS:.gz=))) \
+	    --findings $(EQ_CORE_DIR)/in/findings.txt -o $(EQ_CORE_DIR)/in/ref.v $(CORE_FILES) \
+	    > $(EQ_CORE_DIR)/reference.log 2>&1 || { cat $(EQ_CORE_DIR)/reference.log; exit 1; }
+	$(PYTHON) scripts/remove_ports.py $(CORE_FINAL_NETLIST) xbar_core scan_out > $(EQ_CORE_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/xbar_core/stages $(EQ_CORE_DIR)/in/stages
+	cp $(EQ_JOB_core) $(EQ_CORE_DIR)/job.yaml
+	cd $(EQ_CORE_DIR) && $(EQ_RUN) job.yaml > run.log 2>&1 \
+	    || { status=$$?; tail -20 run.log; echo "equivalence check of xbar_core failed ($$status)"; exit 1; }
+	@grep -h "Verdict" $(EQ_CORE_DIR)/run.log | tail -1
+	@touch $@
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
