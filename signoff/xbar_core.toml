@@ -179,3 +179,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "The flow swaps the registers for scan flops and stitches the chains after placement, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Registers moved by synthesis
+# ------------------------------------------------------------------------------
+
+# gnt_plane and rv_load are the RTL's names of the distribution unit's output
+# registers, which the final netlist keeps under the unit's own path
+[[retimed]]
+registers = ["u_sched.u_distribution.*", "gnt_plane", "rv_load", "u_sched.u_sw_control.sw_tile_rst_n",
+             "u_errors.held_status", "u_sched.u_matcher.stage_valid"]
+reason    = "Synthesis joins and renames the registers that drive the top's gnt_plane port and the tiles' rv_load inputs, so the RTL and the final netlist name them differently and the rtl check cannot pair them, nor the distribution unit's other registers, the tile reset of planes 6 and 7 and the held drain status, whose next state reads them, nor the matcher stage flag stage_valid[3] that it finds only in the final netlist. The equivalence check of the top (make eq-core) proves the final netlist equal to the RTL at every output and tile pin, with the tiles as black boxes and scan_en held at 0"
