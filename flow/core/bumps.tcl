@@ -81,7 +81,9 @@ for {set x $x0} {$x + $pad / 2 <= [$die xMax]} {incr x $pitch} {
 }
 
 # ---- Feed points --------------------------------------------------------------------
-# A bump feeds each M9 strap of its net under its pad, at the pad's centre line.
+# A bump feeds each M9 strap of its net under its pad over the pad's whole
+# height, so the straps get a feed point every 2 um under the pad.
+set feed_step [expr {2 * $dbu}]
 set feeds [dict create VDD {} VSS {} VDD_SW {}]
 foreach bump $bumps {
   lassign $bump net_name x y
@@ -98,8 +100,12 @@ foreach bump $bumps {
         continue
       }
       set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
-      dict lappend feeds $net_name [format {["M9", %.3f, %.3f]} \
-        [expr {$centre / double($dbu)}] [expr {$y / double($dbu)}]]
+      for {set point [expr {$y - $pad / 2 + $feed_step / 2}]} {$point < $y + $pad / 2} {incr point $feed_step} {
+        if {$point >= [$wire yMin] && $point <= [$wire yMax]} {
+          dict lappend feeds $net_name [format {["M9", %.3f, %.3f]} \
+            [expr {$centre / double($dbu)}] [expr {$point / double($dbu)}]]
+        }
+      }
       incr count
     }
   }

@@ -322,9 +322,10 @@ FC_ECO_RESULTS     := $(FC_WORK)/results/asap7/xbar_core/eco
 FC_ECO_HOLD_MARGIN := 10
 
 # Margins of the repair after the new global route, in ps. The detailed route
-# moved a few scheduler paths by 2 ps either way, and the lane nets stay out
-# of repair, so a small margin costs no strip room.
-FC_ECO_HOLD_REPAIR  := 5
+# took up to 10 ps of hold from a few scheduler paths at the slow corner, so
+# hold is repaired to 15 ps there. The lane nets stay out of repair, so the
+# margin costs no strip room.
+FC_ECO_HOLD_REPAIR  := 15
 FC_ECO_SETUP_REPAIR := 10
 FC_ECO_ORFS         = $(FC_ORFS) $(FC_LATE) FLOW_VARIANT=eco
 

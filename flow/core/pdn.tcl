@@ -72,13 +72,17 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m8 -max_columns
 # Each tile gets M8 straps over its outline, joined to M9 above and by stacks
 # to its M5 straps below. Two rows of cuts keep each stack short, because M6
 # and M7 above the tiles carry the pass-through bus and the route vectors.
-# A switched tile has VDD_SW in place of VDD on M8.
+# A switched tile has VDD_SW in place of VDD on M8. The static drop analysis
+# draws each tile pin's current at the pin's middle, so the two nets' straps
+# sit 1 um either side of the tile's middle, with their stacks next to it.
 foreach name [concat $always_on $switched] {
-  set power [expr {$name in $switched ? "VDD_SW" : "VDD"}]
+  set nets [list [expr {$name in $switched ? "VDD_SW" : "VDD"}] VSS]
+  set height [expr {[[[$block findInst $name] getBBox] dy] / double($dbu)}]
+  set offset [expr {fmod($height / 2 - $m8_slot / 2, $m8_pitch)}]
   define_pdn_grid -name tile_$name -macro -instances ^$name\$ -voltage_domains CORE \
     -grid_over_boundary -starts_with POWER
-  add_pdn_stripe -grid tile_$name -layer M8 -nets [list $power VSS] -width $m8_width \
-    -spacing [expr {$m8_slot - $m8_width}] -pitch $m8_pitch -offset [expr {$m8_slot / 2}]
+  add_pdn_stripe -grid tile_$name -layer M8 -nets $nets -width $m8_width \
+    -spacing [expr {$m8_slot - $m8_width}] -pitch $m8_pitch -offset $offset
   add_pdn_connect -grid tile_$name -layers {M8 M9} -cut_pitch $cut_pitch_m8
   add_pdn_connect -grid tile_$name -layers {M5 M8} -cut_pitch $cut_pitch_m6 -max_rows 2
 }
