@@ -55,7 +55,7 @@ CHECK_FLOORPLAN     ?= scripts/check_floorplan.py
 CHECK_FLOORPLAN_ARGS ?=
 
 .PHONY: FORCE lint sim sim-verilator sim-simulator model synth synth-tile synth-core cells \
-        clean-synth eq-tile signoff-bench early early-tile early-core signoff check-floorplan \
+        clean-synth eq-tile own-checks signoff-bench early early-tile early-core signoff check-floorplan \
         ci ci-tile ci-core-bench ci-core-early ci-layout
 
 # ------------------------------------------------------------------------------
@@ -221,9 +221,14 @@ early-tile: $(SYNTH_DIR)/xbar_tile/synth.v
 early-core: $(SYNTH_DIR)/xbar_core/synth.v
 	$(SIGNOFF_RUN) signoff/xbar_core.toml --early $(SYNTH_DIR)/xbar_core/synth.v --out $(BUILD)/signoff-early-core
 
-# The whole run of each level goes to its default folder, where the top's
-# check of levels finds the tile's verdict.
-signoff: $(SIGNOFF_TARGETS)
+# The project's own checks of the final netlists come first, since the
+# top's whole run cannot end in a working day. The whole run of each level
+# goes to its default folder, where the top's check of levels finds the
+# tile's verdict.
+own-checks: $(SIGNOFF_TARGETS)
+	$(MAKE) eq-core gate-sims flat-timing clock-report
+
+signoff: own-checks
 	$(SIGNOFF_RUN) signoff/xbar_tile.toml
 	$(SIGNOFF_RUN) signoff/xbar_core.toml -D power_sources=$(CORE_POWER_SOURCES)
 
