@@ -321,17 +321,26 @@ $(FC_STAMPS)/final.done: $(FC_STAMPS)/final.sha
 FC_ECO_RESULTS     := $(FC_WORK)/results/asap7/xbar_core/eco
 FC_ECO_HOLD_MARGIN := 10
 
-# Margins of the repair after the new global route, in ps. The detailed route
-# took up to 10 ps of hold from a few scheduler paths at the slow corner, so
-# hold is repaired to 15 ps there. The lane nets stay out of repair, so the
-# margin costs no strip room.
-FC_ECO_HOLD_REPAIR  := 15
+# Margins of the repair after the new global route, in ps. The lane nets stay
+# out of repair, so the small hold margin costs no strip room. A margin of
+# 15 ps ran out of rows on the lane outputs.
+FC_ECO_HOLD_REPAIR  := 5
 FC_ECO_SETUP_REPAIR := 10
 FC_ECO_ORFS         = $(FC_ORFS) $(FC_LATE) FLOW_VARIANT=eco
 
+# The detailed route still takes a few ps of hold from some scan paths of the
+# scheduler at the slow corner. The last step puts a delay cell in front of
+# each register input within this margin (ps) at either corner, if its setup
+# slack at the slow corner has the room, and routes only those nets again.
+FC_HOLD_ECO_MARGIN     := 10
+FC_HOLD_ECO_SETUP_ROOM := 30
+FC_HOLD_ECO_CELL       := HB1xp67_ASAP7_75t_R
+
 $(eval $(call fc_stamp,$(FC_STAMPS)/eco.sha,\
   $(FC_RESULTS)/6_final.odb $(FC_RESULTS)/6_final.spef $(FC_RESULTS)/4_cts.sdc $(FC_SDC) \
-  $(FC_ROOT)/flow/core/eco.tcl $(FC_REPORT_SCRIPTS) $(FC_CONFIG),$(FC_SETTINGS) $(FC_ECO_HOLD_MARGIN) $(FC_ECO_HOLD_REPAIR) $(FC_ECO_SETUP_REPAIR),$(FC_STAMPS)/final.done))
+  $(FC_ROOT)/flow/core/eco.tcl $(FC_ROOT)/flow/core/eco_hold.tcl $(FC_REPORT_SCRIPTS) $(FC_CONFIG),$(FC_SETTINGS) \
+  $(FC_ECO_HOLD_MARGIN) $(FC_ECO_HOLD_REPAIR) $(FC_ECO_SETUP_REPAIR) $(FC_HOLD_ECO_MARGIN) $(FC_HOLD_ECO_SETUP_ROOM) \
+  $(FC_HOLD_ECO_CELL),$(FC_STAMPS)/final.done))
 
 $(FC_STAMPS)/eco.done: $(FC_STAMPS)/eco.sha
 	@mkdir -p $(FC_ECO_RESULTS)
@@ -339,6 +348,10 @@ $(FC_STAMPS)/eco.done: $(FC_STAMPS)/eco.sha
 	$(FC_ECO_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/eco.tcl RUN_LOG_NAME_STEM=5_0_eco \
 	  FC_ECO_SOURCE=$(FC_RESULTS) FC_ECO_HOLD_MARGIN=$(FC_ECO_HOLD_MARGIN)
 	$(FC_ECO_ORFS) HOLD_SLACK_MARGIN=$(FC_ECO_HOLD_REPAIR) SETUP_SLACK_MARGIN=$(FC_ECO_SETUP_REPAIR) do-route
+	$(FC_ECO_ORFS) do-finish
+	$(FC_ECO_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_eco \
+	  FC_HOLD_ECO_MARGIN=$(FC_HOLD_ECO_MARGIN) FC_HOLD_ECO_SETUP_ROOM=$(FC_HOLD_ECO_SETUP_ROOM) \
+	  FC_HOLD_ECO_CELL=$(FC_HOLD_ECO_CELL)
 	$(FC_ECO_ORFS) do-finish
 	$(FC_ECO_ORFS) do-gds
 	$(foreach mode,func func_sw_off shift,\

@@ -47,6 +47,7 @@ set dbu  [$block getDbUnitsPerMicron]
 set m8   [$tech findLayer M8]
 set m9   [$tech findLayer M9]
 set core [$block getCoreArea]
+set die  [$block getDieArea]
 
 proc supply_shapes {net layer} {
   set shapes {}
@@ -139,13 +140,13 @@ set previous ""
 foreach tile $tiles {
   lassign $tile tx0 ty0 tx1 ty1 supply
   if {$previous eq ""} {
-    lappend spans [list [$core xMin] $tx0 VDD $supply 0 1]
+    lappend spans [list [$core xMin] $tx0 VDD $supply 0 1 [$die xMin] $tx0]
   } elseif {$tx0 - [lindex $previous 2] < 20 * $dbu} {
-    lappend spans [list [lindex $previous 2] $tx0 [lindex $previous 4] $supply 1 1]
+    lappend spans [list [lindex $previous 2] $tx0 [lindex $previous 4] $supply 1 1 [lindex $previous 2] $tx0]
   }
   set previous $tile
 }
-lappend spans [list [lindex $previous 2] [$core xMax] [lindex $previous 4] VDD 1 0]
+lappend spans [list [lindex $previous 2] [$core xMax] [lindex $previous 4] VDD 1 0 [lindex $previous 2] [$die xMax]]
 
 # Only the tiles' straps count, not the pads of the rails' stacks on M8.
 set vss_straps [lmap strap [supply_shapes [$block findNet VSS] $m8] {
@@ -157,7 +158,7 @@ set count    [llength $vss_rows]
 set bridged  0
 set cleared  0
 foreach span $spans {
-  lassign $span band_x0 band_x1 left_power right_power left_tile right_tile
+  lassign $span band_x0 band_x1 left_power right_power left_tile right_tile clear_x0 clear_x1
   foreach share {1 2} {
     set y0 [lindex $vss_rows [expr {$count * $share / 3}]]
     set nets [list [list VSS $y0] [list VDD [expr {$y0 + $step}]]]
@@ -171,21 +172,21 @@ foreach span $spans {
     # Rows, rails, taps and stacks in the band
     foreach row [$block getRows] {
       set box [$row getBBox]
-      if {[$box xMin] >= $band_x0 && [$box xMax] <= $band_x1 && [$box yMax] > $low && [$box yMin] < $high} {
+      if {[$box xMin] >= $clear_x0 && [$box xMax] <= $clear_x1 && [$box yMax] > $low && [$box yMin] < $high} {
         set low  [expr {min([$box yMin], $low)}]
         set high [expr {max([$box yMax], $high)}]
       }
     }
     foreach row [$block getRows] {
       set box [$row getBBox]
-      if {[$box xMin] >= $band_x0 && [$box xMax] <= $band_x1 && [$box yMin] >= $low && [$box yMax] <= $high} {
+      if {[$box xMin] >= $clear_x0 && [$box xMax] <= $clear_x1 && [$box yMin] >= $low && [$box yMax] <= $high} {
         odb::dbRow_destroy $row
         incr cleared
       }
     }
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
-      if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= $band_x0 && [$box xMax] <= $band_x1 \
+      if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= $clear_x0 && [$box xMax] <= $clear_x1 \
             && [$box yMin] >= $low && [$box yMax] <= $high} {
         odb::dbInst_destroy $inst
         incr cleared
@@ -194,7 +195,7 @@ foreach span $spans {
     foreach other {VDD VSS} {
       foreach swire [[$block findNet $other] getSWires] {
         foreach wire [$swire getWires] {
-          if {[$wire xMin] >= $band_x0 && [$wire xMax] <= $band_x1 && [$wire yMin] >= $low && [$wire yMax] <= $high \
+          if {[$wire xMin] >= $clear_x0 && [$wire xMax] <= $clear_x1 && [$wire yMin] >= $low && [$wire yMax] <= $high \
                 && ([$wire isVia] || [[$wire getTechLayer] getName] ne "M9")} {
             odb::dbSBox_destroy $wire
             incr cleared
@@ -236,7 +237,7 @@ foreach {net_name side} {VSS 1 VDD -1} {
       set x1 [$wire xMax]
       set nx0 [expr {$side > 0 ? $x0 : $x0 - $dbu}]
       set nx1 [expr {$side > 0 ? $x1 + $dbu : $x1}]
-      set over 0
+      set over [expr {$nx0 < [$die xMin] || $nx1 > [$die xMax]}]
       foreach span $switched_spans {
         if {$nx0 < [lindex $span 1] + $dbu && $nx1 > [lindex $span 0] - $dbu} { set over 1 }
       }
