@@ -17,8 +17,9 @@ estimate_parasitics -placement
 # as it is from here on, in its cells and in their places. Left movable, a
 # leaf buffer of the tiles' branch was pushed 60 um off by the hold buffers
 # around it, and its tile came 95 ps late.
-source $::env(FC_DIR)/tile_clock.tcl
-source $::env(FC_KEEP_TREE_TCL)
+# The tree's buffers are fixed first, so that the delay cells of the tile
+# pins find their sites taken. Fixed afterwards, one landed on a root buffer
+# and legalizing could move neither.
 set fixed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clkbuf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -27,6 +28,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: $fixed buffers fixed in place"
+source $::env(FC_DIR)/tile_clock.tcl
+source $::env(FC_KEEP_TREE_TCL)
 detailed_placement
 estimate_parasitics -placement
 
