@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_hold.tcl   Last hold misses of the routed top, by delay cells
+# eco_hold.tcl   Last hold and slew misses of the routed top
 # =============================================================================
 
 # The repair after global routing judges hold on estimated wires, and the
@@ -28,6 +28,50 @@ set room   $::env(FC_HOLD_ECO_SETUP_ROOM)
 set master [[ord::get_db] findMaster $::env(FC_HOLD_ECO_CELL)]
 set report [open $::env(REPORTS_DIR)/eco_hold.rpt w]
 
+# ---- Slew ------------------------------------------------------------------------------
+# A buffer or inverter whose load pins come within the margin of their slew
+# limit at the slow corner is swapped for one of about twice its drive. Both
+# this and the hold endpoints below are read on the routed extraction,
+# before the incremental global route replaces it with estimates.
+set slew_margin $::env(FC_HOLD_ECO_SLEW_MARGIN)
+set sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+set swaps [dict create]
+report_check_types -max_slew -scenes slow -max_count 200 -digits 1 > $::env(REPORTS_DIR)/eco_slew_checks.rpt
+set file [open $::env(REPORTS_DIR)/eco_slew_checks.rpt]
+set checks [read $file]
+close $file
+foreach line [split $checks "\n"] {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit slew slack]} {
+    continue
+  }
+  if {$slack >= $slew_margin} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[[sta::sta_to_db_pin [get_pins $name]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|INV)x([0-9]+f?)(_ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> kind size suffix]} {
+    puts $report [format "%-40s slew %6.1f ps, limit %6.1f ps: left, driver is no buffer" $name $slew $limit]
+    continue
+  }
+  set drive [string trimright $size f]
+  set new ""
+  foreach candidate $sizes {
+    if {[string trimright $candidate f] >= 2 * $drive && [[ord::get_db] findMaster ${kind}x$candidate$suffix] ne "NULL"} {
+      set new ${kind}x$candidate$suffix
+      break
+    }
+  }
+  if {$new eq "" || [dict exists $swaps [$driver getName]]} {
+    continue
+  }
+  dict set swaps [$driver getName] $new
+  puts $report [format "%-40s slew %6.1f ps, limit %6.1f ps: %s becomes %s" $name $slew $limit [$driver getName] $new]
+}
+
 # ---- Endpoints short of the margin -----------------------------------------------
 # Tile pins and ports are left out: the lane windows are set by the delay
 # cells of the ECO stage, and the ports by their budgets.
@@ -46,22 +90,35 @@ foreach corner $::env(CORNERS) {
     set name [get_full_name $pin]
     set slack [get_property $path slack]
     if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} {
-      dict set ends $name [list $pin $slack]
+      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+      dict set ends $name [list $pin $slack $setup]
     }
   }
 }
 puts $report "endpoints within $margin ps of a hold miss: [dict size $ends]"
 
-# ---- Delay cells -------------------------------------------------------------------
+# ---- Edits ---------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
+set moved   {}
+set touched {}
+
+dict for {name new} $swaps {
+  set driver [$block findInst $name]
+  replace_cell $name $new
+  lappend moved $driver
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+puts $report "drivers resized for slew: [dict size $swaps]"
 
 set added   0
 set skipped 0
-set touched {}
 dict for {name end} $ends {
-  lassign $end pin slack
-  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+  lassign $end pin slack setup
   if {$setup eq "" || $setup < $room} {
     puts $report [format "%-80s hold %6.1f ps, setup %s ps: left, no setup room" $name $slack $setup]
     incr skipped
@@ -72,7 +129,7 @@ dict for {name end} $ends {
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell [$master getName] -load_pins [list $pin] \
               -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-              -buffer_name hold_eco -net_name hold_eco_net]
+              -buffer_name hold_eco -net_name hold_eco_net
   lappend touched [$net getName]
   puts $report [format "%-80s hold %6.1f ps, setup %6.1f ps: delay cell" $name $slack $setup]
   incr added
@@ -80,10 +137,12 @@ dict for {name end} $ends {
 puts $report "delay cells added: $added, endpoints left for want of setup room: $skipped"
 
 # ---- Placement of the new cells ------------------------------------------------------
-# Only the new cells move: every other cell is locked while they are legalized.
+# Only the new and resized cells move: every other cell is locked while they
+# are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_eco* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_eco* [$inst getName]] \
+        && [lsearch -exact $moved $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
