@@ -62,6 +62,9 @@ C10  73fd193     routed ECO, repair     func +41.3,          0           -1.8   
                  without margins        shift +203.2                     slow              violations
 C11  0d07c4f     routed ECO, partial    func +23.0,          0           -4.7   n/a        not run     9,255  OPEN slack, FAIL ir, rtl; 15 checks pass
                  sign-off               shift +160.1 (flow)              slow                                 (First sign-off runs of the routed top)
+C12  904fd7f     reworked grid, hold    func +87.1,          0           +1.1   n/a        pass,       9,381  21 checks pass, ir open at 6.3 to 8.7%
+                 and slew ECO, partial  shift +190.2 (flow)              slow              132 windows        (Top supply grid and routed hold ECO)
+                 sign-off
 ===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
 
 3 Behaviour

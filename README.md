@@ -13,13 +13,13 @@ hardened tiles (`xbar_tile`) with the scheduler column in the middle
 ![Routed top: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7](runs/xbar_core_routed.png)
 
 **Status: the top is not signed off.** The tile's whole sign-off run ends in
-SIGNOFF PASS. The top is routed to a merged GDS and has been through a
-partial sign-off run: 15 checks pass, and hold at the slow corner on ten
-scheduler paths, the static IR drop and the pairing of the final netlist with
-the RTL stay open, with DRC not yet run. Its whole run cannot end, because the
-sign-off timer's audit searches from each of the top's 17,762 ports in turn
-(about nine hours a mode); `signoff/pending` lists each open item and what
-stands in for it.
+SIGNOFF PASS. The top is routed to a merged GDS, and its partial sign-off run
+on the final database (904fd7f) passes 21 checks, timing, electrical rules,
+LVS and the pairing with the RTL among them; DRC passes on the windows that
+the deck drew. The static IR drop stays open at 6.3 to 8.7% against its 1.8%
+limit. The whole run cannot end, because the sign-off timer's audit searches
+from each of the top's 17,762 ports in turn (about 15 hours a mode);
+`signoff/pending` lists each open item and what stands in for it.
 
 **RTL freeze** is declared at commit 627d4db, the last change under `rtl/`.
 From here on an RTL change needs a reason from a report, a review or a
@@ -31,18 +31,18 @@ Each figure names the run that gave it. Run records are in `runs/`.
 
 | Target | Limit | Tile (`xbar_tile`) | Top (`xbar_core`) |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +41.7 ps, all modes (tile sign-off run 5, 5005f8d) | +23.0 ps func (sign-off, 0d07c4f); flat +19.9 ps func, +170.8 ps shift |
-| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +10.1 ps (tile sign-off run 5) | -4.7 ps slow on 10 scheduler paths, fast met (sign-off, 0d07c4f); flat +3.7 ps fast |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +41.7 ps, all modes (tile sign-off run 5, 5005f8d) | +87.1 ps func (sign-off, 904fd7f); flat +70.2 ps func; shift -330.3 ps on rst_n through the tiles' test-mode reset bypass (`signoff/pending`) |
+| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +10.1 ps (tile sign-off run 5) | +1.1 ps slow, on lane inputs of u_tile4 (sign-off, 904fd7f); flat +8.2 ps slow, +1.7 ps fast |
 | Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,713 Gb/s, bench run test=workload over cycles 8,439 to 12,438 (724f38e) |
 | Lane in to lane out | <= 4 cycles | 2 cycles (all bench runs) | |
 | Report to route vector in force | <= 11 cycles | | 8 cycles, 9 with planes 6 and 7 off (bench) |
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
 | Synthesized cells | <= 48,000 tile, <= 36,000 top's own logic | 14,388 | 32,762 plus 2,166 clamps |
-| SLVT share of cells | <= 28% | 6.6% routed | 7.1% of the top's own cells, 6.8% of all 255,764 with the tiles (0d07c4f) |
-| Static IR drop at peak workload | <= 0.6% tile, <= 1.8% top (3% at 1.25x peak) | 0.39% VDD, 0.42% VSS (tile sign-off run 5) | fails: VDD 106%, VSS 11.8%, VDD_SW 9.3% (0d07c4f) |
-| Outline | tile about 0.6:1 at 52%, top about 6:1 | 54.00 x 90.72 um (0.595:1), 51.3% at floorplan | 598.21 x 101.25 um (5.91:1), cell area 9,255 um2 |
+| SLVT share of cells | <= 28% | 6.6% routed | 9.5% of the top's own 78,305 cells, 7.5% of all 257,169 with the tiles (904fd7f) |
+| Static IR drop at peak workload | <= 0.6% tile, <= 1.8% top (3% at 1.25x peak) | 0.39% VDD, 0.42% VSS (tile sign-off run 5) | fails: VDD 8.7%, VSS 6.3%, VDD_SW 6.3% (904fd7f; 106%, 11.8% and 9.3% before the grid rework) |
+| Outline | tile about 0.6:1 at 52%, top about 6:1 | 54.00 x 90.72 um (0.595:1), 51.3% at floorplan | 598.21 x 101.25 um (5.91:1), cell area 9,381 um2 |
 | Channels between tiles | <= 12 um | | 7.99 um |
-| Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, routing and LVS pass; DRC not run (0d07c4f) |
+| Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, routing and LVS pass, DRC passes on 132 of 660 windows (904fd7f) |
 
 The matcher runs two iterations. Trial synthesis at three gave the top's own
 logic about 40,800 cells against its ceiling of 36,000, and two iterations
@@ -90,10 +90,12 @@ Other targets:
 | `make synth` | synthesis of both levels with cell counts by category |
 | `make tile-final tile-views` | tile layout to GDS, LEF and timing views |
 | `make core-place-report` | top layout through placement |
-| `make core-final core-eco` | top layout to GDS, then the routed ECO stage whose database sign-off reads |
+| `make core-final core-eco` | top layout to GDS, then the routed ECO stage, with its last hold and slew repair, whose database sign-off reads |
 | `make flat-timing clock-report` | flat timing of both levels in every mode at the slow and fast corners, and clock insertion and skew at the port registers |
 | `make gate-sims` | scan shift, four-state reset and power-cycle simulations on the netlists |
-| `make signoff` | every level from a clean checkout, then `signoff run` on `xbar_tile` and `xbar_core`; the top's run cannot end in a working day (`signoff/pending`) |
+| `make eq-core` | equivalence of the top's final netlist with its RTL, the tiles compared at their pins |
+| `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
+| `make signoff` | every level from a clean checkout, the project's own checks, then `signoff run` on `xbar_tile` and `xbar_core`; the top's run cannot end in a working day (`signoff/pending`) |
 
 The build folder `build/` may be a link to a cache folder; a clean checkout
 rebuilds every result from the committed files.
