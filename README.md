@@ -10,7 +10,7 @@ turns that rail off. The design is laid out in ASAP7 as a row of eight
 hardened tiles (`xbar_tile`) with the scheduler column in the middle
 (`xbar_core`).
 
-![Routed top: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7](runs/xbar_core_routed.png)
+![Routed top: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7, with the supply bridges across the channels](runs/xbar_core_grid.png)
 
 **Status: the top is not signed off.** The tile's whole sign-off run ends in
 SIGNOFF PASS. The top is routed to a merged GDS, and its partial sign-off run
