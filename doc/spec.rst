@@ -393,15 +393,39 @@ cancelled matching keeps the token.
 The token is released in either of two cases:
 
 * the token VOQ is granted, or
-* the token VOQ has had no cell in its counter or the port register for
-  2 x ``ITERATIONS`` + 1 cycles, the time a request takes through the matcher
-  and back, so no request of it is in flight either.
+* the token VOQ has had no cell in its counter or the port register for as
+  long as a request of it could still be in flight, as the next table gives.
 
 The second case frees a token held by a VOQ with no cell left, which would
-otherwise keep it from every other starved VOQ. The next holder is chosen
-round-robin over the 256 VOQs, starting after the last holder, from the
-return counters as updated in the cycle of the hand-out. A VOQ granted in
-that cycle is passed over, because it may have no cell left.
+otherwise keep it from every other starved VOQ. A request takes
+2 x ``ITERATIONS`` + 1 cycles from its entry back into its counter, and one
+that entered in the cycle before the hand-out can return ungranted in held
+cycle 2 x ``ITERATIONS`` + 1. The holder must therefore show no cell in all of
+its first 2 x ``ITERATIONS`` + 1 held cycles. Its pending state is registered,
+which keeps this test off the path from the port register to the withheld
+requests, so the release comes one cycle after that count and a cell restarts
+the count one cycle late. The release cycles are given in the next table,
+with the hand-out in cycle h (the first held cycle) and the holder's last
+cycle with a cell in cycle t.
+
+==================================  ==================  ================
+Holder                              Released at end of  I = 2
+==================================  ==================  ================
+No cell from the hand-out on        h + 2I + 1          h + 5 (6 held)
+Last cell while holding the token   t + 2I + 3          t + 7 (7 held)
+==================================  ==================  ================
+
+A return that lands in held cycle 2I + 1 keeps the token, so the request that
+its cell makes next is still protected, even where no matching enters in that
+cycle. The empty release is not reached from the ports in normal operation.
+Every unmatched return puts a cell back into the counter and every grant
+clears the return counter, so a saturated VOQ always has a cell in its
+counter or in flight.
+
+The next holder is chosen round-robin over the 256 VOQs, starting after the
+last holder, from the return counters as updated in the cycle of the
+hand-out. A VOQ granted in that cycle is passed over, because it may have no
+cell left.
 
 While the set of enabled planes does not change, a VOQ with a reported cell
 is granted within the bound below.
