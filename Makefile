@@ -54,7 +54,7 @@ CORE_POWER_SOURCES  ?= $(BUILD)/flow_core/power/power_sources.toml
 CHECK_FLOORPLAN     ?= scripts/check_floorplan.py
 CHECK_FLOORPLAN_ARGS ?=
 
-.PHONY: FORCE lint sim sim-verilator sim-simulator model synth synth-tile synth-core cells \
+.PHONY: FORCE lint sim sim-verilator sim-simulator sim-token model synth synth-tile synth-core cells \
         clean-synth eq-tile own-checks signoff-bench early early-tile early-core signoff check-floorplan \
         ci ci-tile ci-core-bench ci-core-early ci-layout
 
@@ -72,7 +72,7 @@ lint:
 
 SIM_DIR ?= $(BUILD)/sim
 
-sim: sim-verilator sim-simulator
+sim: sim-verilator sim-simulator sim-token
 
 sim-verilator:
 	@mkdir -p $(SIM_DIR)/verilator
@@ -87,6 +87,22 @@ sim-simulator:
 	$(PYTHON) scripts/design_files.py designs/xbar_core.json plusargs \
 	    | scripts/bench_runs.sh $(SIM_DIR)/simulator +period_ns=$(BENCH_PERIOD) -- \
 	        $(SIM_RUN) --top $(BENCH_TOP) $(CORE_FILES) $(BENCH_FILES)
+
+# The token's empty release, which no sequence at the core's ports reaches,
+# on the counters and token logic alone
+TOKEN_TOP   := xbar_tb_token
+TOKEN_FILES := rtl/lib/xbar_pkg.sv rtl/lib/xbar_clock_gate.sv rtl/sched/xbar_rr_arbiter.sv \
+               rtl/sched/xbar_sched_voq_counters.sv rtl/sched/xbar_sched_starvation.sv \
+               tb/xbar_tb_token.sv
+
+sim-token:
+	@mkdir -p $(SIM_DIR)/token
+	$(VERILATOR_BENCH) --top-module $(TOKEN_TOP) -Mdir $(SIM_DIR)/token/obj -o bench \
+	    $(KIT_MODEL_ARGS) $(TOKEN_FILES) > $(SIM_DIR)/token/build.log 2>&1 \
+	    || { tail -30 $(SIM_DIR)/token/build.log; exit 1; }
+	echo +test=token_release | scripts/bench_runs.sh $(SIM_DIR)/token/verilator -- $(SIM_DIR)/token/obj/bench
+	echo +test=token_release | scripts/bench_runs.sh $(SIM_DIR)/token/simulator -- \
+	    $(SIM_RUN) --top $(TOKEN_TOP) $(TOKEN_FILES)
 
 # ------------------------------------------------------------------------------
 # Reference model
@@ -264,6 +280,7 @@ ci-layout:
 
 ci-core-bench:
 	$(SIGNOFF_RUN) signoff/xbar_core.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-core-bench
+	$(MAKE) sim-token
 
 ci-core-early:
 	$(MAKE) early-core
