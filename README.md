@@ -86,7 +86,7 @@ Other targets:
 
 | Target | Result |
 |---|---|
-| `make lint`, `make sim` | lint, and the twelve bench runs in both simulators |
+| `make lint`, `make sim` | lint, and the twelve bench runs and the token release run in both simulators |
 | `make synth` | synthesis of both levels with cell counts by category |
 | `make tile-final tile-views` | tile layout to GDS, LEF and timing views |
 | `make core-place-report` | top layout through placement |
