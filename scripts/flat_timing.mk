@@ -27,6 +27,15 @@ FLAT_PATHS        := 10
 # Negative slack fails the target unless FLAT_TIMING_REPORT_ONLY=1
 FLAT_TIMING_REPORT_ONLY ?=
 
+# Sign-off's clocks check for ASAP7. Port registers must lie within 5% of
+# the period or 30 ps of the mean arrival, taken as the larger, and the
+# smaller is reported as a goal. Clock-pin slew is bounded at typical only.
+CLOCK_CORNERS      := slow fast typical
+CLOCK_PORT_PERCENT := 5
+CLOCK_PORT_PS      := 30
+CLOCK_SLEW_CORNER  := typical
+CLOCK_SLEW_PS      := 60
+
 # Port groups as GROUP:INPUTS:OUTPUTS, patterns parted by commas
 FLAT_PORTS_tile := lanes:lane_in_*:lane_out_* route:rv_*: errors::par_err* scan:scan_in*:scan_out*
 FLAT_PORTS_core := lanes:lane_in_*:lane_out_* requests:req_valid*,req_dest*:req_ready,gnt_* \
@@ -36,9 +45,12 @@ FLAT_PORTS_core := lanes:lane_in_*:lane_out_* requests:req_valid*,req_dest*:req_
 # Libraries
 # ------------------------------------------------------------------------------
 
-FLAT_LIBS_slow = $(KIT_LIBS_SS)
-FLAT_LIBS_fast = $(foreach vt,LVT SLVT RVT,$(foreach kind,$(KIT_LIB_KIND),\
-                   $(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_FF_nldm_*.lib*)))))
+flat_kit_libs = $(foreach vt,LVT SLVT RVT,$(foreach kind,$(KIT_LIB_KIND),\
+                  $(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*.lib*)))))
+
+FLAT_LIBS_slow    = $(KIT_LIBS_SS)
+FLAT_LIBS_fast    = $(call flat_kit_libs,FF)
+FLAT_LIBS_typical = $(call flat_kit_libs,TT)
 
 # The router times from Liberty alone. Give FLAT_LEFS=kit when the timer
 # is OpenROAD, which links only onto a technology.
@@ -63,8 +75,9 @@ FLAT_SDC_core   = $(FLAT_ROOT)/constraints/xbar_core.sdc
 # the flow's extraction otherwise, so that the two levels never mix.
 FLAT_SIGNOFF_tile ?= $(FLAT_BUILD)/signoff/xbar_tile
 FLAT_SIGNOFF_core ?= $(FLAT_BUILD)/signoff/xbar_core $(FLAT_BUILD)/signoff/core_partial
-FLAT_EXTRACTION_slow := SS
-FLAT_EXTRACTION_fast := FF
+FLAT_EXTRACTION_slow    := SS
+FLAT_EXTRACTION_fast    := FF
+FLAT_EXTRACTION_typical := TT
 
 flat_newer = $(shell test -f '$(1)' && test '$(1)' -nt '$(2)' && echo '$(1)')
 flat_signoff_spef = $(firstword $(foreach dir,$(FLAT_SIGNOFF_$(1)),\
@@ -77,7 +90,7 @@ FLAT_SPEF_SOURCE_$(1) := $$(if $$(and $$(FLAT_SIGNOFF_SPEF_tile_$(1)),$$(FLAT_SI
 FLAT_SPEF_tile_$(1) = $$(if $$(filter signoff,$$(FLAT_SPEF_SOURCE_$(1))),$$(FLAT_SIGNOFF_SPEF_tile_$(1)),$$(FLAT_FINAL_tile).spef)
 FLAT_SPEF_core_$(1) = $$(if $$(filter signoff,$$(FLAT_SPEF_SOURCE_$(1))),$$(FLAT_SIGNOFF_SPEF_core_$(1)),$$(FLAT_FINAL_core).spef)
 endef
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_extraction,$(corner))))
+$(foreach corner,$(sort $(FLAT_CORNERS) $(CLOCK_CORNERS)),$(eval $(call flat_extraction,$(corner))))
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -112,12 +125,12 @@ $(4)/$(1)_$(2)_$(3).rpt: $(FLAT_FINAL_$(1)).v $(FLAT_SPEF_$(1)_$(3)) $(call FLAT
 endef
 
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/core_$(mode)_$(corner).rpt))
-CLOCK_REPORTS = $(foreach level,tile core,$(foreach corner,$(FLAT_CORNERS),\
+CLOCK_REPORTS = $(foreach level,tile core,$(foreach corner,$(CLOCK_CORNERS),\
                   $(CLOCK_DIR)/$(level)_$(FLAT_CLOCK_MODE)_$(corner).rpt))
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(eval $(call flat_session,core,$(mode),$(corner),$(FLAT_DIR),))))
-$(foreach level,tile core,$(foreach corner,$(FLAT_CORNERS),\
+$(foreach level,tile core,$(foreach corner,$(CLOCK_CORNERS),\
   $(eval $(call flat_session,$(level),$(FLAT_CLOCK_MODE),$(corner),$(CLOCK_DIR),clocks))))
 
 # ------------------------------------------------------------------------------
@@ -132,4 +145,6 @@ flat-timing: $(FLAT_REPORTS)
 
 clock-report: $(CLOCK_REPORTS)
 	$(PYTHON) $(FLAT_ROOT)/scripts/flat_timing.py clocks --dir $(CLOCK_DIR) --levels tile core \
-	    --corners $(FLAT_CORNERS) --mode $(FLAT_CLOCK_MODE) --tiles $(FLAT_TILE_COUNT)
+	    --corners $(CLOCK_CORNERS) --mode $(FLAT_CLOCK_MODE) --tiles $(FLAT_TILE_COUNT) \
+	    --port-percent $(CLOCK_PORT_PERCENT) --port-ps $(CLOCK_PORT_PS) \
+	    --slew-corner $(CLOCK_SLEW_CORNER) --slew-ps $(CLOCK_SLEW_PS)

@@ -163,7 +163,8 @@ def read_clocks(path, level, corner):
     if not lines or lines[-1] != "end":
         raise ReportError(f"{path}: ends early, the session did not finish")
     data = {"registers": defaultdict(dict), "ports": defaultdict(set), "port_count": defaultdict(set),
-            "portless": [], "tile_pins": {}, "clock_pins": {}, "untimed": []}
+            "portless": [], "tile_pins": {}, "clock_pins": {}, "untimed": [], "periods": {},
+            "slews": defaultdict(list)}
     for line in lines[:-1]:
         words = line.split("\t")
         try:
@@ -171,8 +172,13 @@ def read_clocks(path, level, corner):
                 fields = words[1].split()
                 if fields[1] != level or fields[5] != corner:
                     raise ReportError(f"{path}: holds {line!r}, not {level} at {corner}")
+            elif words[0] == "clock":
+                data["periods"][words[1]] = float(words[2])
             elif words[0] == "reg":
                 data["registers"][words[1]][words[2]] = float(words[3])
+                data["slews"][words[1]].append((float(words[4]), words[2]))
+            elif words[0] == "sink":
+                data["slews"][words[1]].append((float(words[3]), words[2]))
             elif words[0] == "port":
                 data["ports"][(words[1], words[2])].add(words[4])
                 data["port_count"][(words[1], words[2])].add(words[3])
@@ -193,6 +199,9 @@ def read_clocks(path, level, corner):
         raise ReportError(f"{path}: no register arrivals")
     if not data["ports"]:
         raise ReportError(f"{path}: no port registers")
+    for clock in data["registers"]:
+        if clock not in data["periods"]:
+            raise ReportError(f"{path}: no period for {clock}")
     return data
 
 
@@ -200,6 +209,11 @@ def statistics_of(times, reference):
     return {"count": len(times), "min": min(times), "max": max(times), "mean": statistics.fmean(times),
             "spread": max(times) - min(times), "offset": statistics.fmean(times) - reference,
             "worst_gap": max(abs(time - reference) for time in times)}
+
+
+def port_limits(period, rule):
+    share = rule["port_percent"] / 100 * period
+    return max(share, rule["port_ps"]), min(share, rule["port_ps"])
 
 
 def clock_of(data, register):
@@ -224,22 +238,29 @@ def port_rows(data):
     return rows
 
 
-def write_clocks(levels, out, tiles_expected):
+def write_clocks(levels, out, tiles_expected, rule):
     text = []
     result = {}
+    misses = []
+    over_goal = 0
     text.append("Clock insertion at the port registers, from the clock pin of the level to each")
     text.append("register's clock pin, rising edge, midway between the early and late arrival.")
     text.append("Skew is the spread among the port registers and their distance from the mean")
     text.append("arrival of every register of the same clock at that level. Root is the arrival")
-    text.append("at the first cell behind the clock pin, and inside the mean less root. Times are")
-    text.append("in ps.")
+    text.append("at the first cell behind the clock pin, and inside the mean less root. Slew is")
+    text.append("the worst at any clock pin of the clock. A port register may lie no farther")
+    text.append(f"from the mean than the bound, the larger of {rule['port_percent']:g}% of the period and "
+                f"{rule['port_ps']:g} ps.")
+    text.append("The smaller is the goal, which is reported only. Margin and to goal are the")
+    text.append("bound and the goal less the worst distance. Times are in ps.")
     for (level, corner), data in levels.items():
         key = f"{level} {corner}"
         result[key] = {"clocks": {}, "ports": [], "tiles": {}}
         means = {}
         text.append("")
         text.append(f"{level} at the {corner} corner")
-        text.append(f"  {'clock':<10}{'registers':>10}{'min':>9}{'max':>9}{'mean':>9}{'root':>9}{'inside':>9}")
+        text.append(f"  {'clock':<10}{'registers':>10}{'min':>9}{'max':>9}{'mean':>9}{'root':>9}{'inside':>9}"
+                    f"{'slew':>8}{'period':>9}{'bound':>8}{'goal':>8}")
         for clock, registers in sorted(data["registers"].items()):
             if clock not in data["clock_pins"]:
                 raise ReportError(f"{key}: no arrival behind the pin of {clock}")
@@ -247,21 +268,38 @@ def write_clocks(levels, out, tiles_expected):
             means[clock] = statistics.fmean(values)
             summary = statistics_of(values, means[clock])
             root = data["clock_pins"][clock][1]
+            slew, slew_at = max(data["slews"][clock])
+            period = data["periods"][clock]
+            bound, goal = port_limits(period, rule)
             summary.update({"root_pin": data["clock_pins"][clock][0], "root_arrival": root,
-                            "inside": summary["mean"] - root})
+                            "inside": summary["mean"] - root, "slew": slew, "slew_at": slew_at,
+                            "slew_pins": len(data["slews"][clock]), "period": period, "bound": bound,
+                            "goal": goal})
             result[key]["clocks"][clock] = summary
             text.append(f"  {clock:<10}{summary['count']:>10}{summary['min']:>9.1f}{summary['max']:>9.1f}"
-                        f"{summary['mean']:>9.1f}{root:>9.1f}{summary['inside']:>9.1f}")
+                        f"{summary['mean']:>9.1f}{root:>9.1f}{summary['inside']:>9.1f}"
+                        f"{slew:>8.1f}{period:>9.1f}{bound:>8.1f}{goal:>8.1f}")
         text.append(f"  {'ports':<16}{'clock':<10}{'ports':>6}{'regs':>6}{'min':>8}{'max':>8}{'mean':>8}"
-                    f"{'spread':>8}{'to mean':>9}{'worst':>8}")
+                    f"{'spread':>8}{'to mean':>9}{'worst':>8}{'margin':>8}{'to goal':>9}")
         for name, clock, members, port_count in port_rows(data):
             summary = statistics_of([data["registers"][clock][member] for member in members], means[clock])
-            summary.update({"ports": name, "clock": clock, "port_count": port_count})
+            limits = result[key]["clocks"][clock]
+            summary.update({"ports": name, "clock": clock, "port_count": port_count,
+                            "margin": limits["bound"] - summary["worst_gap"],
+                            "to_goal": limits["goal"] - summary["worst_gap"]})
             result[key]["ports"].append(summary)
             count = "" if port_count is None else str(port_count)
+            mark = ""
+            if port_count is not None and summary["margin"] < 0:
+                mark = "  FAIL"
+                misses.append(f"{level} {corner}: {name} ({clock}) {summary['worst_gap']:.1f} ps from the mean "
+                              f"arrival, bound {limits['bound']:.1f} ps")
+            elif port_count is not None and summary["to_goal"] < 0:
+                over_goal += 1
             text.append(f"  {name:<16}{clock:<10}{count:>6}{summary['count']:>6}{summary['min']:>8.1f}"
                         f"{summary['max']:>8.1f}{summary['mean']:>8.1f}{summary['spread']:>8.1f}"
-                        f"{summary['offset']:>+9.1f}{summary['worst_gap']:>8.1f}")
+                        f"{summary['offset']:>+9.1f}{summary['worst_gap']:>8.1f}{summary['margin']:>+8.1f}"
+                        f"{summary['to_goal']:>+9.1f}{mark}")
         if data["portless"]:
             text.append(f"  {len(data['portless'])} ports reach no register, first {data['portless'][0][2]}")
         if data["untimed"]:
@@ -288,10 +326,36 @@ def write_clocks(levels, out, tiles_expected):
         result[key]["portless"] = len(data["portless"])
         result[key]["untimed"] = len(data["untimed"])
 
+    slew_corner = rule["slew_corner"]
+    text.append("")
+    text.append(f"Clock-pin slew at the {slew_corner} corner, bound {rule['slew_ps']:g} ps")
+    text.append(f"  {'level':<7}{'clock':<10}{'pins':>7}{'worst':>8}{'margin':>8}  at")
+    for level in dict.fromkeys(level for level, _ in levels):
+        if (level, slew_corner) not in levels:
+            raise ReportError(f"{level}: no session at the {slew_corner} corner for the clock-pin slew")
+        for clock, summary in result[f"{level} {slew_corner}"]["clocks"].items():
+            margin = rule["slew_ps"] - summary["slew"]
+            mark = ""
+            if margin < 0:
+                mark = "  FAIL"
+                misses.append(f"{level} {slew_corner}: clock-pin slew of {clock} {summary['slew']:.1f} ps "
+                              f"at {summary['slew_at']}, bound {rule['slew_ps']:g} ps")
+            text.append(f"  {level:<7}{clock:<10}{summary['slew_pins']:>7}{summary['slew']:>8.1f}{margin:>+8.1f}"
+                        f"  {summary['slew_at']}{mark}")
+
+    text.append("")
+    if misses:
+        text.append(f"CLOCK REPORT FAIL: {len(misses)} {'figure' if len(misses) == 1 else 'figures'} over the bound")
+        text.extend(f"  {miss}" for miss in misses)
+    else:
+        text.append("CLOCK REPORT PASS: every port register and clock-pin slew within its bound")
+    text.append(f"{over_goal} port groups within their bound lie farther from the mean than the goal.")
+
     out.mkdir(parents=True, exist_ok=True)
     (out / "summary.txt").write_text("\n".join(text) + "\n")
-    (out / "summary.json").write_text(json.dumps(result, indent=1) + "\n")
+    (out / "summary.json").write_text(json.dumps({"levels": result, "rule": rule, "misses": misses}, indent=1) + "\n")
     print("\n".join(text))
+    return misses
 
 
 # =============================================================================
@@ -314,6 +378,10 @@ def main():
     clocks.add_argument("--corners", nargs="+", required=True)
     clocks.add_argument("--mode", required=True)
     clocks.add_argument("--tiles", type=int, required=True)
+    clocks.add_argument("--port-percent", type=float, required=True)
+    clocks.add_argument("--port-ps", type=float, required=True)
+    clocks.add_argument("--slew-corner", required=True)
+    clocks.add_argument("--slew-ps", type=float, required=True)
     arguments = parser.parse_args()
 
     try:
@@ -325,8 +393,10 @@ def main():
         levels = {(level, corner): read_clocks(arguments.dir / f"{level}_{arguments.mode}_{corner}.clocks",
                                                level, corner)
                   for level in arguments.levels for corner in arguments.corners}
-        write_clocks(levels, arguments.dir, arguments.tiles)
-        return 0
+        rule = {"port_percent": arguments.port_percent, "port_ps": arguments.port_ps,
+                "slew_corner": arguments.slew_corner, "slew_ps": arguments.slew_ps}
+        misses = write_clocks(levels, arguments.dir, arguments.tiles, rule)
+        return 1 if misses else 0
     except ReportError as error:
         print(f"flat_timing.py: {error}", file=sys.stderr)
         return 1

@@ -17,6 +17,14 @@ proc arrival {pin} {
     return [format %.3f [expr {($early + $late) / 2.0}]]
 }
 
+proc slew {pin} {
+    set value [get_property $pin slew_max]
+    if {![string is double -strict $value]} {
+        return ""
+    }
+    return [format %.3f $value]
+}
+
 # ------------------------------------------------------------------------------
 # Registers of each clock
 # ------------------------------------------------------------------------------
@@ -24,18 +32,43 @@ proc arrival {pin} {
 # Edge-triggered registers only, which leaves out the latches of the clock
 # gates
 set register_clock [dict create]
+set register_pins  [dict create]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    puts $clocks_file [format "clock\t%s\t%.3f" $name [get_property $clock period]]
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set time [arrival $pin]
-        if {$time eq ""} {
+        set value [slew $pin]
+        if {$time eq "" || $value eq ""} {
             puts $clocks_file "untimed\t$name\t[get_full_name $pin]"
             continue
         }
         set label [get_full_name [$pin instance]]
         dict set register_clock $label $name
-        puts $clocks_file [format "reg\t%s\t%s\t%.3f" $name $label [expr {$time - $edge}]]
+        dict set register_pins [get_full_name $pin] 1
+        puts $clocks_file [format "reg\t%s\t%s\t%.3f\t%s" $name $label [expr {$time - $edge}] $value]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Other clock pins
+# ------------------------------------------------------------------------------
+
+# The clock gates' pins, and any register left out above, count for the
+# clock-pin slew but not for the arrivals.
+foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
+    set pin_name [get_full_name $pin]
+    if {[dict exists $register_pins $pin_name]} {
+        continue
+    }
+    set value [slew $pin]
+    foreach clock [get_property $pin clocks] {
+        if {$value eq ""} {
+            puts $clocks_file "untimed\t[get_name $clock]\t$pin_name"
+            continue
+        }
+        puts $clocks_file "sink\t[get_name $clock]\t[get_full_name [$pin instance]]\t$value"
     }
 }
 
