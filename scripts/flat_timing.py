@@ -284,7 +284,8 @@ def write_clocks(levels, out, tiles_expected, rule):
         for name, clock, members, port_count in port_rows(data):
             summary = statistics_of([data["registers"][clock][member] for member in members], means[clock])
             limits = result[key]["clocks"][clock]
-            summary.update({"ports": name, "clock": clock, "port_count": port_count,
+            farthest = max(members, key=lambda member: abs(data["registers"][clock][member] - means[clock]))
+            summary.update({"ports": name, "clock": clock, "port_count": port_count, "worst_at": farthest,
                             "margin": limits["bound"] - summary["worst_gap"],
                             "to_goal": limits["goal"] - summary["worst_gap"]})
             result[key]["ports"].append(summary)
@@ -293,7 +294,7 @@ def write_clocks(levels, out, tiles_expected, rule):
             if port_count is not None and summary["margin"] < 0:
                 mark = "  FAIL"
                 misses.append(f"{level} {corner}: {name} ({clock}) {summary['worst_gap']:.1f} ps from the mean "
-                              f"arrival, bound {limits['bound']:.1f} ps")
+                              f"arrival at {farthest}, bound {limits['bound']:.1f} ps")
             elif port_count is not None and summary["to_goal"] < 0:
                 over_goal += 1
             text.append(f"  {name:<16}{clock:<10}{count:>6}{summary['count']:>6}{summary['min']:>8.1f}"
