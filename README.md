@@ -91,7 +91,7 @@ Other targets:
 | `make tile-final tile-views` | tile layout to GDS, LEF and timing views |
 | `make core-place-report` | top layout through placement |
 | `make core-final core-eco` | top layout to GDS, then the routed ECO stage, with its last hold and slew repair, whose database sign-off reads |
-| `make flat-timing clock-report` | flat timing of both levels in every mode at the slow and fast corners, and clock insertion and skew at the port registers |
+| `make flat-timing clock-report` | flat timing of both levels in every mode at the slow and fast corners, and clock insertion and skew at the port registers with clock-pin slew at the slow, fast and typical corners, which fails where sign-off's clocks bounds are missed |
 | `make gate-sims` | scan shift, four-state reset and power-cycle simulations on the netlists |
 | `make eq-core` | equivalence of the top's final netlist with its RTL, the tiles compared at their pins |
 | `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
