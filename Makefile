@@ -44,6 +44,9 @@ FC_NETLIST := $(CORE_NETLIST)
 FC_SDC     := $(CORE_SDC)
 include flow/core/core.mk
 
+# Views of both levels for chip integration
+include flow/handoff.mk
+
 # What the flow hands back. TILE_PLACE_TARGET runs the tile through global
 # placement and leaves the stitched netlist and the placed DEF.
 TILE_PLACE_TARGET   ?= tile-place-gp

@@ -94,6 +94,7 @@ Other targets:
 | `make flat-timing clock-report` | flat timing of both levels in every mode at the slow and fast corners, and clock insertion and skew at the port registers |
 | `make gate-sims` | scan shift, four-state reset and power-cycle simulations on the netlists |
 | `make eq-core` | equivalence of the top's final netlist with its RTL, the tiles compared at their pins |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and IR maps of both levels from the final databases, in `build/handoff/` with a manifest (Integration Notes, section 2) |
 | `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
 | `make signoff` | every level from a clean checkout, the project's own checks, then `signoff run` on `xbar_tile` and `xbar_core`; the top's run cannot end in a working day (`signoff/pending`) |
 
