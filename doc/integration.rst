@@ -14,98 +14,251 @@ Block
 =====
 
 ``xbar_core`` is a hard block that contains the central scheduler and eight
-placed copies of the hardened plane ``xbar_tile``. With the present netlist
-its die is 598.2 um by 101.25 um, and the LEF gives the final outline. Lanes
-enter on the north edge above their tile and leave on the south edge below
-it. The request and grant ports sit on the north edge of the scheduler
-column. The ring, the scan ports and ``pt_in`` are on the west edge, and
-``pt_out`` on the east edge. Planes 6 and 7 sit on the switched supply VDD_SW, and the
-block's outputs stay valid while VDD_SW is off.
+placed copies of the hardened plane ``xbar_tile``. Its die is 597.348 um by
+101.25 um and the tile's is 54.0 um by 90.72 um. The block routes signals on
+M1 to M7 and carries its grid on M8 and M9. Lanes enter on the north edge
+above their tile and leave on the south edge below it. Planes 6 and 7 sit on
+the switched supply VDD_SW, and the block's outputs stay valid while VDD_SW is
+off. The block is not signed off yet. The README gives its results and
+``signoff/pending`` its open items.
+
+The figures of this document come from the hand-off built by scripts at
+commit 7c9799b from the final databases of the layout run of commit 8e377c8
+(tile written at 23:33 UTC and top at 23:51 UTC on 23 December 2026).
 
 ==============
 Hand-off views
 ==============
 
-The Makefile builds the views below from a clean checkout. Each release
-states with its results whether it is signed off.
+Files
+-----
 
-==========  ==============================================================
-View        Content
-==========  ==============================================================
-GDS         merged layout of ``xbar_core`` with its tiles
-LEF         abstracts of ``xbar_core`` and ``xbar_tile``, with supply pins
-            on M9 and M5
-Liberty     timing model of ``xbar_core`` at SS 0.63 V 100 C and FF 0.77 V
-            0 C
-Netlist     routed Verilog of both levels
-SPEF        parasitics of both levels at each corner
-SDC         constraints of ``xbar_core`` for ``func``, ``func_sw_off`` and
-            ``shift``
-UPF         domains PD_AON and PD_SW, their supplies and the isolation by
-            ``iso_req``
-IR maps     static drop of VDD and of VDD_SW at the power of the peak
-            workload
-==========  ==============================================================
+``make handoff`` builds the views below into ``build/handoff/`` from the
+final databases of both levels. It reads the layout folders only, and fails
+when a level has not finished its flow, when the top was built on tile views
+other than the ones handed off, or when ``make ir-maps`` is missing or writes
+no map. Every file is built again on each run.
+
+==================================  ==========================================================
+File                                Content
+==================================  ==========================================================
+``gds/xbar_core.gds``               merged layout of the top with its eight tiles
+``gds/xbar_tile.gds``               layout of the tile, as merged into the top
+``lef/xbar_core.lef``               abstract of the top, written from its final database
+``lef/xbar_tile.lef``               abstract of the tile on which the top was placed and routed
+``lib/xbar_core_<corner>.lib``      timing model of the top in ``func`` at each corner
+``lib/xbar_tile_<corner>.lib``      timing views of the tile that the top and its sign-off used
+``verilog/<level>.v``               final netlist without fill, decap and tap cells
+``verilog/<level>_physical.v``      final netlist with those cells and every supply connection
+``spef/<level>_<corner>.spef``      parasitics of the final layout
+``sdc/<level>_<mode>.sdc``          constraints of each mode, resolved on the final layout
+``upf/xbar_core.upf``               power domains PD_AON and PD_SW and the isolation by
+                                    ``iso_req``
+``ir/*.png``                        static drop maps of the supplies, from ``make ir-maps``
+``reports/pins_xbar_core.csv``      signal and supply pins grouped by interface
+``reports/bumps_xbar_core.csv``     bump sites and their nets
+``reports/clock_insertion.csv``     clock arrival at the registers at each corner
+``reports/sources.csv``             databases and views read, with size, hash and time
+``MANIFEST.csv``                    every file above with its size, sha256, commit and run
+==================================  ==========================================================
+
+The modes of ``xbar_core`` are ``func``, ``func_sw_off`` and ``shift``, and
+those of ``xbar_tile`` are ``func`` and ``shift`` (*Specification*, section
+2.2). The corners are listed below.
+
+========  ============================  ===========================
+Corner    Kit libraries                 Use
+========  ============================  ===========================
+slow      SS, 0.63 V, 100 C             setup and hold
+typical   TT, 0.70 V, 25 C              power and reference
+fast      FF, 0.77 V, 0 C               hold
+========  ============================  ===========================
+
+Liberty
+-------
+
+Each Liberty view of the top is written in a session of its own that loads
+only the kit libraries of its corner and the tile's view of the same corner,
+with the final extraction and the clocks propagated. With two corners loaded,
+the fast view would take the slow clock-to-output and hide hold misses at the
+chip top. The constraints are those of ``func`` without the
+``set_driving_cell`` line, because the model would otherwise count the input
+driver into every arc, the clock's included. The source latency is set to
+zero, so the arcs hold the block's own clock tree.
+
+Note that the model leaves out exceptions that name ``-through`` or ``-to``
+points. It therefore holds the paths from ``iso_req`` through the clamps to
+the 1,000 ps bound of its synchronizer instead of 2,000 ps, and times setup
+to the ``clk`` scan outputs, which the constraints leave out in the
+functional modes. Both are tighter than the block's constraints.
+
+Parasitics
+----------
+
+The SPEF files are the layout flow's own extraction of each final database
+with the kit's extraction rules. ASAP7 has one set of rules, so a single
+extraction serves every corner, and the typical and fast files are links to
+the slow one with the same hash. Sign-off extracts again with its own
+resistance for each via layer. On the tile in ``func`` at the slow corner,
+sign-off's extraction of the same database gave 5.6 ps more setup slack and
+1.0 ps more hold slack than these files.
+
+Constraints
+-----------
+
+The constraints are one Tcl file per level, which takes the mode from
+``XBAR_MODE`` and references each port budget to the register nearest the
+mean clock arrival. Each mode's file is written by ``write_sdc`` in a session
+that reads the final database and extraction at the slow and fast corners, as
+the flow did after the clock tree. The result is plain SDC in ps and fF that
+names that reference register with ``-reference_pin``. Read back in a session
+with the same two corners, the top's ``func`` file gave exactly the slack of
+the source constraints (setup +78.0 ps and hold +1.9 ps, top with the tile
+views). With only the slow corner loaded, the source constraints pick another
+reference register, and the same slack moved by 1.2 ps in setup and 1.3 ps
+in hold. The reference pins name registers of this layout, so the files are
+renewed with every layout.
+
+Manifest
+--------
+
+``MANIFEST.csv`` has one row per file with the columns ``file``, ``bytes``,
+``sha256``, ``commit`` and ``run``. The commit is ``git describe --always
+--dirty`` of the checkout that ran ``make handoff``, and the run is
+``handoff-`` followed by the UTC time at which the run started.
+``reports/sources.csv`` ties the run to the layout databases that it read.
+
+Sign-off judges the tile's three Liberty views where its configuration of the
+top names them, in its corners check, and the hand-off copies are the same
+files. No check compares the top's Liberty views, its abstract or the
+resolved constraints with the layout again, because sign-off's rebuilt check
+needs committed views and the project commits none while the layout changes.
+
+====
+Pins
+====
+
+Signal pins
+-----------
+
+The pins of ``xbar_core`` other than the lanes are listed below by edge.
+Spans give the lowest and highest pin centre along the edge, and every signal
+pin lies on the die boundary.
+
+======  ===============================================  =======  ========  ==================
+Edge    Ports                                            Count    Layers    Span (um)
+======  ===============================================  =======  ========  ==================
+West    ``scan_out``                                     40       M4, M6    y 1.552 to 10.266
+West    ``scan_en``, ``test_mode``, ``scan_in``          42       M4, M6    y 1.338 to 19.408
+West    ``pt_in``                                        257      M4, M6    y 19.626 to 76.698
+West    ``ring_rst_n``, ``ring_in_*``                    52       M4, M6    y 76.944 to 99.664
+West    ``ring_out_*``                                   51       M4, M6    y 77.130 to 88.314
+West    ``ring_clk``                                     1        M4        y 99.882
+North   ``req_ready``, ``gnt_*``                         84       M5, M7    x 254.985 to 347.344
+North   ``req_valid``, ``req_dest``                      80       M5, M7    x 255.504 to 299.193
+North   ``clk``                                          1        M7        x 299.792
+North   ``rst_n``, ``sw_rst_n``, ``iso_req``             3        M5, M7    x 300.297 to 301.401
+East    ``pt_out``                                       257      M4, M6    y 19.626 to 76.698
+======  ===============================================  =======  ========  ==================
+
+Each plane's lanes enter on the north edge above its tile and leave on the
+south edge below it, 1,056 pins on each edge on M5 and M7, as the next table
+shows.
+
+=======  ============  ======================  ======================
+Plane    Tile          Inputs, north (x, um)   Outputs, south (x, um)
+=======  ============  ======================  ======================
+0        ``u_tile0``   13.833 to 65.552        13.881 to 65.488
+1        ``u_tile1``   76.041 to 127.760       76.089 to 127.696
+2        ``u_tile2``   138.249 to 189.968      138.297 to 189.904
+3        ``u_tile3``   200.457 to 252.176      200.505 to 252.112
+4        ``u_tile4``   350.217 to 401.936      350.313 to 401.872
+5        ``u_tile5``   412.425 to 464.144      412.521 to 464.080
+6        ``u_tile6``   474.633 to 526.352      474.729 to 526.288
+7        ``u_tile7``   536.841 to 588.560      536.937 to 588.496
+=======  ============  ======================  ======================
+
+The lane pins of one port and bit sit above and below their tile in its
+slice order, mirrored over ``u_tile0`` to ``u_tile3``, so each lane runs
+straight through the block. ``lef/xbar_core.lef`` gives every pin's shape. It
+blocks every layer from M1 to M9 over the whole die, so the chip routes
+nothing across the block.
+
+Tile placement
+--------------
+
+The tiles sit in one row, and each tile's control edge faces the scheduler
+column. The ``xbar_tile`` abstract is drawn unmirrored, with its control pins
+on its west edge, and the block places it as follows.
+
+======================  ============  ============================  ==================
+Instances               Orientation   Control edge                  West edges (x, um)
+======================  ============  ============================  ==================
+``u_tile0`` to          MY            east, toward the scheduler    12.690, 74.898,
+``u_tile3``                           column                        137.106, 199.314
+``u_tile4`` to          R0            west, toward the scheduler    349.056, 411.264,
+``u_tile7``                           column                        473.472, 535.680
+======================  ============  ============================  ==================
+
+Every tile's lower edge is at y = 6.75 um.
 
 ==================
 Supplies and bumps
 ==================
 
-The block has the three supply nets below. There is no on-chip switch and
-no level shifter, so VDD_SW must be at the voltage of VDD whenever it is on.
+Supply pins
+-----------
 
-========  ========  ================================================
-Net       Domain    Bumps
-========  ========  ================================================
-VDD       PD_AON    over the block, except over ``u_tile6`` and
-                    ``u_tile7``
-VDD_SW    PD_SW     only over ``u_tile6`` and ``u_tile7``
-VSS       both      over the whole block
-========  ========  ================================================
+The block has the three supply nets below, all with pins on M9 straps that
+run from south to north. There is no on-chip switch and no level shifter,
+so VDD_SW must be at the voltage of VDD whenever it is on.
+
+========  ========  ==========  ================================
+Net       Domain    M9 straps   Strap centres (x, um)
+========  ========  ==========  ================================
+VDD       PD_AON    100         1.080 to 595.080
+VDD_SW    PD_SW     17          479.080 to 587.080
+VSS       both      99          3.080 to 591.080
+========  ========  ==========  ================================
+
+Bump map
+--------
+
+The bumps sit on a 50 um pitch in two rows, with pads of 16 um. The next
+table gives the net of each bump by its centre.
+
+==========  ==============  ==============
+x (um)      y = 75.625 um   y = 25.625 um
+==========  ==============  ==============
+56.5        VSS             VDD
+106.5       VDD             VSS
+156.5       VSS             VDD
+206.5       VDD             VSS
+256.5       VSS             VDD
+306.5       VDD             VSS
+356.5       VSS             VDD
+406.5       VDD             VSS
+456.5       VSS             VDD
+506.5       VDD_SW          VSS
+556.5       VSS             VDD_SW
+==========  ==============  ==============
 
 The bumps follow these rules.
 
-* The bump pitch is 50 um, and each bump lands on an M9 strap of its own net
-  at the positions that the LEF gives.
-* A VDD_SW bump lies wholly over ``u_tile6`` or ``u_tile7``. At the planned
-  outline the array has about 12 by 2 sites, of which about four lie over the
-  switched tiles and are shared between VDD_SW and VSS (estimate).
-* The IR maps take each bump as an ideal source. The drop in the package and
-  the bumps belongs to the chip's budget, outside the block's share of the
-  limit.
-
-=================
-Isolation request
-=================
-
-``iso_req`` is active high and asynchronous. It drives the inverter in front
-of the clamps directly, with no register, so the clamps act without a clock
-and the chip must drive it free of glitches from an always-on register. The
-scheduler uses a copy through a two-stage synchronizer. The path from the pin
-to the clamps is not timed against ``clk``, because ``iso_req`` is held
-constant in each mode (0 in ``func``, 1 in ``func_sw_off``) and each of its
-changes is followed by the waits of the power order. While ``iso_req`` is
-high, every output of ``u_tile6`` and ``u_tile7`` is 0, scan outputs
-included.
-
-================
-Power controller
-================
-
-The chip's power controller owns VDD_SW. Its duties are the following.
-
-* Drive ``iso_req`` and ``sw_rst_n`` from always-on registers.
-* Keep ``iso_req`` high and ``sw_rst_n`` low whenever VDD_SW is off or not
-  yet stable, from the power-good of the board regulator.
-* Reach the register ring, directly or through software, to write
-  PLANE_ENABLE and read STATUS.
-* Follow the power-down and power-up orders of *Interface*, section 8,
-  with their waits. Raising ``iso_req`` early does not let a matching reach
-  an off plane, but the cells in flight are lost and counted.
+* Each bump lands on every M9 strap of its own net under its pad. The grid
+  is fed there at one point every 2 um over the pad's height, and sign-off's
+  static drop analysis takes those points as ideal sources.
+* A VDD_SW bump lies wholly over ``u_tile6`` or ``u_tile7``. Every other pad
+  carries VDD or VSS, alternating like a checkerboard.
+* The drop in the package and the bumps belongs to the chip's budget, outside
+  the block's share of the limit (*Specification*, section 9).
 
 =================
 Clocks and resets
 =================
+
+Clocks
+------
 
 ``clk`` must run at 850 MHz and ``ring_clk`` at 100 MHz, with no phase
 relation between them. In ``shift`` both run at 100 MHz from the tester.
@@ -113,27 +266,197 @@ Both clocks must run while any reset is asserted, because the functional
 flops have synchronous resets and the core reset is also seen by the ring
 side.
 
+The next table gives the insertion delay from each clock pin to the clock
+pins of the registers in ``func``, taken midway between the early and late
+arrival with the 5% derate, on the flat block with every tile read from its
+final netlist and extraction. The arrival at the tile clock pins is taken at
+the first cell behind each tile's ``clk`` pin.
+
+========  =========  ===============  ======  ======  ======  ======
+Corner    Clock      Sinks            Count   Min     Mean    Max
+                                              (ps)    (ps)    (ps)
+========  =========  ===============  ======  ======  ======  ======
+slow      clk        top registers    6,753   553.7   589.8   650.4
+slow      clk        tile registers   19,736  536.0   598.5   652.9
+slow      clk        tile clock pins  8       300.1   344.7   378.6
+slow      ring_clk   top registers    655     222.8   225.5   244.2
+typical   clk        top registers    6,753   411.1   429.2   492.6
+typical   clk        tile registers   19,736  398.1   428.0   459.8
+typical   clk        tile clock pins  8       234.0   252.0   270.1
+typical   ring_clk   top registers    655     155.6   157.7   184.2
+fast      clk        top registers    6,753   320.0   335.3   395.5
+fast      clk        tile registers   19,736  314.9   329.3   348.6
+fast      clk        tile clock pins  8       192.5   197.2   206.3
+fast      ring_clk   top registers    655     117.2   119.6   147.7
+========  =========  ===============  ======  ======  ======  ======
+
+Resets
+------
+
 The resets may be asserted and released at any time, since the block
-synchronizes them. Their minimum lengths are given in *Specification*,
-section 2.3. ``test_mode`` bypasses the reset synchronizers, so in test the
-resets act directly, and ``u_tile6`` and ``u_tile7`` then follow ``rst_n``
-alone. ``test_mode`` must be held at 0 in both functional modes. The bypass
-is built from kit cells, so that the chip's timing can set ``test_mode`` to 0
-by case analysis, and the raw resets then reach only the synchronizers'
-asynchronous flops. The ring master must repeat a word that comes back
-without ``ack``, and the link layers must follow ``req_ready`` as
-*Interface*, section 3 requires.
+synchronizes them. Each must be held low for at least the time below
+(*Specification*, section 2.3).
+
+==============  ========================================================
+Reset           Minimum low time
+==============  ========================================================
+``rst_n``       48 cycles of ``clk`` and 4 cycles of ``ring_clk``,
+                whichever is longer (56.5 ns at the functional clocks)
+``sw_rst_n``    64 cycles of ``clk`` (75.3 ns)
+``ring_rst_n``  4 cycles of ``ring_clk`` (40 ns)
+==============  ========================================================
+
+``test_mode`` bypasses the reset synchronizers, so in test the resets act
+directly, and ``u_tile6`` and ``u_tile7`` then follow ``rst_n`` alone.
+``test_mode`` must be held at 0 in both functional modes. The bypass is built
+from kit cells, so that the chip's timing can set ``test_mode`` to 0 by case
+analysis, and the raw resets then reach only the synchronizers' asynchronous
+flops. The ring master must repeat a word that comes back without ``ack``,
+and the link layers must follow ``req_ready`` as *Interface*, section 3
+requires.
 
 ===========
 Port timing
 ===========
 
-The chip must meet the external delay of every port that *Specification*,
-section 11.1 lists, measured from the clock at the block's pin, and a
-minimum delay of 0 ps. The timing model assumes that every input is driven
-by a BUFx2_ASAP7_75t_L cell and that every output drives 4 fF. The block
-buffers each port next to its pin, so the load it presents is one buffer
-input.
+The constraints give every port the external delay below. Each budget is
+counted from the clock at the register nearest the block's mean clock
+arrival (``-reference_pin`` in the SDC), not from the clock pin, and every
+minimum delay is 0 ps. Every input is driven by a BUFx2_ASAP7_75t_L cell and
+every port has a load of 4 fF. The block buffers each port next to its pin,
+so the load it presents is one buffer input.
+
+==================================================  ========  ===========  ===============
+Ports                                               Clock     Direction    Max delay (ps)
+==================================================  ========  ===========  ===============
+``lane_in_*``                                       clk       in           470
+``lane_out_*``                                      clk       out          470
+``req_valid``, ``req_dest``                         clk       in           530
+``req_ready``, ``gnt_*``                            clk       out          530
+``pt_in``                                           clk       in           590
+``pt_out``                                          clk       out          590
+``ring_in_*``                                       ring_clk  in           4,000
+``ring_out_*``                                      ring_clk  out          4,000
+``scan_*[38:0]`` in ``func``, ``func_sw_off``        clk       in, out      470, no setup
+``scan_*[38:0]`` in ``shift``                       clk       in, out      4,000
+``scan_in[39]``, ``scan_out[39]``                   ring_clk  in, out      4,000
+==================================================  ========  ===========  ===============
+
+The asynchronous inputs have no clock and are bounded as follows, with no
+hold check at the pin.
+
+==================================  ==============================================
+Input                               Bound inside the block
+==================================  ==============================================
+``rst_n``, ``sw_rst_n``,            1,000 ps from the pin to every synchronizer
+``ring_rst_n``                      that it asserts
+``iso_req``                         1,000 ps to its synchronizer, and 2,000 ps
+                                    through the clamps to every clamped output,
+                                    held at 1 in ``func_sw_off`` and 0 in
+                                    ``shift``
+``scan_en``, ``test_mode``          held by case analysis, 0 in ``func`` and
+                                    ``func_sw_off`` and 1 in ``shift``
+==================================  ==============================================
+
+===========================
+Timing owed by the chip top
+===========================
+
+The block's constraints end at its pins. The chip top must time the
+following itself.
+
+* Every path to and from the ports of section 6 against its budget, with the
+  block's Liberty view or its netlist and SPEF. The budgets count from the
+  block's own register clock, so the chip's clock tree must deliver ``clk``
+  and ``ring_clk`` to the pins early by the insertion of section 5.1, or the
+  chip must time with the model's arcs, which hold that insertion.
+* Hold at the block's inputs and outputs, whose minimum delay is 0 ps
+  against that same register clock.
+* Its own paths to the four asynchronous inputs. Each must be driven free of
+  glitches from an always-on register, and ``iso_req`` and ``sw_rst_n`` from
+  the power controller's registers.
+* ``clk`` and ``ring_clk`` as unrelated clocks. The crossings inside the block
+  are synchronized and bounded there.
+* ``test_mode`` and ``scan_en`` as constants in functional timing, and the
+  scan ports at the shift clock.
+* The waits of the power-down and power-up orders in section 8, which are
+  sequencing and are not covered by timing analysis.
+
+In a flat chip analysis, the top's Liberty view can be replaced by
+``verilog/xbar_core.v`` and ``verilog/xbar_tile.v`` with their SPEF files
+(the tile's under each instance path) and the exceptions of the block's
+resolved constraints, which also times the paths inside the block.
+
+=======================
+Power-down and power-up
+=======================
+
+Order
+-----
+
+The chip's power controller takes planes 6 and 7 down in the order below
+(*Interface*, section 8). Each wait must pass before the next step. Cycles
+are cycles of ``clk`` at 850 MHz.
+
+====  ========================================  ==================================
+Step  Action                                    Wait before the next step
+====  ========================================  ==================================
+1     Clear bits 6 and 7 of PLANE_ENABLE over   none. The write takes effect at a
+      the ring.                                 frame boundary within 11 cycles.
+2     Read STATUS until one read shows          none
+      ``[7:6]`` = 0 and ``[8]`` = 1.
+3     Raise ``iso_req``.                        at least 16 cycles (18.8 ns)
+4     Drive ``sw_rst_n`` low.                   none
+5     Switch VDD_SW off.
+====  ========================================  ==================================
+
+The planes come back up in the order below.
+
+====  ========================================  ==================================
+Step  Action                                    Wait before the next step
+====  ========================================  ==================================
+1     Switch VDD_SW on and wait until it is     none
+      stable.
+2     Release ``sw_rst_n``.                     at least 16 cycles (18.8 ns)
+3     Release ``iso_req``.                      none
+4     Set bits 6 and 7 of PLANE_ENABLE over
+      the ring.
+====  ========================================  ==================================
+
+``iso_req`` stays high and ``sw_rst_n`` low from step 3 of the power-down
+until step 2 of the power-up, and whenever VDD_SW is off or not yet stable by
+the board regulator's power-good. ``sw_rst_n`` is therefore low for far
+longer than its 64 cycles.
+
+Isolation request
+-----------------
+
+``iso_req`` is active high and asynchronous. It drives the inverter in front
+of the clamps directly, with no register, and the clamps force every output
+of ``u_tile6`` and ``u_tile7`` to 0 within 2,000 ps of the pin, scan outputs
+included. The scheduler uses a copy through a two-stage synchronizer, which
+disables planes 6 and 7 two cycles after the pin rises, or three where the
+first stage resolves late. The 16 cycles of step 3 cover that synchronizer and
+the matchings in flight, which are cancelled (*Specification*, section 4.5).
+On release of ``sw_rst_n`` the tile reset passes its synchronizer, the
+registered tile reset and the tile's own synchronizer, and the 16 cycles of
+step 2 cover that path with margin, so the tile outputs are zero when the
+clamps open (*Specification*, section 4.6).
+
+Raising ``iso_req`` early does not let a matching reach an off plane, but the
+cells already granted to it are lost and counted in ISOLATION_LOSSES.
+
+Power controller
+----------------
+
+The chip's power controller owns VDD_SW. Its duties are the following.
+
+* Drive ``iso_req`` and ``sw_rst_n`` from always-on registers.
+* Keep ``iso_req`` high and ``sw_rst_n`` low whenever VDD_SW is off or not
+  yet stable.
+* Reach the register ring, directly or through software, to write
+  PLANE_ENABLE and read STATUS.
+* Keep the orders and waits of section 8.1.
 
 ===========
 Scan chains
@@ -154,21 +477,3 @@ Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at
 100 MHz. ``scan_en`` also drives the test enable of every clock gate, the
 scheduler's included. Chains 24 to 31 belong to the switched tiles and need
 VDD_SW on and ``iso_req`` low.
-
-==============
-Tile placement
-==============
-
-The tiles sit in one row, and each tile's control edge faces the scheduler
-column. The ``xbar_tile`` abstract is drawn unmirrored, with its control
-pins on its west edge, and the block places it as follows.
-
-======================  ============  ========================================
-Instances               Orientation   Control edge
-======================  ============  ========================================
-u_tile0 to u_tile3      MY            east, toward the scheduler column
-u_tile4 to u_tile7      R0            west, toward the scheduler column
-======================  ============  ========================================
-
-The lane pins of the block above and below ``u_tile0`` to ``u_tile3``
-follow the mirrored order of those tiles.

@@ -102,7 +102,7 @@ scan_en       in     1       shift enable, also SE of every clock gate
 test_mode     in     1       bypasses the reset synchronizers, and resets
                              ``u_tile6`` and ``u_tile7`` from ``rst_n``
                              alone
-scan_in       in     40      chain inputs (map in *Integration Notes*, section 8)
+scan_in       in     40      chain inputs (map in *Integration Notes*, section 9)
 scan_out      out    40      chain outputs, tied low in the RTL
 ============  =====  ======  ====================================================
 

@@ -769,7 +769,7 @@ in the ``clk`` domain and one in the ``ring_clk`` domain. A tile's chains
 never join another tile's or the top's. The flops are swapped for scan flops
 after the floorplan and stitched by location after global placement, so in
 the RTL ``scan_out`` is tied low. The chain map at the pins is given in
-*Integration Notes*, section 8.
+*Integration Notes*, section 9.
 
 The chains follow these rules.
 
