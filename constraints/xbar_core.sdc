@@ -179,11 +179,21 @@ if {$xbar_mode in {func func_sw_off}} {
 
 set reset_inputs [get_ports {rst_n sw_rst_n ring_rst_n}]
 
-# Resets enter through synchronizers and assert without a clock. The bound
-# makes every synchronizer see the assertion within one clk cycle.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
-# Release is synchronized, so no hold relation exists at the pins
-set_false_path -hold -from $reset_inputs
+if {$xbar_mode eq "shift"} {
+    # test_mode hands rst_n and ring_rst_n past the synchronizers to the
+    # registers. The tester drives the resets at the scan inputs' timing,
+    # deasserted through every shift, so they are inputs of their clocks.
+    set_input_delay  {*}$clk_reference  -max 4000 [get_ports {rst_n sw_rst_n}]
+    set_input_delay  {*}$clk_reference  -min 0    [get_ports {rst_n sw_rst_n}]
+    set_input_delay  {*}$ring_reference -max 4000 [get_ports ring_rst_n]
+    set_input_delay  {*}$ring_reference -min 0    [get_ports ring_rst_n]
+} else {
+    # Resets enter through synchronizers and assert without a clock. The
+    # bound makes every synchronizer see the assertion within one clk cycle.
+    set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+    # Release is synchronized, so no hold relation exists at the pins
+    set_false_path -hold -from $reset_inputs
+}
 
 # iso_req has no clock. Its synchronizer for the scheduler gets the reset bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports iso_req]

@@ -38,7 +38,8 @@ if {$xbar_mode ni {func shift flow abstract}} {
 #                     from the west edge to u_tile7, in shift
 #   scan_*    530 ps  the same 45% share of the functional clock outside
 #                     shift, so that the flow builds the shift paths there
-#   rst_n     500 ps  half of the top's 1000 ps bound on reset assertion
+#   rst_n     500 ps  half of the top's 1000 ps bound on reset assertion,
+#                     and the scan inputs' budget in shift
 set lane_in_budget  530
 set lane_out_budget 550
 set rv_budget       400
@@ -139,8 +140,15 @@ set_output_delay {*}$clk_reference -min 0            [get_ports scan_out*]
 # Asynchronous inputs
 # ------------------------------------------------------------------------------
 
-# rst_n enters the tile's own synchronizer and asserts without a clock. The top
-# spends the other half of its bound on the way to the tile pin.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
-# Release is synchronized, so no hold relation exists at the pin
-set_false_path -hold -from [get_ports rst_n]
+if {$xbar_mode eq "shift"} {
+    # test_mode hands rst_n past the synchronizer to the registers, and the
+    # tester drives it at the scan inputs' timing
+    set_input_delay {*}$clk_reference -max $scan_budget [get_ports rst_n]
+    set_input_delay {*}$clk_reference -min 0            [get_ports rst_n]
+} else {
+    # rst_n enters the tile's own synchronizer and asserts without a clock.
+    # The top spends the other half of its bound on the way to the tile pin.
+    set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+    # Release is synchronized, so no hold relation exists at the pin
+    set_false_path -hold -from [get_ports rst_n]
+}

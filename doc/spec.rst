@@ -237,6 +237,18 @@ scheduler shows this on ``req_ready``, the grants stop, and the ring node
 refuses its words by leaving ``ack`` clear. The port timing of each reset is
 given in *Interface*, section 7.
 
+While the chains shift, the tester holds ``rst_n``, ``sw_rst_n`` and
+``ring_rst_n`` deasserted. It may change them only in a capture cycle, and
+then drives them like the scan inputs, valid at most 4,000 ps after the
+rising edge of the 10 ns shift clock and held until the next edge. In
+``shift``, ``test_mode`` takes the synchronizers of ``rst_n`` and
+``ring_rst_n`` out of the way, so each reset reaches the D pins of the
+registers behind it within one clock cycle, like any other input. The
+constraints therefore time the three resets in ``shift`` as inputs of their
+clocks (``ring_rst_n`` of ``ring_clk``, the other two of ``clk``) with the
+scan inputs' budget, and in the functional modes they keep the 1,000 ps
+bound on the assertion that reaches every synchronizer within one cycle.
+
 ====
 Tile
 ====
@@ -819,6 +831,7 @@ Second stage to pass-through output port  590            551           less cloc
                                                                        insertion
 Ring ports to and from the node           4,000          5,965         of 10,000
 Scan ports in shift                       4,000          5,965         of 10,000
+Reset inputs in shift                     4,000          5,965         of 10,000
 ========================================  =============  ============  ==================
 
 An output path launches from a register whose clock arrives after the

@@ -78,6 +78,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The tester holds the resets deasserted while shifting and drives them like
+# the scan inputs in capture
+[[timing.port]]
+name     = ["rst_n", "sw_rst_n", "ring_rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "func_sw_off"]

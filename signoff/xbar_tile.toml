@@ -59,6 +59,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
+# In shift the tester drives the reset like a scan input
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 4.5]
+
 # The top's port buffers and repeaters drive the tile pins
 [[timing.port]]
 name    = ["*"]
