@@ -97,6 +97,11 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and IR maps of both levels from the final databases, in `build/handoff/` with a manifest (Integration Notes, section 2) |
 | `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
 | `make signoff` | every level from a clean checkout, the project's own checks, then `signoff run` on `xbar_tile` and `xbar_core`; the top's run cannot end in a working day (`signoff/pending`) |
+| `make ir-maps` | maps of the static drop of every supply net of both levels in `build/ir_maps/`, drawn from the node voltages of the ir check; a level's run with that check is made first where it is missing or older than the level's database, and `make ir-runs` makes both again |
+
+The maps need matplotlib, which `make ir-maps` installs from PyPI into its
+own virtual environment, `build/plot_venv/`. Nothing else in the build, and
+nothing in CI, uses it.
 
 The build folder `build/` may be a link to a cache folder; a clean checkout
 rebuilds every result from the committed files.
