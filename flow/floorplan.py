@@ -161,6 +161,8 @@ def main():
     parser.add_argument("--rail-layers", default="M1 M2")
     parser.add_argument("--stack-cuts", type=int, default=2,
                         help="least cuts of each via between the rails and a strap")
+    parser.add_argument("--strap-pairs", type=int, default=2,
+                        help="least strap pairs, for the top's drop into the tile")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -237,7 +239,7 @@ def main():
     square = amps_per_um * rail_ohm_per_um / 8.0
     linear = amps_per_um * stack_ohm
     pitch_limit = (-linear + math.sqrt(linear ** 2 + 4.0 * square * drop_budget)) / (2.0 * square) * dbu
-    pairs = max(2, math.ceil(core_width / pitch_limit))
+    pairs = max(args.strap_pairs, math.ceil(core_width / pitch_limit))
     strap_track = tracks[args.strap_layer]["x_pitch"]
     strap_pitch = (core_width // pairs // strap_track) * strap_track
     strap_width = round(args.strap_width * dbu)

@@ -17,16 +17,23 @@ PYTHON       ?= python3
 # sign-off read 2.7 W/mm2 over the whole tile and a drop in the lane input
 # rows that 6.2 W/mm2 explains. Each via of a stack under a 0.12 um strap has
 # two cuts at least.
+#
+# The top draws the tile's current through these straps, at each pin's
+# middle, so their number and width set the top's drop as well. Twelve pairs
+# of 0.216 um straps split the 18 mA of each net twelve ways and take stacks
+# of three cuts by four from the top's M8, about 4 mV in all. Wider straps
+# left M3 and M5 at 96% in global routing.
 TILE_UTILIZATION   := 0.52
 TILE_ASPECT        := 0.6
 TILE_MARGIN_X      := 0.864
 TILE_MARGIN_Y      := 1.08
-TILE_STRAP_WIDTH   := 0.12
+TILE_STRAP_WIDTH   := 0.216
 TILE_STRAP_SPACING := 0.072
 TILE_POWER_DENSITY := 6.2
 TILE_SUPPLY        := 0.63
 TILE_RAIL_DROP_PCT := 0.4
 TILE_STACK_CUTS    := 2
+TILE_STRAP_PAIRS   := 12
 
 # ---- Scan --------------------------------------------------------------------------
 TILE_SCAN_CHAINS        := 4
@@ -121,7 +128,8 @@ $(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/floorplan.sha
 	  --margin-x $(TILE_MARGIN_X) --margin-y $(TILE_MARGIN_Y) \
 	  --strap-width $(TILE_STRAP_WIDTH) --strap-spacing $(TILE_STRAP_SPACING) \
 	  --power-density $(TILE_POWER_DENSITY) --supply $(TILE_SUPPLY) \
-	  --rail-drop-pct $(TILE_RAIL_DROP_PCT) --stack-cuts $(TILE_STACK_CUTS) --out $(TILE_FLOORPLAN)
+	  --rail-drop-pct $(TILE_RAIL_DROP_PCT) --stack-cuts $(TILE_STACK_CUTS) \
+	  --strap-pairs $(TILE_STRAP_PAIRS) --out $(TILE_FLOORPLAN)
 	$(TILE_ORFS) do-floorplan
 	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl \
 	  TILE_VIEW_STAGE=2_floorplan RUN_LOG_NAME_STEM=2_def

@@ -22,3 +22,9 @@ set_clock_latency -source 0 [all_clocks]
 set corner $::env(TILE_VIEW_CORNER)
 write_timing_model -library_name xbar_tile_$corner $::env(TILE_ABSTRACT_DIR)/xbar_tile_$corner.lib
 report_checks -path_delay min_max -format end -group_path_count 3
+
+# Mean arrival at the tile's registers behind its clock pin, which the top's
+# tree adds to the pin's own arrival when it aligns the tiles
+set insertion [open $::env(TILE_ABSTRACT_DIR)/xbar_tile_$corner.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival clk]]
+close $insertion
