@@ -108,6 +108,31 @@ sim-token:
 	    $(SIM_RUN) --top $(TOKEN_TOP) $(TOKEN_FILES)
 
 # ------------------------------------------------------------------------------
+# Latency at three iterations
+# ------------------------------------------------------------------------------
+
+# The route latency limit holds for three matching iterations, which the
+# design does not build. The bench runs once more on a copy of the package
+# with ITERATIONS = 3, and the build fails if the copy did not change.
+LATENCY3_DIR   := $(BUILD)/latency3
+LATENCY3_PKG   := $(LATENCY3_DIR)/rtl/xbar_pkg.sv
+LATENCY3_FILES  = $(patsubst rtl/lib/xbar_pkg.sv,$(LATENCY3_PKG),$(CORE_FILES))
+
+.PHONY: latency-three
+
+$(LATENCY3_PKG): rtl/lib/xbar_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int ITERATIONS += *)[0-9]+;/\13;/' $< > $@
+	grep -Eq 'localparam int ITERATIONS += *3;' $@ || { rm -f $@; exit 1; }
+
+latency-three: $(LATENCY3_PKG)
+	$(VERILATOR_BENCH) --top-module $(BENCH_TOP) -Mdir $(LATENCY3_DIR)/obj -o bench \
+	    $(KIT_MODEL_ARGS) $(LATENCY3_FILES) $(BENCH_FILES) > $(LATENCY3_DIR)/build.log 2>&1 \
+	    || { tail -30 $(LATENCY3_DIR)/build.log; exit 1; }
+	echo "+test=latency" | scripts/bench_runs.sh $(LATENCY3_DIR) +period_ns=$(BENCH_PERIOD) -- $(LATENCY3_DIR)/obj/bench
+	grep -h "iterations: report to route" $(LATENCY3_DIR)/test=latency.log
+
+# ------------------------------------------------------------------------------
 # Reference model
 # ------------------------------------------------------------------------------
 
@@ -336,3 +361,4 @@ ci-core-bench:
 
 ci-core-early:
 	$(MAKE) early-core
+	$(MAKE) latency-three
