@@ -35,7 +35,7 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Hold, every corner, 8 ps uncertainty | WNS >= 0 | +10.1 ps (tile sign-off run 5) | +1.1 ps slow, on lane inputs of u_tile4 (sign-off, 904fd7f); flat +8.2 ps slow, +1.7 ps fast |
 | Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,713 Gb/s, bench run test=workload over cycles 8,439 to 12,438 (724f38e) |
 | Lane in to lane out | <= 4 cycles | 2 cycles (all bench runs) | |
-| Report to route vector in force | <= 11 cycles | | 8 cycles, 9 with planes 6 and 7 off (bench) |
+| Report to route vector in force | <= 11 cycles (three iterations) | | 8 cycles, 9 with planes 6 and 7 off (bench); 10 and 11 at three iterations (bench run test=latency in `make latency-three`) |
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
 | Synthesized cells | <= 48,000 tile, <= 36,000 top's own logic | 14,388 | 32,762 plus 2,166 clamps |
 | SLVT share of cells | <= 28% | 6.6% routed | 9.5% of the top's own 78,305 cells, 7.5% of all 257,169 with the tiles (904fd7f) |
@@ -80,7 +80,9 @@ levels, the tile's layout flow through global placement with its gate on
 unconstrained endpoints, unmatched constraints, illegal macros and open
 supplies, the equivalence check of that placed netlist against the RTL,
 `signoff run --early` on both levels, the floorplan and scan target check,
-and then the tile to its views and the top through its placement gate.
+the bench's latency run on a copy of the RTL with three matching iterations
+(`make latency-three`), and then the tile to its views and the top through
+its placement gate.
 
 Other targets:
 
