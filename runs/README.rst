@@ -82,4 +82,9 @@ Bench test=starvation                  longest wait 340 cycles     starvation to
 Bench test=token_release               released after 6 and 7      specification brought to the scheduler's
                                        held cycles                 release (Release of an empty starvation
                                                                    token holder)
+Bench test=latency (4569d87)           10 cycles at three          report to route vector within the 11-cycle
+                                       iterations, 11 with planes  limit at the planned iteration count
+                                       6 and 7 off
+Mutants of the core (c3d8f6b)          28 of 30 and 19 of 20       lone starved cells at a second column, with
+                                       caught                      the survivors in Mutant survivors of the core
 =====================================  ==========================  ==============================================
