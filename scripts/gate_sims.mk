@@ -53,16 +53,15 @@ GATE_RESET_CORE = --clock clk=$(GATE_CLK_PERIOD) --clock ring_clk=$(GATE_RING_PE
                   --check req_ready --check gnt_valid --check gnt_plane --check 'lane_out_valid_p*' \
                   --check 'lane_out_par_p*' --check ring_out_valid@ring_clk --check ring_out_ack@ring_clk
 
-GATE_POWER = --top xbar_core $(addprefix --switched ,$(GATE_SWITCHED)) --clock clk
+GATE_POWER = --top xbar_core $(addprefix --switched ,$(GATE_SWITCHED)) --plane 6 --plane 7 \
+             --mask-register 'u_sched.u_distribution.mask_effective[{plane}]' --iso-register u_sync_iso.synced
 
 # Faults that each check must find: a chain link stuck at 0, an unknown left
-# on a route vector register, the isolation enable of a branch of clamps held
-# open (the force reaches the whole net behind the clamp's pin), and iso_req
-# lost in its synchronizer
+# on a route vector register, the clamp behind one output of u_tile6 made a
+# buffer in a copy of the top netlist, and iso_req raised before the drain
 GATE_FAULT_SCAN  := 'u_tile3/g_lane_in[0].u_lane_in.data[44]$$_DFF_P_/SI=0'
 GATE_FAULT_RESET := 'u_route_vector.select[17]$$_SDFF_PP0_/QN=x'
-GATE_FAULT_CLAMP := 'u_clamp6.g_bit[1060].u_and/B=1'
-GATE_FAULT_GRANT := 'u_sync_iso.synced$$_DFF_P_/D=0'
+GATE_FAULT_CLAMP := u_tile6 'lane_out_valid[0]'
 
 .PHONY: gate-tests gate-models gate-sims gate-scan-tile gate-scan-core gate-reset-tile-synth gate-reset-tile-final \
         gate-reset-core-synth gate-reset-core-layout gate-power-core-synth gate-power-core-layout \
@@ -140,21 +139,25 @@ gate-reset-core-layout: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$
 # Power cycle of planes 6 and 7
 # ------------------------------------------------------------------------------
 
-# gate_power NAME,NETLISTS,SETTINGS: both scenarios on one bench
-define gate_power
+# gate_power_run NAME,NETLISTS,SCENARIO: writes the bench for the netlists and
+# runs one sequence; gate_power also judges it
+define gate_power_run
 	$(PYTHON) $(GATE_SCRIPTS)/power_cycle.py prepare $(addprefix --netlist ,$(2)) --models $(GATE_MODELS) \
-	    $(GATE_POWER) $(3) --out $(GATE_DIR)/$(1)
-	$(call gate_sim,$(GATE_DIR)/$(1),ordered.log,+scenario=ordered)
-	$(call gate_sim,$(GATE_DIR)/$(1),early.log,+scenario=early)
-	$(PYTHON) $(GATE_SCRIPTS)/power_cycle.py check --out $(GATE_DIR)/$(1) --log ordered.log --log early.log
+	    $(GATE_POWER) --out $(GATE_DIR)/$(1)
+	$(call gate_sim,$(GATE_DIR)/$(1),$(3).log,+scenario=$(3))
 endef
 
-# The tiles are their final netlists, which the forces need
+define gate_power
+	$(call gate_power_run,$(1),$(2),$(3))
+	$(PYTHON) $(GATE_SCRIPTS)/power_cycle.py check --out $(GATE_DIR)/$(1) --log $(3).log
+endef
+
+# The tiles are their final netlists in every run
 gate-power-core-synth: $(GATE_MODELS)
-	$(call gate_power,power-core-synth,$(GATE_CORE_SYNTH) $(GATE_TILE_FINAL))
+	$(call gate_power,power-core-synth,$(GATE_CORE_SYNTH) $(GATE_TILE_FINAL),ordered)
 
 gate-power-core-layout: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$(GATE_CORE_LAYOUT_place))
-	$(call gate_power,power-core-$(GATE_CORE_STAGE),$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL))
+	$(call gate_power,power-core-$(GATE_CORE_STAGE),$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL),ordered)
 
 # ------------------------------------------------------------------------------
 # Faults each check must find
@@ -176,14 +179,14 @@ gate-fault-reset: $(GATE_MODELS)
 	! $(PYTHON) $(GATE_SCRIPTS)/reset_check.py check --out $(GATE_DIR)/fault-reset
 	grep -q 'GATE FAIL [1-9][0-9]* unknown samples' $(GATE_DIR)/fault-reset/sim.log
 
-gate-fault-power: $(GATE_MODELS)
-	$(PYTHON) $(GATE_SCRIPTS)/power_cycle.py prepare $(addprefix --netlist ,$(GATE_CORE_SYNTH) $(GATE_TILE_FINAL)) \
-	    --models $(GATE_MODELS) $(GATE_POWER) --force $(GATE_FAULT_CLAMP) --out $(GATE_DIR)/fault-clamp
-	$(call gate_sim,$(GATE_DIR)/fault-clamp,ordered.log,+scenario=ordered)
+gate-fault-power: $(GATE_MODELS) $(if $(filter place,$(GATE_CORE_STAGE)),$(GATE_CORE_LAYOUT_place))
+	@mkdir -p $(GATE_DIR)/fault-clamp
+	$(PYTHON) $(GATE_ROOT)/tests/cases/power_clamp_buffer.py $(addprefix --netlist ,$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL)) \
+	    --models $(GATE_MODELS) --instance $(word 1,$(GATE_FAULT_CLAMP)) --pin $(word 2,$(GATE_FAULT_CLAMP)) \
+	    --out $(GATE_DIR)/fault-clamp/xbar_core_clamp_buffer.v
+	$(call gate_power_run,fault-clamp,$(GATE_DIR)/fault-clamp/xbar_core_clamp_buffer.v $(GATE_TILE_FINAL),ordered)
 	! $(PYTHON) $(GATE_SCRIPTS)/power_cycle.py check --out $(GATE_DIR)/fault-clamp --log ordered.log
 	grep -q 'unknown block outputs:.* lane_out_valid_p6' $(GATE_DIR)/fault-clamp/ordered.log
-	$(PYTHON) $(GATE_SCRIPTS)/power_cycle.py prepare $(addprefix --netlist ,$(GATE_CORE_SYNTH) $(GATE_TILE_FINAL)) \
-	    --models $(GATE_MODELS) $(GATE_POWER) --force $(GATE_FAULT_GRANT) --out $(GATE_DIR)/fault-grant
-	$(call gate_sim,$(GATE_DIR)/fault-grant,early.log,+scenario=early)
-	! $(PYTHON) $(GATE_SCRIPTS)/power_cycle.py check --out $(GATE_DIR)/fault-grant --log early.log
-	grep -q 'grant to plane [67] for port [0-9]* while it is isolated' $(GATE_DIR)/fault-grant/early.log
+	$(call gate_power_run,fault-early,$(GATE_CORE_LAYOUT) $(GATE_TILE_FINAL),early)
+	! $(PYTHON) $(GATE_SCRIPTS)/power_cycle.py check --out $(GATE_DIR)/fault-early --log early.log
+	grep -q 'cell [0-9]* lost on plane [67]' $(GATE_DIR)/fault-early/early.log

@@ -10,11 +10,15 @@ import sys
 from pathlib import Path
 
 from bench import fail, force_lines, load, reference, simulation_passed, snapshot, write_lists
-from netlist import Connectivity, NetlistError, escape, is_flop, transparent
+from netlist import NetlistError, escape, is_flop, model_files
 
 TOOL = "power_cycle"
 BENCH = Path(__file__).resolve().parent / "power_cycle_bench.sv"
 ROOT = "gate_bench.dut"
+SUFFIX = "_rail"
+
+# Edge-triggered cells without an asynchronous set or reset
+EDGE_FLOP = re.compile(r"^(DFF[HL]Q|SDF[HL])")
 
 
 def flops_of(module, modules):
@@ -33,7 +37,117 @@ def net_reference(module, net):
     return escape(net)
 
 
-def write_cells(out, modules, top, cells, switched, clock_ports, load_port, forces):
+def storage_masters(model_paths):
+    """Cell models that keep a state, which the notifier of their primitive can spoil."""
+    module = re.compile(r"^module\s+(\w+)\b(.*?)^endmodule", re.M | re.S)
+    storage = re.compile(r"^\s*altos_\w+\s*\(\s*\w+\s*,\s*notifier\s*,", re.M)
+    return {found.group(1) for path in model_paths for found in module.finditer(Path(path).read_text())
+            if storage.search(found.group(2))}
+
+
+def rail_models(model_paths, masters, rail="RAIL_OFF", suffix=SUFFIX):
+    """Copies of the sequential cell models MASTERS that follow the switched rail.
+
+    The kit's models keep their state in a primitive whose second input is the
+    timing notifier, and any change of that input makes the state unknown. The
+    copy wires the rail in its place, so the state is lost when the rail goes
+    off and again when it comes back, and drives the output unknown while off.
+    """
+    module = re.compile(r"^module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^endmodule", re.M | re.S)
+    storage = re.compile(r"^(\s*altos_\w+\s*\(\s*\w+\s*,\s*)notifier(\s*,)", re.M)
+    found = {}
+    for path in model_paths:
+        for match in module.finditer(Path(path).read_text()):
+            if match.group(1) in masters:
+                found[match.group(1)] = match
+    missing = sorted(set(masters) - set(found))
+    if missing:
+        raise NetlistError(f"no cell model of {', '.join(missing)}")
+
+    texts = []
+    for master in sorted(masters):
+        name, ports, body = found[master].groups()
+        body, count = storage.subn(rf"\g<1>{rail}\g<2>", body)
+        if count != 1:
+            raise NetlistError(f"{master} has no single storage primitive with a notifier")
+        outputs = re.findall(r"^\s*output\s+(\w+)\s*;", body, re.M)
+        if len(outputs) != 1:
+            raise NetlistError(f"{master} has no single output")
+        driver = re.compile(rf"^(\s*(?:buf|and)\b[^(;]*\(\s*){outputs[0]}(\s*,)", re.M)
+        body, count = driver.subn(r"\g<1>rail_output\g<2>", body)
+        if count != 1:
+            raise NetlistError(f"{master} has no single gate that drives {outputs[0]}")
+        if body.count("reg notifier;") != 1:
+            raise NetlistError(f"{master} declares no single notifier")
+        body = body.replace("reg notifier;", f"reg notifier;\n\tinput {rail};\n\twire rail_output;\n"
+                            f"\tassign {outputs[0]} = {rail} ? 1'bx : rail_output;")
+        texts.append(f"module {name}{suffix} ({ports.strip()}, {rail});{body}endmodule\n")
+    return "`timescale 1ns/10ps\n`celldefine\n" + "\n".join(texts) + "`endcelldefine\n"
+
+
+def rail_netlists(paths, modules, top, switched, sequential, rail="RAIL_OFF", suffix=SUFFIX):
+    """Netlist copies in which the switched instances use a tile whose sequential cells follow the rail."""
+    blocks = {instance.name: instance.master for instance in modules[top].instances}
+    masters = {blocks[name] for name in switched}
+    texts = [Path(path).read_text() for path in paths]
+    for master in masters:
+        for index, text in enumerate(texts):
+            found = re.search(rf"^module\s+{master}\s*\((.*?)^endmodule\s*$", text, re.M | re.S)
+            if not found:
+                continue
+            copy = found.group(0)
+            copy = re.sub(rf"^module\s+{master}\s*\(", f"module {master}{suffix} (rail_off,\n    ", copy, count=1,
+                          flags=re.M)
+            copy = re.sub(r"\);", ");\n  input rail_off;", copy, count=1)
+            cells = "|".join(re.escape(cell) for cell in sorted(sequential))
+            copy, count = re.subn(rf"^(\s*)({cells})(\s+(?:\\\S+|\w+)\s*)\(",
+                                  rf"\g<1>\g<2>{suffix}\g<3>(.{rail}(rail_off),\n    ", copy, flags=re.M)
+            if count == 0:
+                raise NetlistError(f"no sequential cell found in {master}")
+            texts[index] = text + "\n" + copy
+            break
+        else:
+            raise NetlistError(f"no module {master} in the netlists")
+    for name in switched:
+        master = blocks[name]
+        pattern = re.compile(rf"^(\s*){master}(\s+{re.escape(name)}\s*\()", re.M)
+        hits = [index for index, text in enumerate(texts) if len(pattern.findall(text)) == 1]
+        if len(hits) != 1:
+            raise NetlistError(f"instance {name} of {master} is not found once")
+        texts[hits[0]] = pattern.sub(rf"\g<1>{master}{suffix}\g<2>.rail_off(gate_bench.rail_off),\n    ",
+                                     texts[hits[0]])
+    for path, text in zip(paths, texts):
+        Path(path).write_text(text)
+
+
+def register_value(module, cells, pattern, root=ROOT):
+    """Expression for the state of the one register of MODULE named by PATTERN."""
+    found = [instance for instance in module.instances
+             if instance.name == pattern or instance.name.startswith(pattern + "$")]
+    if len(found) != 1:
+        raise NetlistError(f"{module.name} has {len(found)} registers named {pattern}, not one")
+    instance = found[0]
+    if instance.master not in cells or not is_flop(instance.master):
+        raise NetlistError(f"{instance.name} is a {instance.master}, not a register")
+    pins = outputs_of(cells, instance.master)
+    target = reference(f"{instance.name}/{pins[0]}", root)
+    return f"!{target}" if pins[0] == "QN" else target
+
+
+def block_net(top, block, port):
+    bits = block.pins.get(port, [])
+    if len(bits) != 1:
+        raise NetlistError(f"{block.name} has no single-bit {port} connection")
+    net = top.find(bits[0])
+    if net.startswith("1'b"):
+        raise NetlistError(f"{block.name}.{port} is tied to {net}")
+    return f"{ROOT}.{net_reference(top, net)}"
+
+
+def write_cells(out, modules, top, cells, sequential, args):
+    switched = args.switched
+    if len(args.planes) != len(switched):
+        raise NetlistError(f"{len(switched)} switched instances but {len(args.planes)} planes")
     blocks = {instance.name: instance for instance in top.instances if instance.master in modules}
     for name in switched:
         if name not in blocks:
@@ -48,7 +162,8 @@ def write_cells(out, modules, top, cells, switched, clock_ports, load_port, forc
     if not always_on:
         raise NetlistError(f"no always-on flop found in {top.name}")
 
-    lines = ["module gate_power_cells;", ""]
+    lines = ["// Generated by power_cycle.py prepare from the netlists in netlists/", "",
+             "module gate_power_cells;", ""]
     lines.append(f"  localparam int AON_FLOPS = {len(always_on)};")
     lines.append("")
     lines.append("  wire [AON_FLOPS-1:0] aon_state;")
@@ -58,48 +173,43 @@ def write_cells(out, modules, top, cells, switched, clock_ports, load_port, forc
         lines.append(f"  assign aon_state[{index}] = {reference(path + '/' + pin, ROOT)};")
     lines.append("")
 
-    # While the rail is off, the outputs of a switched tile and each input just
-    # behind its buffer are forced unknown, and the registers follow within a
-    # few cycles. A force on an input port would reach the other tiles, whose
-    # net the simulator shares, and forces on the registers themselves slow the
-    # simulator down for the rest of the run.
+    # While the rail is off, every output of a switched tile is forced unknown,
+    # and its sequential cells, which follow the rail in their own models,
+    # drive unknown and lose their state.
     off, on, registers = [], [], []
+    forced = 0
     for name in switched:
         inner = modules[blocks[name].master]
-        inside = Connectivity(inner, modules, cells)
         for port in inner.ports("output"):
             target = reference(f"{name}/{port}", ROOT)
             off.append(f"    force {target} = 'x;")
             on.append(f"    release {target};")
-        for port in inner.ports("input"):
-            if port in clock_ports:
-                continue
-            for bit in inner.bits(port):
-                loads = inside.loads.get(inner.find(bit), [])
-                if len(loads) != 1 or transparent(loads[0][0].master) is None:
-                    raise NetlistError(f"{name}: input {bit} has no single input buffer to force behind")
-                buffer = loads[0][0]
-                output = outputs_of(cells, buffer.master)[0]
-                target = f"{ROOT}.{escape(name)}.{net_reference(inner, inside.net_of(buffer, output))}"
-                off.append(f"    force {target} = 1'bx;")
-                on.append(f"    release {target};")
-        for instance in flops_of(inner, modules):
-            pin = outputs_of(cells, instance.master)[0]
-            registers.append((f"{name}/{instance.name}", reference(f"{name}/{instance.name}/{pin}", ROOT)))
+            forced += len(inner.bits(port))
+        for instance in inner.instances:
+            if instance.master in sequential:
+                pin = outputs_of(cells, instance.master)[0]
+                registers.append((f"{name}/{instance.name}", reference(f"{name}/{instance.name}/{pin}", ROOT),
+                                  EDGE_FLOP.match(instance.master) is not None))
+                forced += 1
+    if not registers:
+        raise NetlistError(f"no sequential cell found in {', '.join(switched)}")
 
-    # The route vector load of each switched tile, as the top drives it
-    lines.append(f"  wire [{len(switched) - 1}:0] switched_load;")
-    lines.append("")
-    for position, name in enumerate(switched):
-        bits = blocks[name].pins.get(load_port, [])
-        if len(bits) != 1:
-            raise NetlistError(f"{name} has no single-bit {load_port} connection")
-        net = top.find(bits[0])
-        if net.startswith("1'b"):
-            raise NetlistError(f"{name}.{load_port} is tied to {net}")
-        lines.append(f"  assign switched_load[{position}] = {ROOT}.{net_reference(top, net)};")
+    # Route vector strobes and grant enables as the design holds them
+    for port in (args.load, args.swap):
+        lines.append(f"  wire [{len(switched) - 1}:0] switched_{port};")
+        for position, name in enumerate(switched):
+            lines.append(f"  assign switched_{port}[{position}] = {block_net(top, blocks[name], port)};")
+        lines.append("")
+    lines.append(f"  wire [{len(switched) - 1}:0] switched_mask;")
+    for position, plane in enumerate(args.planes):
+        value = register_value(top, cells, args.mask_register.format(plane=plane))
+        lines.append(f"  assign switched_mask[{position}] = {value};")
+    lines.append(f"  wire iso_sync = {register_value(top, cells, args.iso_register)};")
     lines.append("")
 
+    lines.append(f"  localparam int FORCED_NETS = {forced};")
+    lines.append(f"  localparam int OFF_CELLS   = {len(registers)};")
+    lines.append("")
     lines.append("  task automatic power_off();")
     lines += off
     lines.append("  endtask")
@@ -108,28 +218,31 @@ def write_cells(out, modules, top, cells, switched, clock_ports, load_port, forc
     lines += on
     lines.append("  endtask")
     lines.append("")
-    lines.append(f"  localparam int OFF_FLOPS = {len(registers)};")
-    lines.append("")
-    lines.append("  function automatic int known_off_flops();")
+    # Open latches and flops held in reset take a value as soon as the rail is
+    # back, so only the other flops must still be unknown then.
+    lines.append("  function automatic int known_off_cells(input bit flops_only);")
     lines.append("    int known = 0;")
-    for index, (_, target) in enumerate(registers):
-        lines.append(f"    if (!$isunknown({target})) begin")
+    for index, (_, target, edge) in enumerate(registers):
+        condition = f"!$isunknown({target})" if edge else f"!flops_only && !$isunknown({target})"
+        lines.append(f"    if ({condition}) begin")
         lines.append("      known++;")
-        lines.append(f"      if (known <= 5) $display(\"KNOWN FLOP {index}\");")
+        lines.append(f"      if (known <= 5) $display(\"KNOWN CELL {index}\");")
         lines.append("    end")
     lines.append("    return known;")
     lines.append("  endfunction")
     lines.append("")
-    if forces:
+    lines.append(f"  localparam int OFF_FLOPS   = {sum(1 for *_, edge in registers if edge)};")
+    lines.append("")
+    if args.force:
         lines.append("  initial begin")
-        lines.append(force_lines(forces, root=ROOT))
+        lines.append(force_lines(args.force, root=ROOT))
         lines.append("  end")
         lines.append("")
     lines.append("endmodule")
     (out / "cells.sv").write_text("\n".join(lines) + "\n")
     (out / "always_on.txt").write_text("".join(f"{path}\n" for path, _ in always_on))
-    (out / "switched.txt").write_text("".join(f"{path}\n" for path, _ in registers))
-    return len(always_on), len(registers)
+    (out / "switched.txt").write_text("".join(f"{path}\n" for path, *_ in registers))
+    return len(always_on), len(registers), forced
 
 
 def prepare(args):
@@ -138,13 +251,17 @@ def prepare(args):
     try:
         args.netlist = snapshot(args.netlist, out)
         modules, top, cells = load(args.netlist, args.top, args.models)
-        watched, switched = write_cells(out, modules, top, cells, args.switched, args.clock, args.load,
-                                        args.force)
+        sequential = storage_masters(model_files(args.models))
+        watched, switched, forced = write_cells(out, modules, top, cells, sequential, args)
+        used = {instance.master for name in {block.master for block in top.instances if block.name in args.switched}
+                for instance in modules[name].instances} & sequential
+        (out / "rail_models.v").write_text(rail_models(model_files(args.models), used))
+        rail_netlists(args.netlist, modules, args.top, args.switched, used)
     except NetlistError as error:
         return fail(TOOL, error)
-    write_lists(out, args.models, list(args.netlist) + [out / "cells.sv", BENCH])
-    print(f"{TOOL}: {watched} always-on flops watched, {switched} flops of "
-          f"{', '.join(args.switched)} must be unknown at power-up")
+    write_lists(out, args.models, list(args.netlist) + [out / "rail_models.v", out / "cells.sv", BENCH])
+    print(f"{TOOL}: {watched} always-on flops watched, {forced} nets forced while "
+          f"{', '.join(args.switched)} are off, {switched} sequential cells of theirs must be unknown at power-up")
     return 0
 
 
@@ -159,10 +276,10 @@ def check(args):
             index = int(found.group(1))
             name = names[index] if index < len(names) else "?"
             print(f"{TOOL}: {log}: always-on flop {name} unknown at {found.group(2)} ns")
-        for found in re.finditer(r"^KNOWN FLOP (\d+)", text, re.M):
+        for found in re.finditer(r"^KNOWN CELL (\d+)", text, re.M):
             index = int(found.group(1))
             name = switched[index] if index < len(switched) else "?"
-            print(f"{TOOL}: {log}: switched flop {name} known at power-up")
+            print(f"{TOOL}: {log}: switched cell {name} known at power-up")
         summary = re.search(r"^scenario .*?(?=^GATE|^ERROR|\Z)", text, re.M | re.S)
         if summary:
             print(summary.group(0).rstrip())
@@ -184,8 +301,13 @@ def main():
     first.add_argument("--top", required=True)
     first.add_argument("--models", required=True, help="list of cell model files")
     first.add_argument("--switched", action="append", required=True, help="instance on the switched rail")
-    first.add_argument("--clock", action="append", default=[], help="clock port of the switched block, left running")
-    first.add_argument("--load", default="rv_load", help="input of a switched block that must stay low while off")
+    first.add_argument("--plane", dest="planes", action="append", type=int, required=True,
+                       help="plane of each switched instance, in the same order")
+    first.add_argument("--load", default="rv_load", help="route vector load input of a tile")
+    first.add_argument("--swap", default="rv_swap", help="route vector swap input of a tile")
+    first.add_argument("--mask-register", required=True,
+                       help="register of the effective plane mask, with {plane} for the plane")
+    first.add_argument("--iso-register", required=True, help="register that holds the synchronized iso_req")
     first.add_argument("--force", action="append", default=[], help="PATH=VALUE forced through the run")
     first.add_argument("--out", required=True)
 

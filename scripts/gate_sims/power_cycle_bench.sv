@@ -1,6 +1,6 @@
 //------------------------------------------------------------------------------
 // power_cycle_bench.sv
-// Switched planes powered down and up under traffic
+// Switched planes powered down and up under peak load
 //------------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -9,21 +9,31 @@ module gate_bench;
 
   localparam int          PORTS        = 16;
   localparam int          PLANES       = 8;
+  localparam int          SWITCHED     = 2;
+  localparam int          FIRST_OFF    = PLANES - SWITCHED;
   localparam int          LANE_BITS    = 64;
   localparam int          BEATS        = 8;
   localparam int          LEAD         = 2;
-  localparam int          QUEUE_LIMIT  = 16;
-  localparam int          REPORT_PCT   = 70;
+  localparam int          TILE_CYCLES  = 2;
+  localparam int          HISTORY      = 16;
+  localparam int          QUEUE_LIMIT  = 32;
   localparam real         CLK_HALF     = 0.588;
   localparam real         RING_HALF    = 5.0;
   localparam int          STATUS_READS = 64;
+  localparam int          ISO_WAIT     = 16;
+  localparam int          RESET_WAIT   = 16;
+  localparam int          RAIL_SETTLE  = 8;
   localparam logic [7:0]  NODE         = 8'h10;
   localparam logic [7:0]  PLANE_ENABLE = 8'h01;
   localparam logic [7:0]  STATUS       = 8'h02;
 
-  // A grant registered before iso_sync rose reaches the pins up to two
-  // cycles after iso_req, so the check for planes 6 and 7 starts on the third.
-  localparam int          ISO_SETTLE   = 3;
+  // Phases of the run, in order
+  localparam int          WARM         = 0;
+  localparam int          DOWN         = 1;
+  localparam int          OFF          = 2;
+  localparam int          UP           = 3;
+  localparam int          BACK         = 4;
+  localparam int          PHASES       = 5;
 
   //----------------------------------------------------------------------------
   // Ports
@@ -35,6 +45,7 @@ module gate_bench;
   logic                         sw_rst_n   = 1'b0;
   logic                         ring_rst_n = 1'b0;
   logic                         iso_req    = 1'b0;
+  logic                         rail_off   = 1'b0;
   logic [PORTS-1:0]             req_valid  = '0;
   logic [4*PORTS-1:0]           req_dest   = '0;
   wire                          req_ready;
@@ -143,7 +154,7 @@ module gate_bench;
     .scan_out          (scan_out)
   );
 
-  // Forces of the switched tiles and the always-on flops, written per netlist
+  // Forces of the switched tiles and probes of the scheduler, written per netlist
   gate_power_cells cells ();
 
   always #(CLK_HALF) clk = ~clk;
@@ -154,110 +165,156 @@ module gate_bench;
   //----------------------------------------------------------------------------
 
   string       scenario;
-  int          warm_cycles       = 600;
-  int          off_cycles        = 400;
-  int          on_cycles         = 600;
-  bit          traffic           = 1'b0;
-  bit          checking_outputs  = 1'b0;
-  bit          checking_flops    = 1'b0;
-  bit          blocked           = 1'b0;
-  bit          rail_off          = 1'b0;
-  bit          powered_up        = 1'b0;
-  int          errors            = 0;
-  int          cycle             = 0;
-  int          last_grant  [PLANES];
+  string       phase_name [PHASES] = '{"warm-up", "power-down", "off", "power-up", "back on"};
+  int          warm_cycles        = 600;
+  int          off_cycles         = 400;
+  int          on_cycles          = 600;
+  int          phase              = WARM;
+  bit          traffic            = 1'b0;
+  bit          closing            = 1'b0;
+  bit          checking           = 1'b0;
+  bit          checking_flops     = 1'b0;
+  int          errors             = 0;
+  int          cycle              = 0;
+  int          flops_known_cycle  = -1;
+  int          unknown_outputs    = 0;
+  int          unknown_flops      = 0;
+  int          permutation [PORTS];
   int          outstanding [PORTS][PORTS];
-  int          beat_wait   [PLANES][PORTS];
-  int          beats_left  [PLANES][PORTS];
-  int          grants      [PLANES];
-  int          grants_off  [PLANES];
-  int          grants_up   [PLANES];
-  int          grants_back [PLANES];
-  int          loads_back  [PLANES];
-  int          unknown_outputs   = 0;
-  int          unknown_flops     = 0;
+
+  // Beats to drive and to expect, by cycle modulo HISTORY
+  bit                   drive_valid [HISTORY][PLANES][PORTS];
+  logic [LANE_BITS-1:0] drive_data  [HISTORY][PLANES][PORTS];
+  int                   expect_cell [HISTORY][PLANES][PORTS];
+  logic [LANE_BITS-1:0] expect_data [HISTORY][PLANES][PORTS];
+  logic [256:0]         pt_history  [HISTORY];
+  int                   pt_checked        = 0;
+
+  // Cells in flight, by serial number
+  int          next_cell          = 0;
+  int          cell_beats [int];
+  bit          cell_lost  [int];
+  int          granted    [PHASES][PLANES];
+  int          delivered  [PHASES][PLANES];
+  int          lost       [PLANES];
+
+  // Planes 6 and 7 while the design holds them disabled
+  bit          disabled_before [SWITCHED];
+  bit          shadow_loaded   [SWITCHED];
+  int          disabled_cycles [SWITCHED];
+  int          empty_swaps     [SWITCHED];
+  int          isolated_swaps  [SWITCHED];
+  int          loads_back      [SWITCHED];
 
   function automatic void fail(string message);
     errors++;
     if (errors <= 20)
-      $error("%0.3f ns: %s", $realtime, message);
+      $error("%0.3f ns, cycle %0d: %s", $realtime, cycle, message);
   endfunction
 
-  function automatic logic [PORTS*LANE_BITS-1:0] random_lanes();
-    for (int bit_index = 0; bit_index < PORTS * LANE_BITS; bit_index += 32)
-      random_lanes[bit_index +: 32] = $urandom;
+  function automatic logic [LANE_BITS-1:0] random_beat();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic void shuffle();
+    for (int port = 0; port < PORTS; port++)
+      permutation[port] = port;
+    for (int port = PORTS - 1; port > 0; port--) begin
+      int other = $urandom_range(port);
+      int value = permutation[port];
+      permutation[port]  = permutation[other];
+      permutation[other] = value;
+    end
   endfunction
 
   //----------------------------------------------------------------------------
   // Link layers
   //----------------------------------------------------------------------------
 
-  // Beats go out LEAD cycles after the grant, on the plane of the grant
-  function automatic void drive_lanes();
-    for (int plane = 0; plane < PLANES; plane++) begin
-      logic [PORTS*LANE_BITS-1:0] data;
-      data = random_lanes();
-      lane_in_data[plane] = data;
-      for (int port = 0; port < PORTS; port++) begin
-        logic [LANE_BITS-1:0] beat;
-        beat = data[port*LANE_BITS +: LANE_BITS];
-        if (beat_wait[plane][port] > 0)
-          beat_wait[plane][port]--;
-        lane_in_valid[plane][port] = beat_wait[plane][port] == 0 && beats_left[plane][port] > 0;
-        lane_in_par[plane][port]   = ^beat ^ ($urandom_range(99) == 0);
-        if (lane_in_valid[plane][port])
-          beats_left[plane][port]--;
-      end
-    end
-  endfunction
-
-  function automatic void take_grants();
-    int plane;
-    int dest;
-    if (!$isunknown(gnt_valid) && gnt_valid == '0)
-      return;
-    plane = gnt_plane;
-    for (int port = 0; port < PORTS; port++) begin
-      if (gnt_valid[port] !== 1'b1)
-        continue;
-      dest = gnt_dest[4*port +: 4];
-      if (outstanding[port][dest] > 0)
-        outstanding[port][dest]--;
-      beat_wait[plane][port]  = LEAD;
-      beats_left[plane][port] = BEATS;
-      grants[plane]++;
-      last_grant[plane] = cycle;
-      if (rail_off)
-        grants_off[plane]++;
-      if (blocked && plane >= 6)
-        fail($sformatf("grant to plane %0d for port %0d while it is isolated", plane, port));
-    end
-  endfunction
-
+  // Every port reports one cell a cycle, to a new permutation of the outputs
+  // in every slot, until its VOQ holds QUEUE_LIMIT cells without a grant
   function automatic void report_cells();
+    if (cycle % BEATS == 0)
+      shuffle();
     for (int port = 0; port < PORTS; port++) begin
-      int dest;
-      dest = $urandom_range(PORTS - 1);
-      req_valid[port]        = traffic && req_ready === 1'b1 && $urandom_range(99) < REPORT_PCT
-                               && outstanding[port][dest] < QUEUE_LIMIT;
-      req_dest[4*port +: 4]  = dest;
+      int dest = permutation[port];
+      req_valid[port]       = traffic && req_ready === 1'b1 && outstanding[port][dest] < QUEUE_LIMIT;
+      req_dest[4*port +: 4] = dest;
       if (req_valid[port])
         outstanding[port][dest]++;
     end
   endfunction
 
-  always @(negedge clk) begin
-    cycle++;
-    drive_lanes();
-    take_grants();
-    report_cells();
+  // A granted cell is driven on its plane from LEAD cycles after the grant and
+  // is expected at its output TILE_CYCLES later, beat by beat
+  function automatic void take_grants();
+    int   plane;
+    bit   taken [PORTS];
+    if ($isunknown(gnt_valid) || gnt_valid == '0 || $isunknown(gnt_plane))
+      return;
+    plane = gnt_plane;
+    for (int port = 0; port < PORTS; port++) begin
+      int dest;
+      int serial;
+      if (gnt_valid[port] !== 1'b1)
+        continue;
+      dest = gnt_dest[4*port +: 4];
+      if (taken[dest])
+        fail($sformatf("two grants to output %0d on plane %0d", dest, plane));
+      taken[dest] = 1'b1;
+      if (outstanding[port][dest] == 0)
+        fail($sformatf("grant to port %0d for output %0d, which has no cell reported", port, dest));
+      else
+        outstanding[port][dest]--;
+      if (closing)
+        continue;
+      serial = next_cell++;
+      cell_beats[serial] = 0;
+      granted[phase][plane]++;
+      for (int beat = 0; beat < BEATS; beat++) begin
+        int in_slot  = (cycle + LEAD + beat) % HISTORY;
+        int out_slot = (cycle + LEAD + TILE_CYCLES + beat) % HISTORY;
+        logic [LANE_BITS-1:0] data = random_beat();
+        if (drive_valid[in_slot][plane][port])
+          fail($sformatf("two cells at once on input %0d of plane %0d", port, plane));
+        if (expect_cell[out_slot][plane][dest] >= 0)
+          fail($sformatf("two cells at once on output %0d of plane %0d", dest, plane));
+        drive_valid[in_slot][plane][port]  = 1'b1;
+        drive_data[in_slot][plane][port]   = data;
+        expect_cell[out_slot][plane][dest] = serial;
+        expect_data[out_slot][plane][dest] = data;
+      end
+    end
+  endfunction
+
+  // Idle lanes carry random data with good parity and valid low
+  function automatic void drive_lanes();
+    int slot = cycle % HISTORY;
+    for (int plane = 0; plane < PLANES; plane++)
+      for (int port = 0; port < PORTS; port++) begin
+        logic [LANE_BITS-1:0] data;
+        data = drive_valid[slot][plane][port] ? drive_data[slot][plane][port] : random_beat();
+        lane_in_valid[plane][port]                     = drive_valid[slot][plane][port];
+        lane_in_data[plane][port*LANE_BITS +: LANE_BITS] = data;
+        lane_in_par[plane][port]                       = ^data;
+        drive_valid[slot][plane][port]                 = 1'b0;
+      end
+  endfunction
+
+  function automatic void drive_passthrough();
     for (int bit_index = 0; bit_index < 257; bit_index += 32)
       pt_in[bit_index +: 32] = $urandom;
-  end
+    pt_history[cycle % HISTORY] = pt_in;
+  endfunction
 
   //----------------------------------------------------------------------------
   // Checks
   //----------------------------------------------------------------------------
+
+  localparam int OUTPUT_BITS = $bits(req_ready) + $bits(gnt_valid) + $bits(gnt_dest) + $bits(gnt_plane)
+                             + PLANES * PORTS * (2 + LANE_BITS) + $bits(ring_out_valid) + $bits(ring_out_write)
+                             + $bits(ring_out_ack) + $bits(ring_out_addr) + $bits(ring_out_data)
+                             + $bits(pt_out) + $bits(scan_out);
 
   function automatic string unknown_outputs_list();
     string names = "";
@@ -277,16 +334,20 @@ module gate_bench;
     return names;
   endfunction
 
-  always @(negedge clk) begin
-    if (checking_outputs) begin
-      string names;
-      names = unknown_outputs_list();
-      if (names != "") begin
-        unknown_outputs++;
-        fail($sformatf("unknown block outputs:%s", names));
+  function automatic void check_unknowns();
+    string names = unknown_outputs_list();
+    if (names != "") begin
+      unknown_outputs++;
+      fail($sformatf("unknown block outputs:%s", names));
+    end
+    if (!$isunknown(cells.aon_state)) begin
+      if (!checking_flops) begin
+        checking_flops    = 1'b1;
+        flops_known_cycle = cycle;
+        $display("all %0d always-on flops known from cycle %0d on", cells.AON_FLOPS, cycle);
       end
     end
-    if (checking_flops && $isunknown(cells.aon_state)) begin
+    else if (checking_flops) begin
       int shown = 0;
       unknown_flops++;
       for (int index = 0; index < cells.AON_FLOPS && unknown_flops <= 3 && shown < 20; index++)
@@ -296,14 +357,101 @@ module gate_bench;
         end
       fail("an always-on flop is unknown");
     end
-    for (int plane = 6; plane < PLANES; plane++) begin
-      logic load;
-      load = cells.switched_load[plane - 6];
-      if (blocked && load !== 1'b0)
-        fail($sformatf("rv_load to plane %0d is %b while it is isolated", plane, load));
-      if (powered_up && load === 1'b1)
-        loads_back[plane]++;
+  endfunction
+
+  // Every beat due in this cycle must leave whole on its output, and no other
+  function automatic void check_lanes();
+    int slot = cycle % HISTORY;
+    for (int plane = 0; plane < PLANES; plane++)
+      for (int port = 0; port < PORTS; port++) begin
+        int                   serial = expect_cell[slot][plane][port];
+        logic [LANE_BITS-1:0] data  = lane_out_data[plane][port*LANE_BITS +: LANE_BITS];
+        logic                 valid = lane_out_valid[plane][port];
+        expect_cell[slot][plane][port] = -1;
+        if (serial < 0) begin
+          if (valid !== 1'b0)
+            fail($sformatf("beat on output %0d of plane %0d with no cell due", port, plane));
+          continue;
+        end
+        if (valid !== 1'b1 || data !== expect_data[slot][plane][port]
+            || lane_out_par[plane][port] !== ^expect_data[slot][plane][port]) begin
+          if (!cell_lost.exists(serial)) begin
+            lost[plane]++;
+            fail($sformatf("cell %0d lost on plane %0d at output %0d, beat %0d: valid %b", serial, plane, port,
+                           cell_beats[serial], valid));
+          end
+          cell_lost[serial] = 1'b1;
+        end
+        cell_beats[serial]++;
+        if (cell_beats[serial] == BEATS) begin
+          if (!cell_lost.exists(serial))
+            delivered[phase][plane]++;
+          cell_beats.delete(serial);
+          cell_lost.delete(serial);
+        end
+      end
+  endfunction
+
+  function automatic void check_passthrough();
+    if (cycle < 3)
+      return;
+    if (pt_out !== pt_history[(cycle - 2) % HISTORY])
+      fail("pt_out differs from pt_in two cycles before");
+    pt_checked++;
+  endfunction
+
+  // A grant or rv_load at the pins comes from the cycle before, so it is an
+  // error when the plane was disabled in that cycle. rv_swap reaches the tiles
+  // in every frame by design and must then carry no route vector.
+  function automatic void check_switched();
+    int plane;
+    for (int index = 0; index < SWITCHED; index++) begin
+      bit disabled;
+      bit load;
+      bit swap;
+      plane    = FIRST_OFF + index;
+      disabled = cells.switched_mask[index] !== 1'b1 || cells.iso_sync !== 1'b0;
+      load     = cells.switched_rv_load[index] === 1'b1;
+      swap     = cells.switched_rv_swap[index] === 1'b1;
+      if ($isunknown({cells.switched_rv_load[index], cells.switched_rv_swap[index]}))
+        fail($sformatf("rv_load or rv_swap of plane %0d is unknown", plane));
+      if (disabled_before[index]) begin
+        disabled_cycles[index]++;
+        if (gnt_valid !== '0 && gnt_plane === plane)
+          fail($sformatf("grant to plane %0d, which is disabled", plane));
+        if (load)
+          fail($sformatf("rv_load to plane %0d, which is disabled", plane));
+        if (swap && !shadow_loaded[index])
+          empty_swaps[index]++;
+      end
+      if (swap && shadow_loaded[index] && iso_req !== 1'b0) begin
+        isolated_swaps[index]++;
+        fail($sformatf("rv_swap puts a route vector in force on plane %0d while iso_req is high", plane));
+      end
+      if (load)
+        shadow_loaded[index] = 1'b1;
+      else if (swap)
+        shadow_loaded[index] = 1'b0;
+      if (load && phase == BACK)
+        loads_back[index]++;
+      if (disabled != disabled_before[index])
+        $display("plane %0d %s in cycle %0d", plane, disabled ? "disabled" : "enabled", cycle);
+      disabled_before[index] = disabled;
     end
+  endfunction
+
+  always @(negedge clk) begin
+    cycle++;
+    if (checking) begin
+      check_unknowns();
+      check_lanes();
+      check_switched();
+    end
+    check_passthrough();
+    take_grants();
+    drive_lanes();
+    report_cells();
+    drive_passthrough();
   end
 
   //----------------------------------------------------------------------------
@@ -333,6 +481,7 @@ module gate_bench;
     ring_access(1'b1, register, data, acked, read_data);
     if (!acked)
       fail($sformatf("ring write of %h to register %h not acknowledged", data, register));
+    $display("cycle %0d: PLANE_ENABLE written with %h", cycle, data);
   endtask
 
   task automatic wait_drained();
@@ -341,7 +490,7 @@ module gate_bench;
     for (int read = 0; read < STATUS_READS; read++) begin
       ring_access(1'b0, STATUS, '0, acked, status);
       if (acked && status[31] === 1'b0 && status[7:6] === 2'b00 && status[8] === 1'b1) begin
-        $display("planes 6 and 7 drained after %0d STATUS reads, STATUS %h", read + 1, status);
+        $display("cycle %0d: planes 6 and 7 drained after %0d STATUS reads, STATUS %h", cycle, read + 1, status);
         return;
       end
     end
@@ -375,56 +524,70 @@ module gate_bench;
     join
   endtask
 
+  task automatic raise_iso_req();
+    @(negedge clk);
+    iso_req = 1'b1;
+    $display("cycle %0d: iso_req raised", cycle);
+    repeat (ISO_WAIT) @(negedge clk);
+  endtask
+
+  // The order of the interface: mask, drain, iso_req, sw_rst_n, rail. The
+  // early sequence raises iso_req first, with cells still granted to the planes.
   task automatic power_down();
-    if (scenario == "ordered") begin
-      ring_write(PLANE_ENABLE, 32'h3F);
-      wait_drained();
-      @(negedge clk);
-      blocked = 1'b1;
-      iso_req = 1'b1;
-      $display("iso_req raised at %0.3f ns", $realtime);
-      repeat (16) @(negedge clk);
-    end
-    else begin
-      @(negedge clk);
-      if (cycle - last_grant[6] > BEATS || cycle - last_grant[7] > BEATS)
-        fail("planes 6 and 7 carry no cell when iso_req rises");
-      iso_req = 1'b1;
-      $display("iso_req raised at %0.3f ns with planes 6 and 7 enabled", $realtime);
-      repeat (ISO_SETTLE) @(negedge clk);
-      blocked = 1'b1;
-      repeat (16 - ISO_SETTLE) @(negedge clk);
-    end
+    phase = DOWN;
+    if (scenario == "early")
+      raise_iso_req();
+    ring_write(PLANE_ENABLE, 32'h3F);
+    wait_drained();
+    if (scenario == "ordered")
+      raise_iso_req();
+    @(negedge clk);
     sw_rst_n = 1'b0;
-    repeat (32) @(negedge clk);
+    $display("cycle %0d: sw_rst_n asserted", cycle);
+    @(negedge clk);
     rail_off = 1'b1;
     cells.power_off();
-    $display("VDD_SW off at %0.3f ns", $realtime);
+    phase = OFF;
+    $display("cycle %0d: VDD_SW off, %0d nets forced unknown", cycle, cells.FORCED_NETS);
   endtask
 
   task automatic power_up();
     int known;
-    known = cells.known_off_flops();
+    known = cells.known_off_cells(1'b0);
     if (known != 0)
-      fail($sformatf("%0d of %0d flops of the switched tiles are known before power-up", known,
-                     cells.OFF_FLOPS));
-    cells.power_on();
+      fail($sformatf("%0d of %0d sequential cells of the switched tiles are known with the rail off", known,
+                     cells.OFF_CELLS));
+    @(negedge clk);
     rail_off = 1'b0;
-    $display("VDD_SW on at %0.3f ns, all %0d flops of the switched tiles unknown", $realtime,
-             cells.OFF_FLOPS - known);
-    repeat (8) @(negedge clk);
+    cells.power_on();
+    phase = UP;
+    #0.05;
+    known = cells.known_off_cells(1'b1);
+    if (known != 0)
+      fail($sformatf("%0d of %0d flops of the switched tiles are known at power-up", known, cells.OFF_FLOPS));
+    $display("cycle %0d: VDD_SW on, %0d of %0d flops of the switched tiles unknown", cycle,
+             cells.OFF_FLOPS - known, cells.OFF_FLOPS);
+    repeat (RAIL_SETTLE) @(negedge clk);
     sw_rst_n = 1'b1;
-    repeat (20) @(negedge clk);
-    if (scenario == "ordered") begin
-      iso_req = 1'b0;
-      blocked = 1'b0;
-      ring_write(PLANE_ENABLE, 32'hFF);
-    end
-    else begin
-      blocked = 1'b0;
-      iso_req = 1'b0;
-    end
-    $display("iso_req released at %0.3f ns", $realtime);
+    $display("cycle %0d: sw_rst_n released", cycle);
+    repeat (RESET_WAIT) @(negedge clk);
+    iso_req = 1'b0;
+    $display("cycle %0d: iso_req released", cycle);
+    ring_write(PLANE_ENABLE, 32'hFF);
+  endtask
+
+  task automatic report();
+    $display("cells delivered whole, by phase");
+    $display("plane  %10s  %10s  %10s  %10s  %10s  %6s", phase_name[WARM], phase_name[DOWN], phase_name[OFF],
+             phase_name[UP], phase_name[BACK], "lost");
+    for (int plane = 0; plane < PLANES; plane++)
+      $display("%5d  %10d  %10d  %10d  %10d  %10d  %6d", plane, delivered[WARM][plane], delivered[DOWN][plane],
+               delivered[OFF][plane], delivered[UP][plane], delivered[BACK][plane], lost[plane]);
+    for (int index = 0; index < SWITCHED; index++)
+      $display("plane %0d: disabled for %0d cycles with %0d empty rv_swap pulses, %0d route vectors put in force while isolated, %0d rv_load after power-up",
+               FIRST_OFF + index, disabled_cycles[index], empty_swaps[index], isolated_swaps[index],
+               loads_back[index]);
+    $display("pass-through words checked: %0d", pt_checked);
   endtask
 
   initial begin
@@ -439,45 +602,55 @@ module gate_bench;
     void'($urandom(seed));
     if (scenario != "ordered" && scenario != "early")
       $fatal(1, "unknown scenario %s", scenario);
-    $display("scenario %s, seed %0d, %0d always-on flops watched", scenario, seed, cells.AON_FLOPS);
+    $display("scenario %s, seed %0d: %0d output bits and %0d always-on flops checked, %0d nets forced while off",
+             scenario, seed, OUTPUT_BITS, cells.AON_FLOPS, cells.FORCED_NETS);
 
+    for (int slot = 0; slot < HISTORY; slot++)
+      for (int plane = 0; plane < PLANES; plane++)
+        for (int port = 0; port < PORTS; port++)
+          expect_cell[slot][plane][port] = -1;
     for (int plane = 0; plane < PLANES; plane++) begin
       lane_in_valid[plane] = '0;
       lane_in_par[plane]   = '0;
       lane_in_data[plane]  = '0;
     end
+    shuffle();
 
     reset_at_minimum();
-    repeat (16) @(negedge clk);
-    if (req_ready !== 1'b1)
-      fail("req_ready is not high after reset");
-    checking_outputs = 1'b1;
-    traffic = 1'b1;
+    $display("cycle %0d: resets released", cycle);
+    for (int index = 0; index < SWITCHED; index++)
+      disabled_before[index] = 1'b1;
+    checking = 1'b1;
+    traffic  = 1'b1;
     repeat (warm_cycles) @(negedge clk);
-    checking_flops = 1'b1;
+    if (!checking_flops)
+      fail("always-on flops are still unknown when the power-down starts");
 
     power_down();
     repeat (off_cycles) @(negedge clk);
     power_up();
-    powered_up = 1'b1;
-    grants_up = grants;
+    phase = BACK;
     repeat (on_cycles) @(negedge clk);
-    for (int plane = 0; plane < PLANES; plane++)
-      grants_back[plane] = grants[plane] - grants_up[plane];
 
-    $display("plane    grants  while off  after power-up");
-    for (int plane = 0; plane < PLANES; plane++)
-      $display("%5d  %8d  %9d  %14d", plane, grants[plane], grants_off[plane], grants_back[plane]);
-    $display("rv_load to planes 6 and 7 after power-up: %0d and %0d", loads_back[6], loads_back[7]);
-    for (int plane = 0; plane < 6; plane++)
-      if (grants_off[plane] == 0)
-        fail($sformatf("no grant to plane %0d while planes 6 and 7 were off", plane));
-    for (int plane = 6; plane < PLANES; plane++)
-      if (grants_back[plane] == 0 || loads_back[plane] == 0)
-        fail($sformatf("plane %0d took no traffic after power-up", plane));
+    // Grants from here on are not sent, and the cells in flight leave
+    closing = 1'b1;
+    traffic = 1'b0;
+    repeat (HISTORY) @(negedge clk);
+    if (cell_beats.num() != 0)
+      fail($sformatf("%0d cells never left", cell_beats.num()));
 
+    report();
+    for (int plane = 0; plane < FIRST_OFF; plane++)
+      for (int stage = DOWN; stage <= UP; stage++)
+        if (delivered[stage][plane] == 0)
+          fail($sformatf("plane %0d carried no cell in the %s phase", plane, phase_name[stage]));
+    for (int index = 0; index < SWITCHED; index++)
+      if (delivered[BACK][FIRST_OFF + index] == 0 || loads_back[index] == 0)
+        fail($sformatf("plane %0d carried no cell after power-up", FIRST_OFF + index));
+
+    $display("%0d cycles simulated", cycle);
     if (errors == 0)
-      $display("GATE PASS scenario %s: no unknown output or always-on flop, no grant to an isolated plane",
+      $display("GATE PASS scenario %s: no unknown output or always-on flop, no matching to a disabled plane, no cell lost",
                scenario);
     else
       $error("GATE FAIL scenario %s: %0d errors, %0d cycles with unknown outputs, %0d with unknown flops",
