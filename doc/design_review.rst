@@ -31,9 +31,9 @@ ID   Failing case                              Sev.    Fix                      
 R1   The clamp ANDed each output of            High    Each output is ANDed with the         workload (traffic on
      ``u_tile6`` and ``u_tile7`` with                  inverted ``iso_req``, from an         planes 6 and 7),
      ``iso_req`` itself. In normal operation           inverter and tree in the south strip  power_cycle on the RTL.
-     all 2,152 outputs were held at 0, losing          fed straight from the pin.            The four-state run on
-     a quarter of the cells, and with the                                                    the final netlist is
-     rail off the unknown outputs passed                                                     not done yet.
+     all 2,152 outputs were held at 0, losing          fed straight from the pin.            The four-state power
+     a quarter of the cells, and with the                                                    cycle on the final
+     rail off the unknown outputs passed                                                     netlists passes.
      through.
 R2   With the frame order 0 to 7, planes 6     High    Frame order 0, 1, 2, 6, 3, 4, 5, 7.   workload and six_plane
      and 7 off left two idle cycles in a row.          The sampled report joins request      (assertion on the cycle

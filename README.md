@@ -43,6 +43,7 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Outline | tile about 0.6:1 at 52%, top about 6:1 | 54.00 x 90.72 um (0.595:1), 51.3% at floorplan | 598.21 x 101.25 um (5.91:1), cell area 9,381 um2 |
 | Channels between tiles | <= 12 um | | 7.99 um |
 | Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, routing and LVS pass, DRC passes on 132 of 660 windows (904fd7f) |
+| Power cycle of planes 6 and 7, four states on the final netlists | no unknown output or always-on flop, no matching to a disabled plane, no cell lost | | pass: 1,822 cycles, 7,154 nets forced unknown, 8,880 output bits and 22,210 always-on flops checked every cycle (`runs/xbar_core_power_cycle.rst`) |
 
 The matcher runs two iterations. Trial synthesis at three gave the top's own
 logic about 40,800 cells against its ceiling of 36,000, and two iterations
@@ -95,6 +96,7 @@ Other targets:
 | `make core-final core-eco` | top layout to GDS, then the routed ECO stage, with its last hold and slew repair, whose database sign-off reads |
 | `make flat-timing clock-report` | flat timing of both levels in every mode at the slow and fast corners, and clock insertion and skew at the port registers with clock-pin slew at the slow, fast and typical corners, which fails where sign-off's clocks bounds are missed |
 | `make gate-sims` | scan shift, four-state reset and power-cycle simulations on the netlists |
+| `make gate-faults` | the same simulations on the faults that each must find, among them a clamp made a buffer and `iso_req` raised before the drain |
 | `make eq-core` | equivalence of the top's final netlist with its RTL, the tiles compared at their pins |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and IR maps of both levels from the final databases, in `build/handoff/` with a manifest (Integration Notes, section 2) |
 | `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
