@@ -181,12 +181,14 @@ set reset_inputs [get_ports {rst_n sw_rst_n ring_rst_n}]
 
 if {$xbar_mode eq "shift"} {
     # test_mode hands rst_n and ring_rst_n past the synchronizers to the
-    # registers. The tester drives the resets at the scan inputs' timing,
-    # deasserted through every shift, so they are inputs of their clocks.
+    # registers. The tester holds the resets deasserted through every shift
+    # and changes them 1,000 to 4,000 ps after a rising edge, so they are
+    # inputs of their clocks. The 1,000 ps also keep the removal check of the
+    # bypassed synchronizers' own reset pins.
     set_input_delay  {*}$clk_reference  -max 4000 [get_ports {rst_n sw_rst_n}]
-    set_input_delay  {*}$clk_reference  -min 0    [get_ports {rst_n sw_rst_n}]
+    set_input_delay  {*}$clk_reference  -min 1000 [get_ports {rst_n sw_rst_n}]
     set_input_delay  {*}$ring_reference -max 4000 [get_ports ring_rst_n]
-    set_input_delay  {*}$ring_reference -min 0    [get_ports ring_rst_n]
+    set_input_delay  {*}$ring_reference -min 1000 [get_ports ring_rst_n]
 } else {
     # Resets enter through synchronizers and assert without a clock. The
     # bound makes every synchronizer see the assertion within one clk cycle.

@@ -141,10 +141,11 @@ set_output_delay {*}$clk_reference -min 0            [get_ports scan_out*]
 # ------------------------------------------------------------------------------
 
 if {$xbar_mode eq "shift"} {
-    # test_mode hands rst_n past the synchronizer to the registers, and the
-    # tester drives it at the scan inputs' timing
+    # test_mode hands rst_n past the synchronizer to the registers. The
+    # tester changes it at least 1,000 ps after a rising edge, which also
+    # keeps the removal check of the bypassed synchronizer's reset pins.
     set_input_delay {*}$clk_reference -max $scan_budget [get_ports rst_n]
-    set_input_delay {*}$clk_reference -min 0            [get_ports rst_n]
+    set_input_delay {*}$clk_reference -min 1000         [get_ports rst_n]
 } else {
     # rst_n enters the tile's own synchronizer and asserts without a clock.
     # The top spends the other half of its bound on the way to the tile pin.

@@ -239,8 +239,10 @@ given in *Interface*, section 7.
 
 While the chains shift, the tester holds ``rst_n``, ``sw_rst_n`` and
 ``ring_rst_n`` deasserted. It may change them only in a capture cycle, and
-then drives them like the scan inputs, valid at most 4,000 ps after the
-rising edge of the 10 ns shift clock and held until the next edge. In
+then changes them between 1,000 ps and 4,000 ps after a rising edge of the
+10 ns shift clock and holds them until the next edge. The 1,000 ps keep the
+change away from the edge at the bypassed synchronizers' own reset pins,
+whose removal check is then met. In
 ``shift``, ``test_mode`` takes the synchronizers of ``rst_n`` and
 ``ring_rst_n`` out of the way, so each reset reaches the D pins of the
 registers behind it within one clock cycle, like any other input. The
@@ -831,7 +833,8 @@ Second stage to pass-through output port  590            551           less cloc
                                                                        insertion
 Ring ports to and from the node           4,000          5,965         of 10,000
 Scan ports in shift                       4,000          5,965         of 10,000
-Reset inputs in shift                     4,000          5,965         of 10,000
+Reset inputs in shift                     1,000 to       5,965         of 10,000
+                                          4,000
 ========================================  =============  ============  ==================
 
 An output path launches from a register whose clock arrives after the

@@ -83,7 +83,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name     = ["rst_n", "sw_rst_n", "ring_rst_n"]
 modes    = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [1.0, 4.0]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]

@@ -63,7 +63,7 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name     = ["rst_n"]
 modes    = ["shift"]
-input_ns = [0.0, 4.5]
+input_ns = [1.0, 4.5]
 
 # The top's port buffers and repeaters drive the tile pins
 [[timing.port]]
