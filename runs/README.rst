@@ -36,36 +36,36 @@ T7   5005f8d     sign-off run 5         +41.7      0      +10.1      774 edges  
 
 The runs of the top are listed in order. Figures after the tree are the flow's own extraction, not sign-off's.
 
-===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
-No.  Commit      Stage reached          WNS (ps)             TNS (ns)    Hold   Overflow   DRC         Area   Result and record
-===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
-C1   ec4d050     trial synthesis,       +6 (scheduler)       0           n/a    n/a        n/a         5,467  40,892 cells against the 36,000 ceiling,
-                 three iterations                                                                             so ITERATIONS = 2 (a02f1b7)
-C2   b129f51     trial synthesis,       +10                  0           n/a    n/a        n/a         4,905  35,392 cells with 2,165 clamps
+===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
+No.  Commit      Stage reached          WNS (ps)             TNS (ns)    Hold   Overflow   DRC          Area   Result and record
+===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
+C1   ec4d050     trial synthesis,       +6 (scheduler)       0           n/a    n/a        n/a          5,467  40,892 cells against the 36,000 ceiling,
+                 three iterations                                                                              so ITERATIONS = 2 (a02f1b7)
+C2   b129f51     trial synthesis,       +10                  0           n/a    n/a        n/a          4,905  35,392 cells with 2,165 clamps
                  two iterations
-C3   870f0c9     placement              func -349,           func -9.0   n/a    82 tracks  n/a         n/a    scan ports given 470 ps in the flow
-                                        flow -400,                                                            mode, func setup on scan_in, iso_req
-                                        shift -3,235                                                          bounds (Top layout flow)
-C4   fc4bd39     placement              func +27, flow +26,  0           n/a    n/a        n/a         n/a    constraints fixed, each with its reason
+C3   870f0c9     placement              func -349,           func -9.0   n/a    82 tracks  n/a          n/a    scan ports given 470 ps in the flow
+                                        flow -400,                                                             mode, func setup on scan_in, iso_req
+                                        shift -3,235                                                           bounds (Top layout flow)
+C4   fc4bd39     placement              func +27, flow +26,  0           n/a    n/a        n/a          n/a    constraints fixed, each with its reason
                                         shift +254
-C5   16edbba     placement, final flow  func -167.3,         -0.37       +31.5  51 tracks  n/a         7,986  six parity paths through the clamps
-                                        shift +212.6                     ideal                                made worse by placement repair
-C6   16edbba     clock tree             func +7.3,           0           -9.2   n/a        n/a         8,530  tile clock pins centred in their lane
-                                        func_sw_off -3.7                                                      hold windows
-C7   16edbba     routed, GDS            func +58.9,          0           -3.8   63 tracks  0 router    9,096  lane inputs miss hold, listed pending
-                                        shift +243.8                     fast              violations         (Top layout flow)
-C8   1803bb1     sign-off timing        func +56.1 (flat)    0           -13.7  63 tracks  n/a         9,096  hold on 813 lane inputs of u_tile2;
-                                                                         slow                                 audit stopped after 75 minutes
-C9   949e027     routed, lane delay     func -72.0,          -0.77       -11.9  88 tracks  0 router    n/a    lane windows wider, tile pins off by
-                 cells                  shift +75.2                      fast              violations         up to 30 ps; hold buffers on setup paths
-C10  73fd193     routed ECO, repair     func +41.3,          0           -1.8   n/a        0 router    n/a    lane hold +6.6 ps fast worst
+C5   16edbba     placement, final flow  func -167.3,         -0.37       +31.5  51 tracks  n/a          7,986  six parity paths through the clamps
+                                        shift +212.6                     ideal                                 made worse by placement repair
+C6   16edbba     clock tree             func +7.3,           0           -9.2   n/a        n/a          8,530  tile clock pins centred in their lane
+                                        func_sw_off -3.7                                                       hold windows
+C7   16edbba     routed, GDS            func +58.9,          0           -3.8   63 tracks  0 router     9,096  lane inputs miss hold, listed pending
+                                        shift +243.8                     fast              violations          (Top layout flow)
+C8   1803bb1     sign-off timing        func +56.1 (flat)    0           -13.7  63 tracks  n/a          9,096  hold on 813 lane inputs of u_tile2;
+                                                                         slow                                  audit stopped after 75 minutes
+C9   949e027     routed, lane delay     func -72.0,          -0.77       -11.9  88 tracks  0 router     n/a    lane windows wider, tile pins off by
+                 cells                  shift +75.2                      fast              violations          up to 30 ps; hold buffers on setup paths
+C10  73fd193     routed ECO, repair     func +41.3,          0           -1.8   n/a        0 router     n/a    lane hold +6.6 ps fast worst
                  without margins        shift +203.2                     slow              violations
-C11  0d07c4f     routed ECO, partial    func +23.0,          0           -4.7   n/a        not run     9,255  OPEN slack, FAIL ir, rtl; 15 checks pass
-                 sign-off               shift +160.1 (flow)              slow                                 (First sign-off runs of the routed top)
-C12  904fd7f     reworked grid, hold    func +87.1,          0           +1.1   n/a        pass,       9,381  21 checks pass, ir open at 6.3 to 8.7%
-                 and slew ECO, partial  shift +190.2 (flow)              slow              132 windows        (Top supply grid and routed hold ECO)
+C11  0d07c4f     routed ECO, partial    func +23.0,          0           -4.7   n/a        not run      9,255  OPEN slack, FAIL ir, rtl; 15 checks pass
+                 sign-off               shift +160.1 (flow)              slow                                  (First sign-off runs of the routed top)
+C12  904fd7f     reworked grid, hold    func +87.1,          0           +1.1   n/a        pass,        9,381  21 checks pass, ir open at 6.3 to 8.7%
+                 and slew ECO, partial  shift +190.2 (flow)              slow              132 windows         (Top supply grid and routed hold ECO)
                  sign-off
-===  ==========  =====================  ===================  ==========  =====  =========  ==========  =====  =========================================
+===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour
 ===========
