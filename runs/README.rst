@@ -87,6 +87,9 @@ Bench test=latency (4569d87)           10 cycles at three          report to rou
                                        6 and 7 off
 Mutants of the core (c3d8f6b)          28 of 30 and 19 of 20       lone starved cells at a second column, with
                                        caught                      the survivors in Mutant survivors of the core
+Token logic alone, holder granted in   (1, 5) passed over 222      specification's order kept, token choice to
+its first held cycle                   times in 20,000 cycles      change when the RTL opens (Hand-out order of
+                                                                   the starvation token)
 Power cycle, final netlists            1,822 cycles, no unknown,   planes 6 and 7 go down and up in the
                                        no cell lost                interface order with nothing lost (Power
                                                                    cycle of planes 6 and 7 on the final

@@ -136,13 +136,14 @@ Survivors 6 and 101 change only the cycle in which the token changes hands.
 A cycle-exact check needs the specification to state when a saturated VOQ
 gets the token. A check of the order of service written from the
 specification's round-robin rule failed on the design itself. After an idle
-period the first holder is taken from ``candidate_row``, which still holds
-the row of the last holder, in the cycle in which the counters saturate. In
+period the first holder is taken from ``candidate_row``, which rests at row
+15 while no row is saturated, in the cycle in which the counters saturate. In
 the starvation run the last holder was VOQ (15, 7), and the first holder on
-output 0 was (15, 0), where the rule gives (0, 0). The wait bound still
-holds, so this is a difference of order and not of service. The check was
-not kept. Whether the specification or the RTL should change is left to the
-designers. The RTL is frozen and was not changed.
+output 0 was (15, 0), where the rule gives (0, 0). The check was not kept.
+The token logic can also pass over a saturated VOQ when a new holder is
+granted in its first held cycle (Hand-out order of the starvation token), so
+the specification keeps its rule and the token choice needs a change once the
+RTL is open again. The RTL is frozen and was not changed.
 
 The survivors were not listed in the sign-off configuration, which has no
 place for equivalent or surviving mutants. Only ``[[mutants.keep]]``
