@@ -134,7 +134,6 @@ module xbar_sched_starvation
     for (int row = 0; row < PORTS; row++) begin
       saturated_rows[row] <= |saturated[row * PORTS +: PORTS];
     end
-    last_row_saturated <= saturated[last_row * PORTS +: PORTS];
   end
 
   always_comb begin
@@ -223,6 +222,19 @@ module xbar_sched_starvation
   end
 
   assign token_empty = token_held & ~token_pending & (token_idle == IDLE_WIDTH'(PIPELINE_CYCLES));
+
+  // Row of the last holder
+  // In the hand-out cycle last_row still names the previous holder, so the
+  // new holder's row is sampled directly. A holder granted in its first held
+  // cycle frees the token before last_row could be sampled, and the stale row
+  // passed over the VOQs after it in its own row.
+  always_ff @(posedge clk) begin
+    if (!token_held && chosen) begin
+      last_row_saturated <= saturated[candidate_row * PORTS +: PORTS];
+    end else begin
+      last_row_saturated <= saturated[last_row * PORTS +: PORTS];
+    end
+  end
 
   // Hand-out and release
   always_ff @(posedge clk) begin
