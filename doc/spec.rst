@@ -115,12 +115,15 @@ TILE_CHAINS     4                       scan chains of a tile
 CORE_CHAINS     7                       ``clk`` scan chains of the top
 ==============  ======================  ========================================
 
-Three iterations were planned. In trial synthesis at three iterations the
-top's own logic came to about 40,800 cells, of which the scheduler took
-33,806, against the ceiling of 36,000. At two iterations the scheduler took
-28,236 cells in the same trial. The reference model still meets the
-throughput goal at two iterations (section 1), so ``ITERATIONS`` is 2. The
-present synthesis figures are given in section 11.2.
+Three iterations were planned, and two to four are accepted once trial
+synthesis gives the area. In trial synthesis the top's own logic came to
+about 40,900 cells at three iterations, of which the scheduler took 33,806,
+and to about 35,400 at two, of which the scheduler took 28,236. Two is the
+count nearest the planned size of 36,000 cells, and the reference model
+still meets the throughput goal at two iterations (section 1), so
+``ITERATIONS`` is 2. Both counts lie within sign-off's size check, which
+allows 1.5 times the planned size (54,000 cells). The present synthesis
+figures and the measured sizes are given in section 11.2.
 
 Clocks and modes
 ----------------
@@ -344,7 +347,9 @@ With planes 6 and 7 off, a report can wait one disabled frame cycle, and
 every event after cycle 0 comes one cycle later. The route vector is then in
 force 2I + 5 cycles after the report, which is 9 at two iterations. The
 limit of 11 cycles is stated for three iterations, at which the design gives
-10, or 11 with planes 6 and 7 off.
+10, or 11 with planes 6 and 7 off. The testbench run ``test=latency``
+measures both figures on a copy of the RTL with ``ITERATIONS`` = 3, probing
+every frame position.
 
 ``rv_swap`` reaches every tile once per frame, eight cycles apart, whether
 or not a vector was loaded. The load for a slot comes two cycles before its
@@ -866,37 +871,63 @@ period before routing starts.
 Cell counts
 -----------
 
-The placed total differs from the estimate of about 210,000 cells by the
-buffers that the top needs, so cells are counted and reported by category.
-The cell ceilings (48,000 for a tile, 36,000 for the top's own logic) apply
-to synthesized logic without those buffers. The synthesis of the present RTL
-at the slow corner gives the figures below.
+The plan estimated 24,000 cells for a tile, 18,000 for the top's own logic
+and about 210,000 for the placed block. Sign-off's size check takes twice
+each level's estimate as its planned size (48,000 cells for a tile and
+36,000 for the top's own logic) and allows synthesized logic of up to 1.5
+times that, buffers and ties aside. The layout adds port buffers, repeaters,
+hold buffers and the clock tree, which synthesis does not count, so cells
+are counted and reported by category at each level.
+
+The synthesis of the present RTL at the slow corner gives the figures below.
 
 ==========  ========  ==========  ===========  ==========
 Level       Cells     Registers   Area (um2)   SLVT share
 ==========  ========  ==========  ===========  ==========
 xbar_tile   14,388    2,467       2,192.5      5.9%
-xbar_core   34,936    7,408       4,855.4      0.1%
+xbar_core   35,392    7,408       4,868.9      0.1%
 ==========  ========  ==========  ===========  ==========
 
 The ``xbar_core`` figure counts the eight tile instances as one cell each.
-Its own logic is 32,762 cells, of which the scheduler takes 28,191, and
-34,928 cells with the clamps, so it is under the ceiling either way. The
-next table gives the block's cells by category.
+Its own logic is 35,384 cells, of which the scheduler takes 28,271 and the
+clamps 2,157.
 
-======================  ==================  ============================================
-Category                Cells               Basis
-======================  ==================  ============================================
-Tiles                   115,104             8 x 14,388, synthesis
-Top logic               32,762              synthesis
-Clamps                  2,166               2 x 1,076 AND gates, the ``iso_req``
-                                            inverter and its buffers, synthesis
-Lane port buffers       16,896              8 x 2 x 1,056 lane ports
-Other port buffers      866                 all other ports but the two clocks
-Repeaters               about 1,500         pass-through and route vector buses,
-                                            estimate
-Clock tree (top)        about 500           estimate
-Hold cells              up to about 8,700   one for each lane and pass-through input,
-                                            estimate
-Total                   about 179,000       estimate
-======================  ==================  ============================================
+The placed cells of the final layout of 904fd7f are counted by category in
+the next table, for one tile, for the top's own cells and for the whole
+block. Fill, decap and tap cells are left out.
+
+======================  ========  ==========  ==========  ==================================
+Category                Tile      Top         Block       Content
+======================  ========  ==========  ==========  ==================================
+Output lanes            10,736                85,888      crossbar and output registers
+Input lanes             1,812                 14,496      input registers and parity trees
+Route vector            742                   5,936       shadow and active registers
+Other tile logic        1,088                 8,704       reset synchronizer and glue
+Scheduler                         28,182      28,182      ``u_sched``
+Ring node                         2,036       2,036       ``u_ring``
+Error counters                    1,528       1,528       ``u_errors``
+Pass-through stages               771         771         ``u_pass_west``, ``u_pass_east``
+Synchronizers                     47          47          reset, plane enable, ``iso_req``
+                                                          and ``sw_rst_n``
+Other top logic                   5,329       5,329       top glue, and the repeaters, fanout
+                                                          trees and tile clock cells that
+                                                          the top's own layout steps place
+Clamps                            2,157       2,157       AND gates, ``iso_req`` inverter
+                                                          and its buffers
+Port buffers            2,221     17,638      35,406      one at each port
+Repeaters               2,371     12,511      31,479      placement and timing repair
+Hold buffers            3,110     6,999       31,879      hold repair
+Clock tree              279       1,099       3,331       clock tree synthesis
+Tile instances                    8                       ``u_tile0`` to ``u_tile7``
+Total                   22,359    78,305      257,169
+Estimate                24,000    18,000      210,000     plan
+======================  ========  ==========  ==========  ==================================
+
+The plan takes the measured sizes in place of its estimates: the synthesized
+cells of the first table and the placed totals of the second. The top's own
+cells exceed its estimate because the scheduler alone is larger than the
+whole estimate, and because the buffer categories that the layout adds
+(port buffers, repeaters, hold buffers and the clock tree) are more than
+the rest of the top's logic. A tile stays below its estimate. Its output
+lanes are most of its cells, and its buffers add about half again to its
+synthesized logic.
