@@ -39,8 +39,9 @@ The runs of the top are listed in order. Figures after the tree are the flow's o
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 No.  Commit      Stage reached          WNS (ps)             TNS (ns)    Hold   Overflow   DRC          Area   Result and record
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
-C1   ec4d050     trial synthesis,       +6 (scheduler)       0           n/a    n/a        n/a          5,467  40,892 cells against the 36,000 ceiling,
-                 three iterations                                                                              so ITERATIONS = 2 (a02f1b7)
+C1   ec4d050     trial synthesis,       +6 (scheduler)       0           n/a    n/a        n/a          5,467  40,892 cells, 36,000 planned and 54,000
+                 three iterations                                                                              allowed. ITERATIONS = 2 is nearer the
+                                                                                                               plan (a02f1b7)
 C2   b129f51     trial synthesis,       +10                  0           n/a    n/a        n/a          4,905  35,392 cells with 2,165 clamps
                  two iterations
 C3   870f0c9     placement              func -349,           func -9.0   n/a    82 tracks  n/a          n/a    scan ports given 470 ps in the flow
