@@ -54,7 +54,8 @@ File                                Content
 ``sdc/<level>_<mode>.sdc``          constraints of each mode, resolved on the final layout
 ``upf/xbar_core.upf``               power domains PD_AON and PD_SW and the isolation by
                                     ``iso_req``
-``ir/*.png``                        static drop maps of the supplies, from ``make ir-maps``
+``ir/xbar_core_<net>.png``          static drop map of the top on VDD, VDD_SW and VSS
+``ir/xbar_tile_<net>.png``          static drop map of the tile on VDD and VSS
 ``reports/pins_xbar_core.csv``      signal and supply pins grouped by interface
 ``reports/bumps_xbar_core.csv``     bump sites and their nets
 ``reports/clock_insertion.csv``     clock arrival at the registers at each corner
@@ -252,6 +253,25 @@ The bumps follow these rules.
   carries VDD or VSS, alternating like a checkerboard.
 * The drop in the package and the bumps belongs to the chip's budget, outside
   the block's share of the limit (*Specification*, section 9).
+
+The hand-off holds five static drop maps, drawn by ``make ir-maps`` from
+sign-off's static drop analysis of the final databases under the peak
+workload at the typical corner. The top's maps count each tile with its
+measured power but show nothing inside the tiles, whose own drop is in the
+tile's maps and adds to the top's. The maps are listed in the next table.
+
+==============================  ========  ==============================================
+File                            Net       Nodes drawn
+==============================  ========  ==============================================
+``ir/xbar_core_VDD.png``        VDD       the top's own cells and the supply pins of
+                                          ``u_tile0`` to ``u_tile5``, with the VDD bumps
+``ir/xbar_core_VDD_SW.png``     VDD_SW    the supply pins of ``u_tile6`` and
+                                          ``u_tile7``, with the VDD_SW bumps
+``ir/xbar_core_VSS.png``        VSS       the top's own cells and the supply pins of
+                                          every tile, with the VSS bumps
+``ir/xbar_tile_VDD.png``        VDD       the tile's cells, with its M5 pin straps
+``ir/xbar_tile_VSS.png``        VSS       the tile's cells, with its M5 pin straps
+==============================  ========  ==============================================
 
 =================
 Clocks and resets
