@@ -369,7 +369,12 @@ hold check at the pin.
 Input                               Bound inside the block
 ==================================  ==============================================
 ``rst_n``, ``sw_rst_n``,            1,000 ps from the pin to every synchronizer
-``ring_rst_n``                      that it asserts
+``ring_rst_n``                      that it asserts, in ``func`` and
+                                    ``func_sw_off``. In ``shift`` they are
+                                    inputs of their clocks (``ring_rst_n`` of
+                                    ``ring_clk``), changed 1,000 to 4,000 ps
+                                    after a rising edge and held deasserted
+                                    while the chains shift
 ``iso_req``                         1,000 ps to its synchronizer, and 2,000 ps
                                     through the clamps to every clamped output,
                                     held at 1 in ``func_sw_off`` and 0 in

@@ -687,10 +687,12 @@ West      M4        90          ``clk``, ``rst_n``, ``rv_*``, ``scan_in``,
 
 The 55 um north edge offers 1,527 M3 tracks at 0.036 um and 1,145 M5 tracks
 at 0.048 um. Pins are placed on every second track, which leaves a free
-track beside each pin for the wire that leaves it. Assuming M5 supply straps
-of 0.12 um in pairs every 5.4 um, the straps take about 80 M5 tracks. This
-gives 763 pin sites on M3 and 532 on M5, 1,295 in all, so the north edge
-uses 82% of them and the south edge 83%. Each of the 66 bit slices is then
+track beside each pin for the wire that leaves it. The supply pins are
+twelve pairs of M5 straps 0.216 um wide, 4.32 um apart, which the top's drop
+into the tile needs (section 9), and the pins under them move to M3. The
+straps take about 130 M5 tracks. This gives 763 pin sites on M3 and about
+505 on M5, about 1,270 in all, so the north edge uses 83% of them and the
+south edge 85%. Each of the 66 bit slices is then
 0.83 um wide with about 19.6 sites for its 16 pins. The pins still fit down
 to a tile width of about 46 um. The 90 control pins on the west edge use one
 M4 track in about 21 of 1,896.
