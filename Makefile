@@ -92,8 +92,9 @@ sim-simulator:
 	        $(SIM_RUN) --top $(BENCH_TOP) $(CORE_FILES) $(BENCH_FILES)
 
 # The token's empty release, which no sequence at the core's ports reaches,
-# on the counters and token logic alone
+# and its hand-out order, on the counters and token logic alone
 TOKEN_TOP   := xbar_tb_token
+TOKEN_RUNS  := +test=token_release +test=token_order
 TOKEN_FILES := rtl/lib/xbar_pkg.sv rtl/lib/xbar_clock_gate.sv rtl/sched/xbar_rr_arbiter.sv \
                rtl/sched/xbar_sched_voq_counters.sv rtl/sched/xbar_sched_starvation.sv \
                tb/xbar_tb_token.sv
@@ -103,8 +104,8 @@ sim-token:
 	$(VERILATOR_BENCH) --top-module $(TOKEN_TOP) -Mdir $(SIM_DIR)/token/obj -o bench \
 	    $(KIT_MODEL_ARGS) $(TOKEN_FILES) > $(SIM_DIR)/token/build.log 2>&1 \
 	    || { tail -30 $(SIM_DIR)/token/build.log; exit 1; }
-	echo +test=token_release | scripts/bench_runs.sh $(SIM_DIR)/token/verilator -- $(SIM_DIR)/token/obj/bench
-	echo +test=token_release | scripts/bench_runs.sh $(SIM_DIR)/token/simulator -- \
+	printf '%s\n' $(TOKEN_RUNS) | scripts/bench_runs.sh $(SIM_DIR)/token/verilator -- $(SIM_DIR)/token/obj/bench
+	printf '%s\n' $(TOKEN_RUNS) | scripts/bench_runs.sh $(SIM_DIR)/token/simulator -- \
 	    $(SIM_RUN) --top $(TOKEN_TOP) $(TOKEN_FILES)
 
 # ------------------------------------------------------------------------------
