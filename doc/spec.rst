@@ -441,10 +441,38 @@ Every unmatched return puts a cell back into the counter and every grant
 clears the return counter, so a saturated VOQ always has a cell in its
 counter or in flight.
 
-The next holder is chosen round-robin over the 256 VOQs, starting after the
-last holder, from the return counters as updated in the cycle of the
-hand-out. A VOQ granted in that cycle is passed over, because it may have no
-cell left.
+The next holder is chosen round-robin in VOQ index order (input x 16 +
+output), starting after the last holder (``r``, ``c``), which is (15, 15)
+after reset. The choice is made in a cycle in which no VOQ holds the token,
+and the new holder has the token from the next cycle, h. A VOQ counts as
+saturated in a cycle when its counter, with the returns and grants of all
+earlier cycles, stands at STARVE_LIMIT. The row is taken from the VOQs
+saturated in cycle h - 3 and the column from those saturated in cycle h - 1,
+as follows:
+
+1. If a VOQ (``r``, ``k``) with ``k`` > ``c`` was saturated in h - 3, the
+   row is ``r`` and the column search starts at ``c`` + 1.
+2. Otherwise the row is the first one after ``r``, wrapping from 15 to 0 and
+   ending with ``r`` itself, that had a saturated VOQ in h - 3, and the
+   search starts at column 0. With no VOQ saturated in h - 3 the row is 15.
+3. The column is the first one from the start, wrapping within the row,
+   whose VOQ is saturated in h - 1 and not granted in h - 1. A VOQ granted
+   in that cycle is passed over, because it may have no cell left.
+4. If no column qualifies, no token is handed out, and the choice is made
+   again in the next cycle.
+
+A VOQ whose counter reaches STARVE_LIMIT with a return in cycle t is
+saturated from t + 1. With the token free and no other VOQ saturated, it
+holds the token from t + 4. In row 15, which step 2 gives while no VOQ is
+saturated, it holds the token from t + 2. A
+holder that is granted in its first held cycle h is followed from h + 2 by
+the next VOQ after it in its own row that was saturated in h - 1, if that
+VOQ is not granted in h - 1 to h + 1.
+
+The row's older view has two effects that plain round-robin does not have.
+A VOQ first saturated in h - 2 or h - 1 can be passed over for a later row.
+Step 3 also wraps to a lower column of row ``r`` when the VOQs after ``c``
+that step 1 saw were granted in the meantime.
 
 While the set of enabled planes does not change, a VOQ with a reported cell
 is granted within the bound below.
@@ -457,6 +485,13 @@ token within 16 cycles. With planes 6 and 7 off, a return can wait one more
 cycle, and the bound becomes 64 x 6 + 256 x 16 = 4,480 cycles. Withheld
 requests are not returns, so the bound assumes that no VOQ of the same input
 or output takes the token while this VOQ is still collecting its 64 returns.
+The bound holds under the rule above, because a VOQ saturated in h - 3 is
+seen by every later row choice and the search from the last holder reaches
+it before it moves past it, so at most 255 other VOQs take the token first.
+The wrap of step 3 is the one exception. It moves the search back within one
+row, and a VOQ of that row that is granted and saturates again in the
+meantime can then take the token a second time, which the bound does not
+count.
 The longest wait was 340 cycles in the testbench run ``test=starvation`` and
 325 cycles in the reference model's starvation run, both with five deep VOQs
 on the single cell's output.
