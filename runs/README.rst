@@ -88,9 +88,14 @@ Bench test=latency (4569d87)           10 cycles at three          report to rou
                                        6 and 7 off
 Mutants of the core (c3d8f6b)          28 of 30 and 19 of 20       lone starved cells at a second column, with
                                        caught                      the survivors in Mutant survivors of the core
-Token logic alone, holder granted in   (1, 5) passed over 222      specification's order kept, token choice to
-its first held cycle                   times in 20,000 cycles      change when the RTL opens (Hand-out order of
-                                                                   the starvation token)
+Token logic alone, holder granted in   (1, 5) passed over 222      new holder's row sampled at the hand-out
+its first held cycle                   times in 20,000 cycles,     (257d613), rule stated in the specification
+                                       token in cycle 70 after     and checked by test=token_order (Hand-out
+                                       257d613                     order of the starvation token)
+Mutants of the core (257d613)          28 of 30 and 19 of 20       survivors 6 and 101 caught by
+                                       caught, 6 and 101 also by   test=token_order, which sign-off's mutants
+                                       the token bench             check does not run (Mutant survivors of the
+                                                                   core)
 Power cycle, final netlists            1,822 cycles, no unknown,   planes 6 and 7 go down and up in the
                                        no cell lost                interface order with nothing lost (Power
                                                                    cycle of planes 6 and 7 on the final

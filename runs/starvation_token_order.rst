@@ -2,33 +2,30 @@
 Hand-out order of the starvation token
 ==============================================================================
 
-The Specification chooses the next token holder round-robin over the 256
-VOQs, starting after the last holder (Specification, section 4.4). The
-scheduler chooses a row over two registered cycles and a column at the
-hand-out, and its first holder after an idle period was seen to differ from
-that rule. The runs below decided whether the specification could be brought
-to the scheduler. It cannot, because the scheduler passes over a saturated
-VOQ in one case and nothing bounds how often that case recurs.
+The scheduler chooses the next token holder round-robin from the last
+holder, with the row taken over two registered cycles and the column at the
+hand-out (Specification, section 4.4). When a new holder was granted in its
+first held cycle, the row choice read the saturation of the previous
+holder's row, and a saturated VOQ later in the new holder's row was passed
+over until the token came round again. Commit 257d613 fixed the token logic,
+and the specification now states the rule that the scheduler follows.
 
 1 Cause
 =======
 
 In the cycle after a hand-out, ``last_row`` and ``last_col`` already name
-the new holder, but ``last_row_saturated`` still holds the saturated VOQs of
-the previous holder's row. The row choice made in that cycle therefore tests
-the new holder's column against the wrong row. If the new holder is granted
-in its first held cycle, the token is free in the next cycle and that row
-choice is used. When the previous holder's row has no saturated VOQ after
-the new holder's column, the next row is taken, and a saturated VOQ later in
-the new holder's row is passed over until the token comes round again.
+the new holder, but ``last_row_saturated`` still held the saturated VOQs of
+the previous holder's row. If the new holder was granted in its first held
+cycle, the token was free in the next cycle and the row choice made from
+that stale row was used. When the previous holder's row had no saturated VOQ
+after the new holder's column, the next row was taken.
 
-A copy of the token bench in the build folder drives the return counters and
-grants of ``xbar_sched_starvation`` directly. VOQs (1, 2) and (1, 5) and
-eight VOQs from (2, 8) to (9, 15), one in each of rows 2 to 9, request in
-every cycle and are returned whenever they are neither granted nor withheld.
-(1, 2) is granted in its first held cycle and every other holder in its
-tenth. The next table gives
-the first hand-outs.
+A copy of the token logic in the build folder was driven directly. VOQs
+(1, 2) and (1, 5) and eight VOQs from (2, 8) to (9, 15), one in each of rows
+2 to 9, request in every cycle and are returned whenever they are neither
+granted nor withheld. (1, 2) is granted in its first held cycle and every
+other holder in its tenth. The next table gives the first hand-outs before
+the fix, with the cycle in which each VOQ holds the token.
 
 =====  ==========  ===========  =======================  =============  ============================
 Cycle  Holder      Last         Saturated in             Candidate row  Event
@@ -41,68 +38,86 @@ Cycle  Holder      Last         Saturated in             Candidate row  Event
 70     (2, 8)      (2, 8)       5 (row 1)                1              (1, 5) passed over
 =====  ==========  ===========  =======================  =============  ============================
 
-The specification's rule gives (1, 5) in cycle 69. The pattern repeats every
-90 cycles, because (1, 2) saturates again while the eight others hold the
-token.
+The pattern repeated every 90 cycles, because (1, 2) saturated again while
+the eight others held the token.
 
 .. code-block:: text
 
    cycle 70: token (2,8) after (1,2), saturated (1,5) passed over (1 times)
    cycle 160: token (2,8) after (1,2), saturated (1,5) passed over (2 times)
-   cycle 19780: token (2,8) after (1,2), saturated (1,5) passed over (220 times)
    RESULT cycles 20000 hand-outs 1994 passes of (1,5) 222, (1,5) got the token in cycle 0
 
-With (1, 2) granted in its second held cycle instead, (1, 5) takes the token
-in cycle 71, right after (1, 2).
+2 Fix
+=====
 
-The first holder after an idle period follows from a different effect. With
-no saturated row, the row arbiter returns row 15, so ``candidate_row`` rests
-at 15 and the first VOQ to saturate in row 15 wins in the cycle in which it
-saturates. The (15, 0) after (15, 7) of the starvation run came from this,
-not from the last holder's row. That effect and a choice from row
-saturation two cycles old only reorder VOQs that saturate within the same
-few cycles, which the specification could describe.
+In the cycle of a hand-out, ``last_row_saturated`` is now loaded from the
+chosen row instead of from ``last_row`` (257d613). The row choice then always
+reads the last holder's own row, as the saturation of two cycles before the
+choice. The same stimulus on main hands (1, 5) the token in cycle 70, two
+cycles after (1, 2).
 
-2 Core bench
-============
+.. code-block:: text
 
-A probe bound into ``xbar_sched_starvation`` of the core bench marked every
-hand-out that passed a VOQ saturated for three cycles or more. The next table
-gives its counts.
+   TRACE cycle 68 holder 18 held 1 cand_row 1 last 1,2 lrs 0024 sat_row1 0024 chosen 1
+   TRACE cycle 69 holder -1 held 1 cand_row 1 last 1,2 lrs 0024 sat_row1 0020 chosen 1
+   RESULT cycles 70 hand-outs 2 passes of (1,5) 0, (1,5) got the token in cycle 70
 
-=========================  =========  ============  ====================
-Run                        Hand-outs  Passed over   Released in first
-                                                    held cycle
-=========================  =========  ============  ====================
-``test=starvation``        497        0             0
-``test=workload``          0          0             0
-``test=saturate_start``    0          0             0
-``test=random``, seeds 1   0          0             0
-and 2
-=========================  =========  ============  ====================
+The specification now gives the rule in full: the row from the VOQs
+saturated in cycle h - 3, the column from those saturated and not granted
+in h - 1, and the first held cycle four cycles after a VOQ's last return,
+or two in row 15. The first holder after an idle period, which rests on row
+15, is part of that rule.
 
-At most seven other VOQs took the token while one VOQ stayed saturated.
+3 Check
+=======
 
-3 Outcome
-=========
+The bench run ``test=token_order`` of ``xbar_tb_token`` drives a second
+token logic and compares its holder in every cycle with a reference of the
+specification's rule. It has three parts:
 
-The specification keeps its rule, and the reference model, which follows it,
-was not changed. The RTL is frozen and was not changed. The case needs one
-of these changes to the token choice:
+* the case above, which must hand (1, 5) the token two cycles after (1, 2),
+* a sweep in which every VOQ in index order saturates alone with the token
+  free, each holder granted in its first, second or third held cycle, which
+  must take the token four cycles after its last return (two in row 15),
+* 6,000 random cycles on three whole rows and 32 more VOQs, with saturated
+  VOQs often granted without the token.
 
-* no hand-out in the cycle after a release that came in the holder's first
-  held cycle, so that the row choice sees the new holder's row, or
-* ``last_row_saturated`` loaded from the chosen row in the cycle of a
-  hand-out.
+The results on the token logic before and after the fix are given in the
+next table.
 
-The column choice also wraps to a lower column of the last holder's row when
-the saturated VOQs after the last column are granted in the two cycles before
-the hand-out. That was found in the code and was not simulated.
+======================================  =======================  ========================
+Check                                   Before 257d613           Main
+======================================  =======================  ========================
+Probe, (1, 5) behind (1, 2)             passed over 222 times    token in cycle 70
+Bench case, holder of cycle 79          (2, 8), 323 errors       (1, 5), no error
+Bench sweep                             no error                 no error
+Bench random run, Verilator             484 errors               1,282 hand-outs, no error
+Bench random run, four-state simulator  561 errors               1,260 hand-outs, no error
+Verdict, both simulators                BENCH FAIL               BENCH PASS
+======================================  =======================  ========================
+
+The bench counts its cycles from its own reset, so the case's hand-outs fall
+in cycles 77 and 79 there. The run fails unless the random part reaches a
+column wrap, a VOQ passed over for a grant and a holder granted in its first
+held cycle before a saturated VOQ of its row.
+
+.. code-block:: text
+
+   ERROR cycle 79: token at (2,8), (1,5) expected
+   NOTE 1282 hand-outs checked, 8 column wraps, 130 VOQs passed over for a grant,
+   NOTE 115 holders granted in their first held cycle before a saturated VOQ of their row
+
+The run also catches core mutants 6 and 101 (Mutant survivors of the core).
 
 4 Not checked
 =============
 
 No sequence at the core's ports was found that grants a new holder in its
-first held cycle, and none of the runs above did so. The case rests on the
-token logic driven alone. The check of the hand-out order and cycle was not
-written, because the rule that it would check is not settled.
+first held cycle. A probe in the core bench found no pass-over in the 497
+hand-outs of ``test=starvation`` before the fix, so the case rests on the
+token logic alone, and the token bench is not part of the sign-off bench. Step 3 of the rule wraps to a lower
+column of the last holder's row when the VOQs after its column were granted
+in the two cycles before the hand-out. The bench checks that the scheduler
+does this, but the starvation bound does not count the second hand-out that
+it can give a VOQ of that row, and no run measured how long such a sequence
+can delay a VOQ of a later row.

@@ -134,17 +134,56 @@ one survivor is equivalent.
 
 Survivors 6 and 101 change only the cycle in which the token changes hands.
 A cycle-exact check needs the specification to state when a saturated VOQ
-gets the token. A check of the order of service written from the
-specification's round-robin rule failed on the design itself. After an idle
-period the first holder is taken from ``candidate_row``, which rests at row
-15 while no row is saturated, in the cycle in which the counters saturate. In
-the starvation run the last holder was VOQ (15, 7), and the first holder on
-output 0 was (15, 0), where the rule gives (0, 0). The check was not kept.
-The token logic can also pass over a saturated VOQ when a new holder is
-granted in its first held cycle (Hand-out order of the starvation token), so
-the specification keeps its rule and the token choice needs a change once the
-RTL is open again. The RTL is frozen and was not changed.
+gets the token, which it now does (section 5). A check of the order of
+service written from the earlier round-robin rule failed on the design
+itself. After an idle period the first holder is taken from
+``candidate_row``, which rests at row 15 while no row is saturated, in the
+cycle in which the counters saturate. In the starvation run the last holder
+was VOQ (15, 7), and the first holder on output 0 was (15, 0), where that
+rule gave (0, 0). The check was not kept, and the rule now includes the rest
+row. The token logic could also pass over a saturated VOQ when a new holder
+was granted in its first held cycle (Hand-out order of the starvation
+token), which 257d613 fixed.
 
 The survivors were not listed in the sign-off configuration, which has no
 place for equivalent or surviving mutants. Only ``[[mutants.keep]]``
 exists, and it would take whole modules out of the draw.
+
+5 Token bench
+=============
+
+The specification now states the token's hand-out cycle and order
+(Specification, section 4.4), and the token bench checks them cycle by cycle
+in ``test=token_order`` (Hand-out order of the starvation token). Survivors
+6 and 101 were made as copies of ``xbar_sched_starvation`` on main (257d613)
+in the build folder and run through ``make sim-token`` in both simulators.
+The results are given in the next table.
+
+=====  =========================================  ============  =====================================
+No.    Copy of the token logic                    Verdict       First failure
+=====  =========================================  ============  =====================================
+6      Counter of VOQ (6, 14) gated from          caught        sweep, (6, 14) holds the token one
+       ``~clk``                                                 cycle early
+101    Token held in row 12 released in its       caught        sweep, (12, 1) loses the token after
+       first held cycle                                         one held cycle
+=====  =========================================  ============  =====================================
+
+.. code-block:: text
+
+   ERROR cycle 1030: token at (6,14), none expected
+   ERROR cycle 1030: (6,14) took the token 3 cycles after its last return, 4 expected
+   ERROR cycle 1696: token at none, (12,1) expected
+
+Mutant 6 is caught only by the sweep, in which (6, 14) saturates alone with
+the token free. The random part left it alive, because its early flag
+changes a hand-out only when the token is free in that cycle. Mutant 101 is
+also caught by the random part, which holds tokens in row 12 for more than
+one cycle.
+
+Sign-off's mutants check runs the main testbench alone, so these catches do
+not count in its score. The core's run on main with
+``signoff run signoff/xbar_core.toml --only bench,coverage,mutants -j 4``
+gave the same draw and the same three survivors as before, 28 of 30 and 19
+of 20 caught. The token bench counts as a check of ``make sim`` and of the
+core's CI step, which fail when it fails. The two mutants are therefore
+killed by the project's own tests but stay listed as survivors of sign-off.
