@@ -19,7 +19,10 @@ foreach inst [$block getInsts] {
 
 # ---- Array phase ---------------------------------------------------------------------
 # The columns are shifted so that every switched tile has a column whose pad
-# lies inside it with the most room to spare. Rows are centred on the die.
+# lies inside it. Of those phases, one that also puts a column past the east
+# edge of the switched tiles wins, so that the always-on cells at the east
+# end get VDD bumps of their own, and then the one with the most room to
+# spare. Rows are centred on the die.
 proc column_inside {x0 pitch pad span} {
   lassign $span low high
   set best -1
@@ -30,20 +33,39 @@ proc column_inside {x0 pitch pad span} {
   return $best
 }
 
+proc first_column {x low high pitch pad} {
+  while {$x - $pad / 2 >= $low + $pitch} {
+    incr x -$pitch
+  }
+  while {$x - $pad / 2 < $low} {
+    incr x $pitch
+  }
+  return $x
+}
+
+set east_edge [tcl::mathfunc::max {*}[lmap span $switched {lindex $span 1}]]
 set step [expr {$dbu / 2}]
-set best_phase 0
-set best_room -1
+set best_phase -1
+set best_room  -1
+set best_east  0
 for {set phase 0} {$phase < $pitch} {incr phase $step} {
   set room 1000000000
   foreach span $switched {
     set room [expr {min($room, [column_inside [expr {[$die xMin] + $phase}] $pitch $pad $span])}]
   }
-  if {$room > $best_room} {
-    set best_room $room
+  if {$room < 0} {
+    continue
+  }
+  set first [first_column [expr {[$die xMin] + $phase}] [$die xMin] [$die xMax] $pitch $pad]
+  set last  [expr {$first + (([$die xMax] - $pad / 2 - $first) / $pitch) * $pitch}]
+  set east  [expr {$last >= $east_edge}]
+  if {$east > $best_east || ($east == $best_east && $room > $best_room)} {
+    set best_east  $east
+    set best_room  $room
     set best_phase $phase
   }
 }
-if {$best_room < 0} {
+if {$best_phase < 0} {
   error "bumps: no column phase puts a pad inside every switched tile"
 }
 
@@ -51,13 +73,8 @@ set width  [expr {[$die xMax] - [$die xMin]}]
 set height [expr {[$die yMax] - [$die yMin]}]
 set rows   [expr {max(1, $height / $pitch)}]
 set y0     [expr {[$die yMin] + ($height - ($rows - 1) * $pitch) / 2}]
-set x0     [expr {[$die xMin] + $best_phase}]
-while {$x0 - $pad / 2 >= [$die xMin] + $pitch} {
-  incr x0 -$pitch
-}
-while {$x0 - $pad / 2 < [$die xMin]} {
-  incr x0 $pitch
-}
+set x0     [first_column [expr {[$die xMin] + $best_phase}] [$die xMin] [$die xMax] $pitch $pad]
+puts "bumps: columns from [expr {$x0 / double($dbu)}] um, [expr {$best_east ? "one" : "none"}] past the switched tiles"
 
 # ---- Nets of the sites ---------------------------------------------------------------
 # A pad wholly over a switched tile carries VDD_SW or VSS, every other pad VDD

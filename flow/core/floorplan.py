@@ -223,6 +223,8 @@ def main():
     parser.add_argument("--lane-layers", default="M5 M7")
     parser.add_argument("--side-layers", default="M4 M6")
     parser.add_argument("--drop-layers", default="M5 M7")
+    parser.add_argument("--bump-pitch", type=float, required=True, help="um")
+    parser.add_argument("--bump-pad", type=float, required=True, help="um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -346,6 +348,16 @@ def main():
         x = place_origin(x, core_x0, site_width, False, tile["width"], residues, tracks, direction_of, "x")
         origins[name] = (x, tile_y, "R0")
         x += tile["width"] + channel
+    # The bump array puts a pad wholly inside the last tile, which is switched,
+    # and needs one more column past it for the always-on cells at the east
+    # end, which would else draw VDD from bumps over u_tile5. The east column
+    # is widened until that column's pad lies inside the die with 1 um to
+    # spare.
+    bump_pitch = round(args.bump_pitch * dbu)
+    bump_pad = round(args.bump_pad * dbu)
+    east_die = origins[EAST_TILES[-1]][0] + bump_pad + bump_pitch + dbu
+    east_column = east_die - margin - (x - channel + halo_x)
+    widths["east"] = max(widths["east"], ceil_to(east_column, site_width))
     core_x1 = x - channel + halo_x + widths["east"]
     die_x1 = core_x1 + margin
 

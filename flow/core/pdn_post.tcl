@@ -128,9 +128,12 @@ puts "pdn: $added M8 straps of VDD in the tiles' free slot, $cuts vias to M9"
 # ---- Bridges -----------------------------------------------------------------------
 # The tiles' M8 straps end at their outlines, so without bridges the only
 # path along the block between the bumps' columns would be the rails. In
-# each channel between two tiles, and in the strips between the end tiles
-# and the core's edges, the M8 straps of the nets that both sides carry go
-# across at a third and two thirds of the tiles' height. Another net's stack
+# each channel between two tiles, across the scheduler column, and in the
+# strips between the end tiles and the core's edges, the M8 straps of the
+# nets that both sides carry go across at a third and two thirds of the
+# tiles' height. In the scheduler column, the densest logic of the top, they
+# carry the current sideways from the bumps' M9 straps, where the rails
+# alone left 31 mV at its east edge. Another net's stack
 # must keep 1 um from a long M8 strap, and 0.2 um more is left for the
 # stacks on the rails at the band's edge, so the rows in each band are taken
 # out with their rails, taps and stacks.
@@ -141,7 +144,7 @@ foreach tile $tiles {
   lassign $tile tx0 ty0 tx1 ty1 supply
   if {$previous eq ""} {
     lappend spans [list [$core xMin] $tx0 VDD $supply 0 1 [$die xMin] $tx0]
-  } elseif {$tx0 - [lindex $previous 2] < 20 * $dbu} {
+  } else {
     lappend spans [list [lindex $previous 2] $tx0 [lindex $previous 4] $supply 1 1 [lindex $previous 2] $tx0]
   }
   set previous $tile
