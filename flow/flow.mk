@@ -8,7 +8,7 @@ include $(FLOW_ROOT)/tools/flow_tools.mk
 # ---- Inputs ------------------------------------------------------------------------
 TILE_NETLIST ?= $(FLOW_ROOT)/build/synth/xbar_tile/synth.v
 TILE_SDC     ?= $(FLOW_ROOT)/constraints/xbar_tile.sdc
-FLOW_CORES   ?= 8
+FLOW_CORES   ?= 6
 PYTHON       ?= python3
 
 # ---- Floorplan targets -------------------------------------------------------------

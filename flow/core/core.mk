@@ -12,7 +12,9 @@ FC_TILE_LEF ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile.lef
 FC_TILE_LIB ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_slow.lib
 FC_TILE_FAST_LIB ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_fast.lib
 FC_TILE_GDS ?= $(FC_ROOT)/build/flow/xbar_tile/results/asap7/xbar_tile/base/6_final.gds
-FC_CORES    ?= 4
+FC_TILE_INSERTION_SLOW ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_slow.insertion
+FC_TILE_INSERTION_FAST ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_fast.insertion
+FC_CORES    ?= 6
 FC_VIEWER   ?= $(shell command -v openroad)
 PYTHON      ?= python3
 
@@ -51,6 +53,7 @@ FC_CLOCK_BUFFER        := BUFx12f_ASAP7_75t_R
 FC_CLOCK_DELAY         := BUFx2_ASAP7_75t_R
 FC_TILE_CLOCK_REACH    := 80
 FC_TILE_CLOCK_TRIALS   := 8
+FC_TILE_CLOCK_WINDOW   := 15
 
 # ---- Power ---------------------------------------------------------------------------
 FC_SWITCHED_TILES := u_tile6 u_tile7
@@ -108,6 +111,8 @@ FC_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FC_TILE_LIB=$(FC_TILE_VIEWS)/xbar_tile.lib \
   FC_TILE_FAST_LIB=$(FC_TILE_VIEWS)/xbar_tile_fast.lib \
   FC_TILE_GDS=$(FC_TILE_VIEWS)/xbar_tile.gds \
+  FC_TILE_INSERTION_DIR=$(FC_TILE_VIEWS) \
+  FC_TILE_CLOCK_WINDOW=$(FC_TILE_CLOCK_WINDOW) \
   FC_FLOORPLAN_MK=$(FC_FLOORPLAN)/floorplan.mk \
   FC_FLOORPLAN_TCL=$(FC_FLOORPLAN)/floorplan.tcl \
   FC_POWER_DIR=$(FC_POWER) \
@@ -159,7 +164,7 @@ FC_SETTINGS := $(FC_ROUTER_EXE) $(FC_CORES) $(FC_DONT_USE) $(FC_SWITCHED_TILES) 
                $(FC_BUMP_PAD) $(FC_SCAN_MAP) $(FC_SYNC_FIRST_STAGES) $(FC_ISO_INVERTER) $(FC_MAX_FANOUT) \
                $(FC_REPEATER) $(FC_REPEATER_SPAN) $(FC_TREE_FANOUT) $(FC_TREE_THRESHOLD) $(FC_TREE_BUFFER) \
                $(FC_CTS_ARGS) $(FC_CLOCK_ROOT) $(FC_CLOCK_BUFFER) $(FC_CLOCK_DELAY) $(FC_TILE_CLOCK_REACH) \
-               $(FC_TILE_CLOCK_TRIALS) $(FC_LANE_INPUT_BUFFER)
+               $(FC_TILE_CLOCK_TRIALS) $(FC_TILE_CLOCK_WINDOW) $(FC_LANE_INPUT_BUFFER)
 
 # ---- Tile views ----------------------------------------------------------------------
 # The flow works on its own copy of the tile's views, so that a rebuild of the
@@ -169,12 +174,14 @@ FC_TILE_VIEWS := $(FC_WORK)/tile
 
 .PHONY: fc-tile-views
 fc-tile-views:
-	@for view in $(FC_TILE_LEF) $(FC_TILE_LIB) $(FC_TILE_FAST_LIB) $(FC_TILE_GDS); do \
+	@for view in $(FC_TILE_LEF) $(FC_TILE_LIB) $(FC_TILE_FAST_LIB) $(FC_TILE_GDS) \
+	             $(FC_TILE_INSERTION_SLOW) $(FC_TILE_INSERTION_FAST); do \
 	  test -f $$view || { echo "core flow: $$view is missing, run make tile-abstract tile-views"; exit 1; }; \
 	done
 
 $(eval $(call fc_stamp,$(FC_STAMPS)/tile.sha,\
-  $(FC_TILE_LEF) $(FC_TILE_LIB) $(FC_TILE_FAST_LIB) $(FC_TILE_GDS),$(FC_SETTINGS),fc-tile-views))
+  $(FC_TILE_LEF) $(FC_TILE_LIB) $(FC_TILE_FAST_LIB) $(FC_TILE_GDS) $(FC_TILE_INSERTION_SLOW) \
+  $(FC_TILE_INSERTION_FAST),$(FC_SETTINGS),fc-tile-views))
 
 $(FC_STAMPS)/tile.done: $(FC_STAMPS)/tile.sha
 	@mkdir -p $(FC_TILE_VIEWS)
@@ -182,6 +189,8 @@ $(FC_STAMPS)/tile.done: $(FC_STAMPS)/tile.sha
 	cp $(FC_TILE_LIB) $(FC_TILE_VIEWS)/xbar_tile.lib
 	cp $(FC_TILE_FAST_LIB) $(FC_TILE_VIEWS)/xbar_tile_fast.lib
 	cp $(FC_TILE_GDS) $(FC_TILE_VIEWS)/xbar_tile.gds
+	cp $(FC_TILE_INSERTION_SLOW) $(FC_TILE_VIEWS)/xbar_tile_slow.insertion
+	cp $(FC_TILE_INSERTION_FAST) $(FC_TILE_VIEWS)/xbar_tile_fast.insertion
 	touch $@
 
 # ---- Floorplan data ------------------------------------------------------------------
@@ -198,7 +207,8 @@ $(FC_STAMPS)/floorplan_data.done: $(FC_STAMPS)/floorplan_data.sha $(FC_STAMPS)/t
 	  --column-utilization $(FC_COLUMN_UTILIZATION) --strip-utilization $(FC_STRIP_UTILIZATION) \
 	  --channel-utilization $(FC_CHANNEL_UTILIZATION) --channel-track-share $(FC_CHANNEL_TRACK_SHARE) \
 	  --channel-limit $(FC_CHANNEL_LIMIT) --min-row-piece $(FC_MIN_ROW_PIECE) --port-buffer $(FC_PORT_BUFFER) --repeater $(FC_REPEATER) \
-	  --tree-fanout $(FC_TREE_FANOUT) --scan-map "$(FC_SCAN_MAP)" --out $(FC_FLOORPLAN)
+	  --tree-fanout $(FC_TREE_FANOUT) --scan-map "$(FC_SCAN_MAP)" \
+	  --bump-pitch $(FC_BUMP_PITCH) --bump-pad $(FC_BUMP_PAD) --out $(FC_FLOORPLAN)
 	touch $@
 
 # ---- Netlist import ------------------------------------------------------------------
@@ -280,7 +290,7 @@ FC_LATE = CORNERS="slow fast"
 
 $(eval $(call fc_stamp,$(FC_STAMPS)/cts.sha,\
   $(FC_RESULTS)/3_place.odb $(FC_RESULTS)/3_place.sdc $(FC_SDC) \
-  $(addprefix $(FC_ROOT)/flow/core/,clock_roots.tcl tile_clock.tcl post_cts.tcl repair_limits.tcl slots.tcl \
+  $(addprefix $(FC_ROOT)/flow/core/,clock_roots.tcl tile_clock.tcl port_clock.tcl post_cts.tcl repair_limits.tcl slots.tcl \
   report_modes.tcl) $(FC_KEEP_TREE_TCL) \
   $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/place.done))
 

@@ -12,9 +12,10 @@ set_propagated_clock [all_clocks]
 source $::env(FC_DIR)/repair_limits.tcl
 estimate_parasitics -placement
 
-# ---- Tile clock pins ------------------------------------------------------------
-# The pins are centred on the mean register arrival, so the tree must stand
-# as it is from here on, in its cells and in their places. Left movable, a
+# ---- Tile clock pins and port registers ----------------------------------------
+# The pins and the top's port registers are aligned with the mean register
+# arrival, so the tree must stand as it is from here on, in its cells and in
+# their places. Left movable, a
 # leaf buffer of the tiles' branch was pushed 60 um off by the hold buffers
 # around it, and its tile came 95 ps late.
 # The tree's buffers are fixed first, so that the delay cells of the tile
@@ -29,6 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock tree: $fixed buffers fixed in place"
 source $::env(FC_DIR)/tile_clock.tcl
+source $::env(FC_DIR)/port_clock.tcl
 source $::env(FC_KEEP_TREE_TCL)
 detailed_placement
 estimate_parasitics -placement

@@ -1,16 +1,21 @@
 # =============================================================================
-# tile_clock.tcl   Each tile's clock pin centred in its lane hold window
+# tile_clock.tcl   Each tile's registers aligned with the top's
 # =============================================================================
 
 # A tile's flops lie one insertion delay behind its clock pin, and the tree
-# builder places the pin by the insertion in the tile's timing view. Too late,
-# the tile misses hold on its lane inputs, whose minimum delay counts from the
-# mean register arrival. Too early, its lane outputs miss hold there. The
-# builder leaves the eight pins up to 100 ps either way, more than the window.
-# Each pin is therefore moved one step at a time, for as long as that raises
-# the worse of its lane input and output hold slacks at either corner: up the
-# tree onto a nearby net, or onto a feed of its own from the root, or down
-# behind one more delay cell.
+# builder places the pin by the insertion in the tile's timing view. The
+# port budgets count from the mean arrival at the top's registers, and the
+# clock check holds every register on a port path within 30 ps of that mean
+# at each corner, the tiles' lane registers among them. A tile whose
+# registers come late also misses hold on its lane inputs, one whose
+# registers come early on its lane outputs. The builder leaves the eight pins
+# up to 100 ps either way. Each pin is therefore moved one step at a time,
+# for as long as that raises the worst of its lane input and output hold
+# slacks and of its alignment margins at either corner: up the tree onto a
+# nearby net, or onto a feed of its own from the root, or down behind one
+# more delay cell. The alignment margin is the window less the distance of
+# the tile's mean register arrival (pin arrival and the tile's own mean
+# insertion) from the top's mean.
 set block [ord::get_db_block]
 set delay [[ord::get_db] findMaster $::env(FC_CLOCK_DELAY)]
 
@@ -35,6 +40,32 @@ proc place_fixed {inst x y} {
 # again whenever another register comes nearest.
 set ::tile_clock_reference [at_mean_arrival clk]
 
+# Mean insertion inside the tile at each corner, written with its views
+foreach corner {slow fast} {
+  set file [open $::env(FC_TILE_INSERTION_DIR)/xbar_tile_$corner.insertion]
+  set ::tile_insertion($corner) [string trim [read $file]]
+  close $file
+}
+
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "tile clock: no arrival of clk at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# The top's mean moves little with one pin, so it is read once a tile
+proc top_means {} {
+  foreach corner {slow fast} {
+    set ::tile_clock_mean($corner) [mean_clock_arrival clk $corner]
+  }
+}
+
+# Lane hold slacks in, out at slow, then at fast, then the alignment margins
+# at slow and fast. The tile's offsets from the mean go to ::tile_offset.
 proc lane_hold {tile} {
   set reference [at_mean_arrival clk]
   if {$reference ne $::tile_clock_reference} {
@@ -51,7 +82,29 @@ proc lane_hold {tile} {
       lappend slacks [get_property $path slack]
     }
   }
+  foreach corner {slow fast} {
+    set arrival [clock_arrival [get_pins $tile/clk] $corner]
+    set ::tile_offset($corner) [expr {$arrival + $::tile_insertion($corner) - $::tile_clock_mean($corner)}]
+    lappend slacks [expr {$::env(FC_TILE_CLOCK_WINDOW) - abs($::tile_offset($corner))}]
+  }
   return $slacks
+}
+
+# A tile needs an earlier clock where an input hold slack or a late offset
+# binds, and a later one otherwise
+proc needs_earlier {slacks} {
+  lassign $slacks in_slow out_slow in_fast out_fast align_slow align_fast
+  set worst [tcl::mathfunc::min {*}$slacks]
+  if {$worst == $in_slow || $worst == $in_fast} {
+    return 1
+  }
+  if {$worst == $align_slow} {
+    return [expr {$::tile_offset(slow) > 0}]
+  }
+  if {$worst == $align_fast} {
+    return [expr {$::tile_offset(fast) > 0}]
+  }
+  return 0
 }
 
 proc driver_of {net} {
@@ -150,15 +203,15 @@ foreach inst [$block getInsts] {
   set side  [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
   lassign [$pin getAvgXY] found pin_x pin_y
   set cell_x [expr {$pin_x + $side * 2000}]
+  top_means
   set slacks [lane_hold $tile]
   set worst  [tcl::mathfunc::min {*}$slacks]
   set start  $worst
   set moves  {}
 
   for {set step 0} {$step < 16} {incr step} {
-    lassign $slacks in_slow out_slow in_fast out_fast
     set net [$pin getNet]
-    if {min($in_slow, $in_fast) < min($out_slow, $out_fast)} {
+    if {[needs_earlier $slacks]} {
       # Earlier: onto whichever nearby ungated net of the same polarity does
       # best, the one upstream of the pin's driver among them
       set candidates [nearby $net $pin_x $pin_y $reach]
@@ -268,8 +321,10 @@ foreach inst [$block getInsts] {
     set worst  $trial_worst
   }
 
-  puts [format "tile clock: %s %s, lane hold %.1f to %.1f ps (slow in %.1f out %.1f, fast in %.1f out %.1f)" \
-    $tile [expr {[llength $moves] ? [join $moves] : "unchanged"}] $start $worst {*}$slacks]
+  lane_hold $tile
+  puts [format "tile clock: %s %s, worst margin %.1f to %.1f ps (hold slow in %.1f out %.1f, fast in %.1f out %.1f; offset slow %+.1f fast %+.1f)" \
+    $tile [expr {[llength $moves] ? [join $moves] : "unchanged"}] $start $worst {*}[lrange $slacks 0 3] \
+    $::tile_offset(slow) $::tile_offset(fast)]
 }
 
 # Buffers of the tree that the moves left without a load
