@@ -173,10 +173,27 @@ foreach tile $tiles {
     lappend delays [list [arc_delay [$cell getName] slow] [arc_delay [$cell getName] fast]]
   }
 
+  # Steps beyond the chain move the pin above the tree buffers that drive the
+  # chain's top, up to two, for a tile whose chain is too short to come early
+  # enough
+  set net [expr {[llength $chain] ? [[[lindex $chain end] findITerm A] getNet] : [$pin getNet]}]
+  set aboves {}
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend aboves $net
+    lappend delays [list [arc_delay [[$driver getInst] getName] slow] \
+                         [arc_delay [[$driver getInst] getName] fast]]
+  }
+  set lowest [expr {-[llength $delays]}]
+
   set best_move 0
   set best_worst [expr {min($in_slow, $out_slow, $in_fast, $out_fast)}]
   set start_worst $best_worst
-  for {set move [expr {-[llength $chain]}]} {$move <= 2} {incr move} {
+  for {set move $lowest} {$move <= 2} {incr move} {
     if {$move == 0} {
       continue
     }
@@ -200,15 +217,29 @@ foreach tile $tiles {
   }
   puts $report [format "%s: lane hold slow in %.1f out %.1f, fast in %.1f out %.1f; %d delay cells; move %+d, worst %.1f to %.1f ps (predicted)" \
     $tile $in_slow $out_slow $in_fast $out_fast [llength $chain] $best_move $start_worst $best_worst]
-  dict set plan $tile $best_move
+  dict set plan $tile [list $best_move $aboves]
 }
 
 # Edits only after every tile is judged, since each one changes the tree's
 # load and timing is not read again until the top is extracted anew.
-dict for {tile move} $plan {
+dict for {tile entry} $plan {
+  lassign $entry move aboves
   set pin [[$block findInst $tile] findITerm clk]
+  set chain [delay_chain $pin]
+  if {$move < -[llength $chain]} {
+    set above [lindex $aboves [expr {-$move - [llength $chain] - 1}]]
+    $pin disconnect
+    foreach cell $chain {
+      $cell setDoNotTouch 0
+      set output [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    }
+    $pin connect $above
+    set move 0
+  }
   if {$move < 0} {
-    foreach cell [lrange [delay_chain $pin] 0 [expr {-$move - 1}]] {
+    foreach cell [lrange $chain 0 [expr {-$move - 1}]] {
       set input [[$cell findITerm A] getNet]
       set output [[$cell findITerm Y] getNet]
       $pin disconnect
