@@ -189,6 +189,12 @@ if {$xbar_mode eq "shift"} {
     set_input_delay  {*}$clk_reference  -min 1000 [get_ports {rst_n sw_rst_n}]
     set_input_delay  {*}$ring_reference -max 4000 [get_ports ring_rst_n]
     set_input_delay  {*}$ring_reference -min 1000 [get_ports ring_rst_n]
+    # rst_n also reaches the ring side's synchronizer of the core reset, a
+    # crossing into ring_clk. The bound counts from the clk pin, so it holds
+    # the tester's 4,000 ps, the tree's insertion up to the mean register
+    # (up to one period) and the crossing's own clk period.
+    set_max_delay [expr {4000 + 2 * 1176}] -ignore_clock_latency -from [get_ports rst_n] \
+        -to [get_clocks ring_clk]
 } else {
     # Resets enter through synchronizers and assert without a clock. The
     # bound makes every synchronizer see the assertion within one clk cycle.
