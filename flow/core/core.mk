@@ -346,6 +346,11 @@ FC_HOLD_ECO_MARGIN     := 10
 FC_HOLD_ECO_SETUP_ROOM := 30
 FC_HOLD_ECO_CELL       := HB1xp67_ASAP7_75t_R
 
+# A miss deeper than one cell's delay at the fast corner (ps) gets as many
+# cells as it needs, up to four. The tile clock moves of the ECO left scan
+# paths of the scheduler 25 ps short, and one cell took them to -11 ps.
+FC_HOLD_ECO_STEP       := 12
+
 # The same step swaps each buffer whose load pins come within this margin
 # (ps) of their slew limit at the slow corner for one of twice the drive. The
 # reroute left one lone wire 21 ps over the limit in sign-off.
@@ -355,7 +360,7 @@ $(eval $(call fc_stamp,$(FC_STAMPS)/eco.sha,\
   $(FC_RESULTS)/6_final.odb $(FC_RESULTS)/6_final.spef $(FC_RESULTS)/4_cts.sdc $(FC_SDC) \
   $(FC_ROOT)/flow/core/eco.tcl $(FC_ROOT)/flow/core/eco_hold.tcl $(FC_REPORT_SCRIPTS) $(FC_CONFIG),$(FC_SETTINGS) \
   $(FC_ECO_HOLD_MARGIN) $(FC_ECO_HOLD_REPAIR) $(FC_ECO_SETUP_REPAIR) $(FC_HOLD_ECO_MARGIN) $(FC_HOLD_ECO_SETUP_ROOM) \
-  $(FC_HOLD_ECO_CELL) $(FC_HOLD_ECO_SLEW_MARGIN),$(FC_STAMPS)/final.done))
+  $(FC_HOLD_ECO_CELL) $(FC_HOLD_ECO_STEP) $(FC_HOLD_ECO_SLEW_MARGIN),$(FC_STAMPS)/final.done))
 
 $(FC_STAMPS)/eco.done: $(FC_STAMPS)/eco.sha
 	@mkdir -p $(FC_ECO_RESULTS)
@@ -366,7 +371,8 @@ $(FC_STAMPS)/eco.done: $(FC_STAMPS)/eco.sha
 	$(FC_ECO_ORFS) do-finish
 	$(FC_ECO_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_eco \
 	  FC_HOLD_ECO_MARGIN=$(FC_HOLD_ECO_MARGIN) FC_HOLD_ECO_SETUP_ROOM=$(FC_HOLD_ECO_SETUP_ROOM) \
-	  FC_HOLD_ECO_CELL=$(FC_HOLD_ECO_CELL) FC_HOLD_ECO_SLEW_MARGIN=$(FC_HOLD_ECO_SLEW_MARGIN)
+	  FC_HOLD_ECO_CELL=$(FC_HOLD_ECO_CELL) FC_HOLD_ECO_STEP=$(FC_HOLD_ECO_STEP) \
+	  FC_HOLD_ECO_SLEW_MARGIN=$(FC_HOLD_ECO_SLEW_MARGIN)
 	$(FC_ECO_ORFS) do-finish
 	$(FC_ECO_ORFS) do-gds
 	$(foreach mode,func func_sw_off shift,\

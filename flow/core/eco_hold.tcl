@@ -127,12 +127,19 @@ dict for {name end} $ends {
   set iterm [sta::sta_to_db_pin $pin]
   set net   [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell [$master getName] -load_pins [list $pin] \
-              -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-              -buffer_name hold_eco -net_name hold_eco_net
-  lappend touched [$net getName]
-  puts $report [format "%-80s hold %6.1f ps, setup %6.1f ps: delay cell" $name $slack $setup]
-  incr added
+  set cells [expr {min(4, max(1, int(ceil(($margin - $slack) / double($::env(FC_HOLD_ECO_STEP))))))}]
+  if {$setup < $cells * $room} {
+    set cells [expr {max(1, int($setup / $room))}]
+  }
+  for {set count 0} {$count < $cells} {incr count} {
+    lappend touched [[$iterm getNet] getName]
+    insert_buffer -buffer_cell [$master getName] -load_pins [list $pin] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name hold_eco -net_name hold_eco_net
+    incr added
+  }
+  lappend touched [[$iterm getNet] getName]
+  puts $report [format "%-80s hold %6.1f ps, setup %6.1f ps: %d delay cells" $name $slack $setup $cells]
 }
 puts $report "delay cells added: $added, endpoints left for want of setup room: $skipped"
 
