@@ -50,7 +50,25 @@ Top    VSS     44.3 mV   6.33%   1.8%   supply pin node of ``u_tile7`` at
                                         (562.7, 52.1)
 =====  ======  ========  ======  =====  =============================================
 
-The top's VDD map shows the drop rising east of ``u_tile5`` to 61 mV at the
+The table above is that of the databases of 904fd7f. The maps below are
+drawn from the release run (4969043, record Release run), after the rework
+of the tiles' supply pins and the top's grid, whose worst nodes the next
+table gives.
+
+=====  ======  ========  ======  =====  =============================================
+Level  Net     Drop      Share   Limit  Where
+=====  ======  ========  ======  =====  =============================================
+Tile   VDD     0.85 mV   0.12%   0.6%   a lane input register at (27.1, 86.7)
+Tile   VSS     1.00 mV   0.14%   0.6%   a lane input clock buffer at (27.9, 84.8)
+Top    VDD     19.0 mV   2.71%   1.8%   ``output15328`` at (514.2, 1.4), in the clamp
+                                        strip under ``u_tile6``
+Top    VDD_SW  15.7 mV   2.24%   1.8%   supply pin node of ``u_tile7`` at
+                                        (562.3, 52.1)
+Top    VSS     16.9 mV   2.41%   1.8%   ``max_length26078`` at (4.6, 76.1), in the
+                                        west column
+=====  ======  ========  ======  =====  =============================================
+
+At 904fd7f the top's VDD map showed the drop rising east of ``u_tile5`` to 61 mV at the
 east edge, where the always-on cells beside the switched tiles draw VDD from
 the easternmost VDD bump, at x = 456.5 um. The VDD tile pin nodes lie between 33.6 and 38.0 mV,
 and the VSS ones between 33.8 and 44.3 mV, highest at ``u_tile0``, ``u_tile6``
