@@ -95,3 +95,37 @@ extraction, as do the other two, because no sign-off extraction of both
 levels is newer than the final databases. Sign-off's own reading of its
 rule, whether the larger or the smaller of the two figures binds, was not
 seen, since its audit of the top does not finish.
+
+5 Alignment of the tiles and the port registers
+===============================================
+
+The tile clock step now weighs each tile's distance from the top's mean
+(its pin arrival plus the tile's own mean insertion, which the timing views
+write at each corner) beside its lane hold slacks, and a new step after it
+moves the top's own port register leaves: an early leaf gets one more
+clock buffer, a late one has its driving buffer moved onto an earlier net.
+The next table compares the worst distance from the mean on the final top of
+904fd7f with that of the release run (4969043).
+
+==========================  ==================  ==================
+Group, slow corner          904fd7f             4969043
+==========================  ==================  ==================
+Lanes in                    60.3 ps             44.3 ps
+Lanes out                   56.6 ps             38.5 ps
+Requests in, out            30.0, 21.4 ps       35.7, 32.3 ps
+Scan in, out                57.0, 49.7 ps       45.9, 33.2 ps
+Pass-through, second stage  42.6 ps             109.3 ps, FAIL
+Fast corner, worst          62.4 ps, FAIL       136.2 ps, FAIL
+                            (scan out)          (pass-through)
+==========================  ==================  ==================
+
+Every group but the pass-through's second stage now lies within the bound
+at every corner. The tiles' registers lie within 35 ps of the mean at the
+slow corner. The pass-through's second stage in the east column is reached
+by a branch of the tree that runs from x = 347 um to 529 um and back before
+it goes east, and came 175 ps late in the flow's estimate; moving its leaf
+buffers onto earlier nets brought it to about 110 ps. A feed of its own
+from the clock root, with delay cells, put it within 20 ps in the flow, but
+the hold repair then put 4,717 buffers under ``u_tile7`` and global routing
+failed, so the feed was not kept. The miss stays listed in
+``signoff/pending``.
