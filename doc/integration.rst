@@ -14,7 +14,7 @@ Block
 =====
 
 ``xbar_core`` is a hard block that contains the central scheduler and eight
-placed copies of the hardened plane ``xbar_tile``. Its die is 597.348 um by
+placed copies of the hardened plane ``xbar_tile``. Its die is 602.694 um by
 101.25 um and the tile's is 54.0 um by 90.72 um. The block routes signals on
 M1 to M7 and carries its grid on M8 and M9. Lanes enter on the north edge
 above their tile and leave on the south edge below it. Planes 6 and 7 sit on
@@ -22,9 +22,8 @@ the switched supply VDD_SW, and the block's outputs stay valid while VDD_SW is
 off. The block is not signed off yet. The README gives its results and
 ``signoff/pending`` its open items.
 
-The figures of this document come from the hand-off built by scripts at
-commit 7c9799b from the final databases of the layout run of commit 8e377c8
-(tile written at 23:33 UTC and top at 23:51 UTC on 23 December 2026).
+The figures of this document come from the hand-off built from the final
+databases of the release run (``make signoff`` at commit 4969043).
 
 ==============
 Hand-off views
@@ -231,17 +230,18 @@ table gives the net of each bump by its centre.
 ==========  ==============  ==============
 x (um)      y = 75.625 um   y = 25.625 um
 ==========  ==============  ==============
-56.5        VSS             VDD
-106.5       VDD             VSS
-156.5       VSS             VDD
-206.5       VDD             VSS
-256.5       VSS             VDD
-306.5       VDD             VSS
-356.5       VSS             VDD
-406.5       VDD             VSS
-456.5       VSS             VDD
-506.5       VDD_SW          VSS
-556.5       VSS             VDD_SW
+44.5        VSS             VDD
+94.5        VDD             VSS
+144.5       VSS             VDD
+194.5       VDD             VSS
+244.5       VSS             VDD
+294.5       VDD             VSS
+344.5       VSS             VDD
+394.5       VDD             VSS
+444.5       VSS             VDD
+494.5       VDD_SW          VSS
+544.5       VSS             VDD_SW
+594.5       VDD             VSS
 ==========  ==============  ==============
 
 The bumps follow these rules.
@@ -249,7 +249,8 @@ The bumps follow these rules.
 * Each bump lands on every M9 strap of its own net under its pad. The grid
   is fed there at one point every 2 um over the pad's height, and sign-off's
   static drop analysis takes those points as ideal sources.
-* A VDD_SW bump lies wholly over ``u_tile6`` or ``u_tile7``. Every other pad
+* A VDD_SW bump lies wholly over ``u_tile6`` or ``u_tile7``, and the last
+  column, past ``u_tile7``, gives the east end VDD of its own. Every other pad
   carries VDD or VSS, alternating like a checkerboard.
 * The drop in the package and the bumps belongs to the chip's budget, outside
   the block's share of the limit (*Specification*, section 9).
@@ -296,18 +297,18 @@ the first cell behind each tile's ``clk`` pin.
 Corner    Clock      Sinks            Count   Min     Mean    Max
                                               (ps)    (ps)    (ps)
 ========  =========  ===============  ======  ======  ======  ======
-slow      clk        top registers    6,753   553.7   589.8   650.4
-slow      clk        tile registers   19,736  536.0   598.5   652.9
-slow      clk        tile clock pins  8       300.1   344.7   378.6
-slow      ring_clk   top registers    655     222.8   225.5   244.2
-typical   clk        top registers    6,753   411.1   429.2   492.6
-typical   clk        tile registers   19,736  398.1   428.0   459.8
-typical   clk        tile clock pins  8       234.0   252.0   270.1
-typical   ring_clk   top registers    655     155.6   157.7   184.2
-fast      clk        top registers    6,753   320.0   335.3   395.5
-fast      clk        tile registers   19,736  314.9   329.3   348.6
-fast      clk        tile clock pins  8       192.5   197.2   206.3
-fast      ring_clk   top registers    655     117.2   119.6   147.7
+slow      clk        top registers    6,753   558.2   595.1   704.5
+slow      clk        tile registers   19,736  550.9   595.2   632.7
+slow      clk        tile clock pins  8       326.4   361.6   381.9
+slow      ring_clk   top registers    655     255.2   257.2   265.8
+typical   clk        top registers    6,753   392.9   425.7   555.3
+typical   clk        tile registers   19,736  394.9   422.4   447.1
+typical   clk        tile clock pins  8       240.5   260.2   271.7
+typical   ring_clk   top registers    655     177.5   179.5   200.4
+fast      clk        top registers    6,753   298.7   328.9   460.8
+fast      clk        tile registers   19,736  305.1   323.3   347.7
+fast      clk        tile clock pins  8       190.0   201.4   215.9
+fast      ring_clk   top registers    655     135.4   137.6   160.4
 ========  =========  ===============  ======  ======  ======  ======
 
 Resets
