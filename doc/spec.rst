@@ -816,6 +816,17 @@ The tile gets the smaller share because its grid carries one plane's current
 over at most half its width, while the top carries the whole block's current
 between bumps 50 um apart.
 
+The drop analysis draws each tile's current, about 18 mA a net, at the
+middle of each of its supply pins, so the tile's pin plan is part of the
+top's budget. The tile's supply pins are twelve pairs of M5 straps 0.216 um
+wide, each fed from the top through stacks of three by four cuts at every
+M8 strap of its net. Over each tile the top lays four M7 straps of 0.544 um
+in every gap between pin pairs, beside M9, to carry the current from the
+bump rows, about 25 um away, towards the tile's middle. M8 bridges cross
+every channel and the scheduler column, and a bump column past ``u_tile7``
+gives the always-on cells at the east end VDD of their own. The drops reached
+are given in the run record "Tile supply pins, M7 straps and the east bumps".
+
 ====
 Test
 ====

@@ -47,15 +47,17 @@ route vectors and the pass-through nothing they use.
 Each run below is a full layout of both levels. The next table gives the
 worst drop of each rail and where it lies.
 
-======  ==================================  ========  ========  ========  ==============================
-Run     Change                              VDD       VSS       VDD_SW    Worst place
-======  ==================================  ========  ========  ========  ==============================
-904fd7f grid of the last record             8.71%     6.33%     6.25%     east strip; u_tile7, u_tile6
-1       tile pins, M7 straps, four rows     7.32%     4.49%     1.89%     east strip; scheduler column's
-        of cuts to the tile pins                                          east edge (31 mV); u_tile6
-4       east bump column, bridges across    2.71%     2.42%     2.24%     clamp strip under u_tile6;
-        the scheduler column                                              west column; u_tile7
-======  ==================================  ========  ========  ========  ==============================
+========  ================================  ========  ========  ========  ==============================
+Run       Change                            VDD       VSS       VDD_SW    Worst place
+========  ================================  ========  ========  ========  ==============================
+904fd7f   grid of the last record           8.71%     6.33%     6.25%     east strip; u_tile7, u_tile6
+1         tile pins, M7 straps, four rows   7.32%     4.49%     1.89%     east strip; scheduler column's
+          of cuts to the tile pins                                        east edge (31 mV); u_tile6
+4         east bump column, bridges         2.71%     2.42%     2.24%     clamp strip under u_tile6;
+          across the scheduler column                                     west column; u_tile7
+release   the same grid, release run at     2.71%     2.41%     2.24%     clamp strip under u_tile6;
+          4969043                                                         west column; u_tile7
+========  ================================  ========  ========  ========  ==============================
 
 Run 1 moved the drop out of the tiles. Its VSS map showed 28 to 31 mV along
 the whole east half of the scheduler column at every height: that part lay
@@ -68,8 +70,10 @@ its VDD bump feeds the always-on cells at the east end, where VDD had come
 over 130 um of M8.
 
 Runs 1 and 4 took each tile's power as the 12.54 mW of the tile's own run
-(``[power] macro_mw``), because no tile run lay beside them; the final run
-reads it from the tile's run.
+(``[power] macro_mw``), because no tile run lay beside them; the release run
+reads it from the tile's whole run, 12.54 mW as well, and gives the same
+figures. The tile's own drop fell from 0.39% and 0.42% to 0.12% and 0.14%
+with its twelve strap pairs.
 
 3 What is left
 ==============
