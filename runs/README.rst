@@ -29,6 +29,11 @@ T5   0db5bed     sign-off run 3         +41.7      0      +10.1      774 edges  
 T6   7e83eef     sign-off run 4         +41.7      0      +10.1      774 edges   0      3,073       OPEN: coverage, record
 T7   5005f8d     sign-off run 5         +41.7      0      +10.1      774 edges   0      3,073       PASS (First sign-off runs of the
                                                                                                     routed top)
+T8   29ac290     whole sign-off run,    +181       0      -25.3      n/a         0      3,093       FAIL: removal in shift on the reset
+                 12 strap pairs                           removal                                   synchronizer's own pins
+T9   b15aca8     whole sign-off run     +181       0      +9.9       n/a         0      3,093       PASS; ir 0.12/0.14% (Tile supply pins,
+                                                                                                    M7 straps and the east bumps)
+T10  4969043     release run            +181       0      +9.9       n/a         0      3,093       PASS, 27 checks (Release run)
 ===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
 
 2 Top (``xbar_core``)
@@ -66,6 +71,20 @@ C11  0d07c4f     routed ECO, partial    func +23.0,          0           -4.7   
 C12  904fd7f     reworked grid, hold    func +87.1,          0           +1.1   n/a        pass,        9,381  21 checks pass, ir open at 6.3 to 8.7%
                  and slew ECO, partial  shift +190.2 (flow)              slow              132 windows         (Top supply grid and routed hold ECO)
                  sign-off
+C13  29ac290     tile pins, M7 straps,  func +85.4 (flow)    0           -11.5  152        0 router     n/a    ir 7.32/4.49/1.89% (VDD/VSS/VDD_SW),
+                 routed ECO                                              fast   tracks     violations          scheduler column's east edge at 31 mV
+                                                                                                               (Tile supply pins, M7 straps and the
+                                                                                                               east bumps)
+C14  257d613     east bump column,      func +84.0 (flow)    0           -25.0  166        0 router     n/a    ir 2.71/2.42/2.24%; pass-through second
+                 scheduler bridges,                                      fast   tracks     violations          stage 101.9 ps from the mean; u_tile4
+                 routed ECO                                                                                    lane inputs miss hold
+C15  257d613     port clock feeds,      n/a                  n/a         n/a    global     n/a          n/a    FAIL: 4,717 hold buffers, 152% under
+                 global route                                                   route                          u_tile7; feeds not kept
+                                                                                failed
+C16  4969043     release run            +67.2                0           +4.9   42 tracks  0 router,    9,501  23 checks pass; OPEN ir 2.71/2.41/2.24%;
+                                                                         fast              DRC on 135          placement gives no verdict (tool);
+                                                                                           windows             pass-through 136 ps from the mean
+                                                                                                               (Release run)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

@@ -1,18 +1,31 @@
 name,figure,value
+xbar_core,bench_cycles,14012
+xbar_core,bench_steady_end_ns,14628
+xbar_core,bench_steady_start_ns,9924
+xbar_core,bench_throughput_gbps,6708
+xbar_core,cell_area_um2,9500.63
+xbar_core,core_area_um2,59506.9
+xbar_core,die_area_um2,61022.8
+xbar_core,hold_slack_ns,0.004876
+xbar_core,period_ns,1.176
+xbar_core,power_mw,137.146
+xbar_core,setup_slack_ns,0.067219
+xbar_core,synth_cells,35437
+xbar_core,wire_length_um,774143
 xbar_tile,bench_cycles,14012
 xbar_tile,bench_steady_end_ns,14628
 xbar_tile,bench_steady_start_ns,9924
 xbar_tile,bench_throughput_gbps,6708
-xbar_tile,cell_area_um2,3073.01
+xbar_tile,cell_area_um2,3093.12
 xbar_tile,core_area_um2,4629.21
 xbar_tile,die_area_um2,4898.88
-xbar_tile,excepted_endpoints,2734
+xbar_tile,excepted_endpoints,6
 xbar_tile,exceptions,4
-xbar_tile,hold_slack_ns,0.010056
+xbar_tile,hold_slack_ns,0.009882
 xbar_tile,max_delays_ns,0.5
 xbar_tile,period_ns,1.176
-xbar_tile,power_mw,12.3556
-xbar_tile,setup_slack_ns,0.041688
+xbar_tile,power_mw,12.5405
+xbar_tile,setup_slack_ns,0.181004
 xbar_tile,synth_cells,14388
 xbar_tile,timed_endpoints,12087
-xbar_tile,wire_length_um,217576
+xbar_tile,wire_length_um,225862

@@ -13,36 +13,44 @@ hardened tiles (`xbar_tile`) with the scheduler column in the middle
 ![Routed top: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7, with the supply bridges across the channels](runs/xbar_core_grid.png)
 
 **Status: the top is not signed off.** The tile's whole sign-off run ends in
-SIGNOFF PASS. The top is routed to a merged GDS, and its partial sign-off run
-on the final database (904fd7f) passes 21 checks, timing, electrical rules,
-LVS and the pairing with the RTL among them; DRC passes on the windows that
-the deck drew. The static IR drop stays open at 6.3 to 8.7% against its 1.8%
-limit. The whole run cannot end, because the sign-off timer's audit searches
-from each of the top's 17,762 ports in turn (about 15 hours a mode);
-`signoff/pending` lists each open item and what stands in for it.
+SIGNOFF PASS on its new layout (twelve pairs of supply straps). The top is
+routed to a merged GDS, and its sign-off run on the final database, with
+every check but the four that need the timer's search from each port,
+passes 23 checks, slack, electrical rules, power, LVS, DRC, the bench, coverage, mutants and the pairing with the RTL among them. Its placement check fails because the open placer's legality check, which sign-off runs, stops with a range error on this layout; the flow's own legality check finds no violation (`signoff/pending`, a 'tool:' row). The static IR drop of the top stays over its 1.8% limit on
+every rail (VDD 2.71%, VSS 2.41%, VDD_SW 2.24%, down from 8.7%, 6.3% and 6.3%), and the project's port clock report finds the
+pass-through's second stage up to 136 ps from the mean clock arrival,
+against a bound of 58.8 ps. The clocks, sdc, constrained and exceptions
+checks of a whole run cannot end, because the sign-off timer's audit
+searches from each of the top's 17,762 ports in turn (about 15 hours a
+mode); the early run on the final database passes sdc, constrained and
+exceptions. `signoff/pending` lists each open item and what stands in for it.
 
-**RTL freeze** is declared at commit 627d4db, the last change under `rtl/`.
-From here on an RTL change needs a reason from a report, a review or a
-failing test, given in its commit message.
+**RTL freeze** is declared at commit 627d4db. One change has been made since,
+on a failing test: 257d613 samples the new starvation token holder's row at
+the hand-out, where the token logic could pass over a starved VOQ (run record
+Hand-out order of the starvation token).
 
 ## Targets and results
 
-Each figure names the run that gave it. Run records are in `runs/`.
+Each figure names the run that gave it. Run records are in `runs/`. The
+final databases of both levels are those of the release run (`make signoff`
+at 4969043, record Release run).
 
 | Target | Limit | Tile (`xbar_tile`) | Top (`xbar_core`) |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +41.7 ps, all modes (tile sign-off run 5, 5005f8d) | +87.1 ps func (sign-off, 904fd7f); flat +70.2 ps func; shift -330.3 ps on rst_n through the tiles' test-mode reset bypass (`signoff/pending`) |
-| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +10.1 ps (tile sign-off run 5) | +1.1 ps slow, on lane inputs of u_tile4 (sign-off, 904fd7f); flat +8.2 ps slow, +1.7 ps fast |
-| Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,713 Gb/s, bench run test=workload over cycles 8,439 to 12,438 (724f38e) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +181 ps, all modes (sign-off) | +67.2 ps, worst of every mode and corner (sign-off); flat timing with the tiles' netlists +56.0 ps func, +242.3 ps shift |
+| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +9.9 ps (sign-off) | +4.9 ps, worst of every mode and corner (sign-off); flat +12.6 ps slow, +1.0 ps fast in every mode |
+| Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,708 Gb/s, sign-off's bench run (cycles 9,924 to 14,628 ns) |
 | Lane in to lane out | <= 4 cycles | 2 cycles (all bench runs) | |
 | Report to route vector in force | <= 11 cycles (three iterations) | | 8 cycles, 9 with planes 6 and 7 off (bench); 10 and 11 at three iterations (bench run test=latency in `make latency-three`) |
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
-| Synthesized cells | <= 48,000 tile, <= 36,000 top's own logic | 14,388 | 32,762 plus 2,166 clamps |
-| SLVT share of cells | <= 28% | 6.6% routed | 9.5% of the top's own 78,305 cells, 7.5% of all 257,169 with the tiles (904fd7f) |
-| Static IR drop at peak workload | <= 0.6% tile, <= 1.8% top (3% at 1.25x peak) | 0.39% VDD, 0.42% VSS (tile sign-off run 5) | fails: VDD 8.7%, VSS 6.3%, VDD_SW 6.3% (904fd7f; 106%, 11.8% and 9.3% before the grid rework) |
-| Outline | tile about 0.6:1 at 52%, top about 6:1 | 54.00 x 90.72 um (0.595:1), 51.3% at floorplan | 598.21 x 101.25 um (5.91:1), cell area 9,381 um2 |
+| Synthesized cells | at most 1.5 times the plan (size check) | 14,388 | 33,289 plus 2,156 clamps |
+| SLVT share of cells | <= 28% | 7.3% routed | 11.1% of the top's own 78,815 cells, 8.5% of all 260,959 with the tiles |
+| Static IR drop at peak workload | <= 0.6% tile, <= 1.8% top (3% at 1.25x peak) | 0.12% VDD, 0.14% VSS (sign-off) | fails: VDD 2.71%, VSS 2.41%, VDD_SW 2.24% (sign-off, release run) (8.7%, 6.3% and 6.3% at 904fd7f) |
+| Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 16.3 ps (`make clock-report`) | fails: pass-through second stage 109.3 ps slow, 136.2 ps fast, 132.1 ps typical; lanes 44.3 ps, requests 35.7 ps, scan 45.9 ps (`make clock-report`) |
+| Outline | tile about 0.6:1 at 52%, top about 6:1, die area goals | 54.00 x 90.72 um (0.595:1), 4,898.9 um2 of 5,000, 51.2% at floorplan | 602.69 x 101.25 um (5.95:1), 61,023 um2 of 62,000 |
 | Channels between tiles | <= 12 um | | 7.99 um |
-| Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, routing and LVS pass, DRC passes on 132 of 660 windows (904fd7f) |
+| Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, M7 straps over the tiles, 0 router violations, routing and LVS pass, DRC passes on the 135 of 671 windows that the deck drew |
 | Power cycle of planes 6 and 7, four states on the final netlists | no unknown output or always-on flop, no matching to a disabled plane, no cell lost | | pass: 1,822 cycles, 7,154 nets forced unknown, 8,880 output bits and 22,210 always-on flops checked every cycle (`runs/xbar_core_power_cycle.rst`) |
 
 The matcher runs two iterations. In trial synthesis two was the count whose
@@ -54,16 +62,16 @@ iterations and is measured there by the bench run test=latency
 (Specification, sections 2.1 and 4.1).
 
 The plan's size estimates are corrected to the measured sizes below, from
-synthesis and from the final layout of 904fd7f. At the top, the scheduler
+synthesis and from the final layout of the release run. At the top, the scheduler
 alone is larger than the estimate, and port buffers, repeaters, hold buffers
 and the clock tree account for most of the rest (Specification, section
 11.2, by category).
 
 | Level | Estimate | Synthesized | Placed |
 |---|---|---|---|
-| Tile, each | 24,000 | about 14,400 | about 22,400 |
-| Top's own logic | 18,000 | about 35,000 | about 78,000 |
-| Block | about 210,000 | | about 257,000 |
+| Tile, each | 24,000 | 14,388 | 22,769 |
+| Top's own logic | 18,000 | 35,437 with the clamps | 78,815 |
+| Block | about 210,000 | | 260,959 |
 
 ## Layout of the repository
 
@@ -116,7 +124,7 @@ Other targets:
 | `make eq-core` | equivalence of the top's final netlist with its RTL, the tiles compared at their pins |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and IR maps of both levels from the final databases, in `build/handoff/` with a manifest (Integration Notes, section 2) |
 | `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
-| `make signoff` | every level from a clean checkout, the project's own checks, then `signoff run` on `xbar_tile` and `xbar_core`; the top's run cannot end in a working day (`signoff/pending`) |
+| `make signoff` | every level from a clean checkout, the project's own checks, the tile's whole `signoff run`, the top's run on every check but clocks, sdc, constrained and exceptions (whose audit cannot end in a working day, `signoff/pending`), and the early run on the top's final database; every step runs, and the target fails if one did |
 | `make ir-maps` | maps of the static drop of every supply net of both levels in `build/ir_maps/`, drawn from the node voltages of the ir check; a level's run with that check is made first where it is missing or older than the level's database, and `make ir-runs` makes both again |
 
 The maps need matplotlib, which `make ir-maps` installs from PyPI into its
@@ -125,3 +133,10 @@ nothing in CI, uses it.
 
 The build folder `build/` may be a link to a cache folder; a clean checkout
 rebuilds every result from the committed files.
+
+## Release
+
+Release 1.0 is the commit tagged `v1.0`. Its databases are those of the
+release run (`make signoff` at 4969043, run record Release run): the tile signs off, and the top does not, for the items in
+`signoff/pending`. `make handoff` builds the views for chip integration from
+them (Integration Notes, section 2).
