@@ -57,7 +57,7 @@ CORE_POWER_SOURCES  ?= $(BUILD)/flow_core/power/power_sources.toml
 CHECK_FLOORPLAN     ?= scripts/check_floorplan.py
 CHECK_FLOORPLAN_ARGS ?=
 
-.PHONY: FORCE lint sim sim-verilator sim-simulator sim-token model synth synth-tile synth-core cells \
+.PHONY: FORCE grid-study lint sim sim-verilator sim-simulator sim-token model synth synth-tile synth-core cells \
         clean-synth eq-tile own-checks signoff-bench early early-tile early-core signoff check-floorplan \
         ci ci-tile ci-core-bench ci-core-early ci-layout ir-runs ir-maps
 
@@ -287,6 +287,19 @@ signoff: $(SIGNOFF_TARGETS)
 	$(SIGNOFF_RUN) signoff/xbar_core.toml --early $(SIGNOFF_CORE_FINAL_DEF) \
 	  --out $(BUILD)/signoff-early-final-core || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Grid study
+# ------------------------------------------------------------------------------
+
+# A resistor model of the top's grid for each plan of the study, on the
+# database, cell powers and tile power of the last whole sign-off runs
+GRID_STUDY := $(BUILD)/grid_study
+
+grid-study:
+	$(PYTHON) scripts/grid_study.py --odb $(BUILD)/signoff/xbar_core/layout/final.odb \
+	  --power $(BUILD)/signoff/xbar_core/power/instances.tsv \
+	  --tile-report $(BUILD)/signoff/xbar_tile/report.json --out $(GRID_STUDY)
 
 # ------------------------------------------------------------------------------
 # Static drop maps

@@ -224,8 +224,15 @@ VSS       both      99          3.080 to 591.080
 Bump map
 --------
 
-The bumps sit on a 50 um pitch in two rows, with pads of 16 um. The next
-table gives the net of each bump by its centre.
+The bumps sit on a 50 um pitch in twelve columns and two rows, with pads of
+16 um. The first column lies at x = 44.5 um and the rows at y = 25.625 and
+75.625 um, centred on the die's height. Every tile draws about 18 mA of its
+supply and of VSS at its middle, between the two rows, so each column over
+a tile carries one pad of each. Over ``u_tile6`` and ``u_tile7`` the supply
+pad is VDD_SW, and a pad of VDD or VDD_SW taken from VSS there leaves the
+switched tiles' VSS over 10% in the run record "Grid and bump study of the
+top's static drop". The next table gives the net of each bump by its
+centre.
 
 ==========  ==============  ==============
 x (um)      y = 75.625 um   y = 25.625 um
