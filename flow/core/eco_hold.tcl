@@ -188,4 +188,30 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_hold_eco_drc.rpt \
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# ---- Rows under the bridges ------------------------------------------------------------
+# The floorplan takes the rows under the M8 bridges out and leaves a hard
+# placement blockage in their place. Placement is done, so the rows are put
+# back under each blockage with the pitch and flips of the others, and the
+# open placer's legality check again finds a row at every height.
+set first  [lindex [$block getRows] 0]
+set site   [$first getSite]
+set height [$site getHeight]
+set first_y [[$first getBBox] yMin]
+set restored 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  for {set y [$box yMin]} {$y + $height <= [$box yMax]} {incr y $height} {
+    set flipped [expr {(($y - $first_y) / $height) % 2}]
+    set orient [expr {$flipped ? ([$first getOrient] eq "R0" ? "MX" : "R0") : [$first getOrient]}]
+    odb::dbRow_create $block BRIDGE_ROW_$restored $site [$box xMin] $y $orient HORIZONTAL \
+      [expr {([$box xMax] - [$box xMin]) / [$site getWidth]}] [$site getWidth]
+    incr restored
+  }
+}
+puts "hold eco: $restored rows restored under the bridges' blockages"
+
 write_db $::env(RESULTS_DIR)/5_route.odb

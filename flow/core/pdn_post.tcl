@@ -135,11 +135,12 @@ puts "pdn: $added M8 straps of VDD in the tiles' free slot, $cuts vias to M9"
 # carry the current sideways from the bumps' M9 straps, where the rails
 # alone left 31 mV at its east edge. Another net's stack
 # must keep 1 um from a long M8 strap, and 0.2 um more is left for the
-# stacks on the rails at the band's edge, so the rails, taps and stacks in
-# each band are taken out and its rows are closed to cells by a hard
-# placement blockage. The rows themselves stay: the bands of all spans line
-# up, and where no row at all is left at a height, the open placer's legality
-# check maps cells to the wrong row or past its last one.
+# stacks on the rails at the band's edge, so the rows in each band are taken
+# out with their rails, taps and stacks, and a hard placement blockage marks
+# the band. The bands of all spans line up, and where no row at all is left
+# at a height, the open placer's legality check maps cells to the wrong row
+# or past its last one, so the last placement step of the routed ECO puts
+# the rows back under the blockages.
 set clear [expr {round(1.2 * $dbu)}]
 set spans {}
 set previous ""
@@ -189,6 +190,7 @@ foreach span $spans {
       set box [$row getBBox]
       if {[$box xMin] >= $clear_x0 && [$box xMax] <= $clear_x1 && [$box yMin] >= $low && [$box yMax] <= $high} {
         lappend barred [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbRow_destroy $row
       }
     }
     if {[llength $barred]} {
@@ -233,7 +235,7 @@ foreach span $spans {
     }
   }
 }
-puts "pdn: $bridged M8 bridges across [llength $spans] channels and strips, $blocked rows under them blocked, $cleared taps and supply shapes cleared"
+puts "pdn: $bridged M8 bridges across [llength $spans] channels and strips, $blocked rows under them taken out and blocked, $cleared taps and supply shapes cleared"
 
 
 # ---- Wide M9 outside the switched tiles -----------------------------------------
