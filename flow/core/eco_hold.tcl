@@ -190,28 +190,60 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # ---- Rows under the bridges ------------------------------------------------------------
-# The floorplan takes the rows under the M8 bridges out and leaves a hard
-# placement blockage in their place. Placement is done, so the rows are put
-# back under each blockage with the pitch and flips of the others, and the
-# open placer's legality check again finds a row at every height.
-set first  [lindex [$block getRows] 0]
-set site   [$first getSite]
-set height [$site getHeight]
+# The floorplan takes the rows under the M8 bridges out. The bands of all
+# spans line up, and where no row at all is left at a height, the open
+# placer's legality check maps cells to the wrong row or past its last one.
+# Placement is done, so every gap in a column of row pieces beside the tiles
+# gets its rows back, with the pitch and flips of the others, under a hard
+# placement blockage. Blockages during placement changed its legalizing.
+set first   [lindex [$block getRows] 0]
+set site    [$first getSite]
+set height  [$site getHeight]
 set first_y [[$first getBBox] yMin]
-set restored 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    continue
-  }
-  set box [$blockage getBBox]
-  for {set y [$box yMin]} {$y + $height <= [$box yMax]} {incr y $height} {
-    set flipped [expr {(($y - $first_y) / $height) % 2}]
-    set orient [expr {$flipped ? ([$first getOrient] eq "R0" ? "MX" : "R0") : [$first getOrient]}]
-    odb::dbRow_create $block BRIDGE_ROW_$restored $site [$box xMin] $y $orient HORIZONTAL \
-      [expr {([$box xMax] - [$box xMin]) / [$site getWidth]}] [$site getWidth]
-    incr restored
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-puts "hold eco: $restored rows restored under the bridges' blockages"
+set columns [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend columns "[$box xMin] [$box xMax]" [$box yMin]
+}
+set bands    0
+set restored 0
+dict for {extent heights} $columns {
+  lassign $extent x0 x1
+  set heights [lsort -integer $heights]
+  foreach y $heights next [lrange $heights 1 end] {
+    if {$next eq "" || $next - $y == $height} {
+      continue
+    }
+    set over 0
+    foreach tile $tiles {
+      lassign $tile tx0 ty0 tx1 ty1
+      if {$x0 < $tx1 && $x1 > $tx0 && $y + $height < $ty1 && $next > $ty0} {
+        set over 1
+      }
+    }
+    if {$over} {
+      continue
+    }
+    odb::dbBlockage_create $block $x0 [expr {$y + $height}] $x1 $next
+    incr bands
+    for {set gap [expr {$y + $height}]} {$gap < $next} {incr gap $height} {
+      set orient [$first getOrient]
+      if {(($gap - $first_y) / $height) % 2} {
+        set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+      }
+      odb::dbRow_create $block BRIDGE_ROW_$restored $site $x0 $gap $orient HORIZONTAL \
+        [expr {($x1 - $x0) / [$site getWidth]}] [$site getWidth]
+      incr restored
+    }
+  }
+}
+puts "hold eco: $restored rows put back under $bands blockages in the bridges' bands"
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -136,11 +136,7 @@ puts "pdn: $added M8 straps of VDD in the tiles' free slot, $cuts vias to M9"
 # alone left 31 mV at its east edge. Another net's stack
 # must keep 1 um from a long M8 strap, and 0.2 um more is left for the
 # stacks on the rails at the band's edge, so the rows in each band are taken
-# out with their rails, taps and stacks, and a hard placement blockage marks
-# the band. The bands of all spans line up, and where no row at all is left
-# at a height, the open placer's legality check maps cells to the wrong row
-# or past its last one, so the last placement step of the routed ECO puts
-# the rows back under the blockages.
+# out with their rails, taps and stacks.
 set clear [expr {round(1.2 * $dbu)}]
 set spans {}
 set previous ""
@@ -164,7 +160,6 @@ set strap_dy [expr {[lindex $vss_straps 0 3] - [lindex $vss_straps 0 1]}]
 set count    [llength $vss_rows]
 set bridged  0
 set cleared  0
-set blocked  0
 foreach span $spans {
   lassign $span band_x0 band_x1 left_power right_power left_tile right_tile clear_x0 clear_x1
   foreach share {1 2} {
@@ -185,19 +180,12 @@ foreach span $spans {
         set high [expr {max([$box yMax], $high)}]
       }
     }
-    set barred {}
     foreach row [$block getRows] {
       set box [$row getBBox]
       if {[$box xMin] >= $clear_x0 && [$box xMax] <= $clear_x1 && [$box yMin] >= $low && [$box yMax] <= $high} {
-        lappend barred [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         odb::dbRow_destroy $row
+        incr cleared
       }
-    }
-    if {[llength $barred]} {
-      odb::dbBlockage_create $block \
-        [tcl::mathfunc::min {*}[lmap box $barred {lindex $box 0}]] [tcl::mathfunc::min {*}[lmap box $barred {lindex $box 1}]] \
-        [tcl::mathfunc::max {*}[lmap box $barred {lindex $box 2}]] [tcl::mathfunc::max {*}[lmap box $barred {lindex $box 3}]]
-      incr blocked [llength $barred]
     }
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
@@ -235,7 +223,7 @@ foreach span $spans {
     }
   }
 }
-puts "pdn: $bridged M8 bridges across [llength $spans] channels and strips, $blocked rows under them taken out and blocked, $cleared taps and supply shapes cleared"
+puts "pdn: $bridged M8 bridges across [llength $spans] channels and strips, $cleared rows, taps and supply shapes cleared under them"
 
 
 # ---- Wide M9 outside the switched tiles -----------------------------------------

@@ -11,33 +11,16 @@ namespace eval ::slots {
   array set spans {}
 }
 
-# Rows outside hard blockages, their extents, and the sites that fixed cells
-# already hold
+# Rows, their extents, and the sites that fixed cells already hold
 proc ::slots::init {} {
   variable taken
   variable orient_of
   variable spans
   set block [ord::get_db_block]
-  set blocked {}
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-      set box [$blockage getBBox]
-      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set open 1
-    foreach area $blocked {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-        set open 0
-      }
-    }
-    if {$open} {
-      set orient_of([$box yMin]) [$row getOrient]
-      lappend spans([$box yMin]) [list [$box xMin] [$box xMax]]
-    }
+    set orient_of([$box yMin]) [$row getOrient]
+    lappend spans([$box yMin]) [list [$box xMin] [$box xMax]]
   }
   set site [[lindex [$block getRows] 0] getSite]
   foreach inst [$block getInsts] {
