@@ -85,6 +85,14 @@ C16  4969043     release run            +67.2                0           +4.9   
                                                                          fast              DRC on 135          placement gives no verdict (tool);
                                                                                            windows             pass-through 136 ps from the mean
                                                                                                                (Release run)
+C17  a79b29d     routed ECO, rows kept  func -39.5 (flow)    -0.64       -27.9  n/a        0 router,    n/a    legality check passes; detailed
+                 under blockages                                         fast              drc pass            placement moves 40,861 cells, not kept
+                                                                                                               (Rows under the supply bridges)
+C18  8e6db43     tree, blockages        n/a                  n/a         n/a    n/a        n/a          n/a    FAIL: port clock step of the tree
+                 during placement                                                                              stopped; not kept
+C19  b986f13     routed ECO, rows put   func +56.3 (flow)    0           +7.1   n/a        0 router     9,501  placement passes (legal clean); layout
+                 back after the hold                                     fast              violations          that of C16 (Rows under the supply
+                 ECO                                                                                           bridges)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

@@ -16,7 +16,7 @@ hardened tiles (`xbar_tile`) with the scheduler column in the middle
 SIGNOFF PASS on its new layout (twelve pairs of supply straps). The top is
 routed to a merged GDS, and its sign-off run on the final database, with
 every check but the four that need the timer's search from each port,
-passes 23 checks, slack, electrical rules, power, LVS, DRC, the bench, coverage, mutants and the pairing with the RTL among them. Its placement check fails because the open placer's legality check, which sign-off runs, stops with a range error on this layout; the flow's own legality check finds no violation (`signoff/pending`, a 'tool:' row). The static IR drop of the top stays over its 1.8% limit on
+passes 23 checks, slack, electrical rules, power, LVS, DRC, the bench, coverage, mutants and the pairing with the RTL among them. Its placement check failed on that run because the open placer's legality check, which sign-off runs, stopped with a range error where the rows under the supply bridges were missing at every x. The flow now puts those rows back under hard placement blockages after the last placement step, and the check passes on a top built that way with the release run's placement (run record Rows under the supply bridges). The static IR drop of the top stays over its 1.8% limit on
 every rail (VDD 2.71%, VSS 2.41%, VDD_SW 2.24%, down from 8.7%, 6.3% and 6.3%), and the project's port clock report finds the
 pass-through's second stage up to 136 ps from the mean clock arrival,
 against a bound of 58.8 ps. The clocks, sdc, constrained and exceptions
