@@ -93,6 +93,11 @@ C18  8e6db43     tree, blockages        n/a                  n/a         n/a    
 C19  b986f13     routed ECO, rows put   func +56.3 (flow)    0           +7.1   n/a        0 router     9,501  placement passes (legal clean); layout
                  back after the hold                                     fast              violations          that of C16 (Rows under the supply
                  ECO                                                                                           bridges)
+C20  18c0cf5     grid study on the      n/a                  n/a         n/a    n/a        n/a          n/a    no plan reaches 1.8%: model 2.66/2.41/
+                 release database                                                                              2.23% against sign-off 2.71/2.41/2.24%;
+                 (resistor model)                                                                              best M8 over the tiles 2.44/1.96/2.10%
+                                                                                                               (Grid and bump study of the top's
+                                                                                                               static drop)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

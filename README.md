@@ -136,7 +136,12 @@ rebuilds every result from the committed files.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. Its databases are those of the
-release run (`make signoff` at 4969043, run record Release run): the tile signs off, and the top does not, for the items in
-`signoff/pending`. `make handoff` builds the views for chip integration from
-them (Integration Notes, section 2).
+Releases are named by their commit, since tags need not reach a copy of the
+repository.
+
+| Release | Commit | Databases | Verdicts |
+|---|---|---|---|
+| 1.0 | be6680c | release run, `make signoff` at 4969043 (run record Release run) | tile SIGNOFF PASS; top SIGNOFF FAIL for the items in `signoff/pending` |
+
+`make handoff` builds the views for chip integration from a release's
+databases (Integration Notes, section 2).
