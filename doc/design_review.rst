@@ -155,8 +155,10 @@ from the named workloads of its runner, and the testbench figures from the
 | trip takes cycles, every phase         | 7 phases (three iterations), | and 325 cycles (two)         |
 |                                        | in 3 of 5 phases (two)       |                              |
 +----------------------------------------+------------------------------+------------------------------+
-| S2, testbench, starvation              |                              | longest wait 340 cycles      |
-|                                        |                              | against the bound of 4,416   |
+| S2, testbench, starvation              |                              | longest wait of any VOQ 381  |
+|                                        |                              | cycles against the checked   |
+|                                        |                              | figure of 3,465, which holds |
+|                                        |                              | without stalls and wraps     |
 +----------------------------------------+------------------------------+------------------------------+
 | D1, synthesis, top's own logic         | about 40,900 cells at three  | 35,384 cells at two          |
 |                                        | iterations                   | iterations, clamps included  |

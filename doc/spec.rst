@@ -471,30 +471,62 @@ VOQ is not granted in h - 1 to h + 1.
 
 The row's older view has two effects that plain round-robin does not have.
 A VOQ first saturated in h - 2 or h - 1 can be passed over for a later row.
-Step 3 also wraps to a lower column of row ``r`` when the VOQs after ``c``
-that step 1 saw were granted in the meantime.
+When every VOQ of the chosen row that was saturated in h - 3 has been
+granted by h - 1, step 3 either finds no column, so that no token is handed
+out in that cycle (a stall), or wraps to a lower column of row ``r`` (a
+wrap). Both occur at the core's ports.
 
-While the set of enabled planes does not change, a VOQ with a reported cell
-is granted within the bound below.
+The wait of a VOQ runs from the report of its oldest cell, or from its last
+grant if that is later, to its next grant at the pins. The figures below are
+for two iterations while the set of enabled planes does not change and the
+link layers keep their cap, so that every holder has a cell in its counter
+or in flight.
 
-   64 x (2 x ITERATIONS + 1) + 256 x 16 = 4,416 cycles at two iterations
+* A holder is granted within 9 held cycles. A request that entered before
+  the hand-out cycle h is back in the counter by h + 4 unless it is granted,
+  and the holder's next request is then the only one at its input and
+  output, so it is granted four cycles later. The next choice is made in the
+  cycle after the release, so hand-outs follow each other within 10 cycles.
+* A lone cell returns every five cycles. A holder of the same input or
+  output withholds it only while it holds the token, and the cell enters in
+  the cycle after that holder's release, at most 9 cycles late. The 64th
+  return therefore comes within 1 + 9 + 63 x 14 + 4 = 896 cycles of the
+  report, and the VOQ is saturated from the next cycle.
+* From two cycles after it saturates, the VOQ is in the view of every row
+  choice. A hand-out other than a wrap moves the last holder forward in VOQ
+  index order without passing it, so at most 256 other VOQs hold the token
+  first: the holder of that time, one chosen before the VOQ was seen and
+  the 254 between. A wrap in another row moves the last holder back by up
+  to 14 columns and adds up to 15 hand-outs. A stall adds one cycle.
 
-A lone request returns and enters again every 2 x ``ITERATIONS`` + 1 cycles
-(five), so 64 returns take 320 cycles, and each token holder gives up the
-token within 16 cycles. With planes 6 and 7 off, a return can wait one more
-cycle, and the bound becomes 64 x 6 + 256 x 16 = 4,480 cycles. Withheld
-requests are not returns, so the bound assumes that no VOQ of the same input
-or output takes the token while this VOQ is still collecting its 64 returns.
-The bound holds under the rule above, because a VOQ saturated in h - 3 is
-seen by every later row choice and the search from the last holder reaches
-it before it moves past it, so at most 255 other VOQs take the token first.
-The wrap of step 3 is the one exception. It moves the search back within one
-row, and a VOQ of that row that is granted and saturates again in the
-meantime can then take the token a second time, which the bound does not
-count.
-The longest wait was 340 cycles in the testbench run ``test=starvation`` and
-325 cycles in the reference model's starvation run, both with five deep VOQs
-on the single cell's output.
+With W wraps in other rows and S stall cycles between the saturation and
+the hand-out, the wait is at most
+
+   897 + 256 x 10 + 8 + 150 x W + S = 3,465 + 150 x W + S cycles
+
+With planes 6 and 7 off, a disabled frame cycle adds one cycle to each
+return and to each hold, and the cycle after a release can be disabled, so
+that the next holder can withhold the cell again before it enters. With N
+hand-outs to VOQs of the same input or output during the 64 returns, the
+wait is then at most
+
+   385 + 256 x 11 + 9 + 11 x N + 165 x W + S = 3,210 + 11 x N + 165 x W + S cycles
+
+The rule does not limit W, S or N. A stall and a wrap each need a VOQ
+saturated in h - 3 to be granted without the token by h - 1, and every such
+VOQ can saturate again after 64 more returns. The token therefore bounds the
+wait in hand-outs, and in cycles only as far as the matcher lets these cases
+recur. Driven alone, with VOQs of rows 0 to 8 each granted two cycles after it
+saturates, the token logic handed out no token for 6,000 cycles while VOQ
+(9, 0) stayed saturated (run record Starvation bound and the column wrap).
+No sequence at the core's ports is known that repeats either case.
+
+The testbench run ``test=starvation`` fails when a VOQ waits longer than
+3,465 cycles, the figure without wraps and stalls, although its own stimulus
+reaches both. Its longest wait is 381 cycles. The reference model hands the
+token out by plain round-robin over the updated return counters, with no
+stall and no wrap, and its starvation run waits 325 cycles at most, with
+five deep VOQs on the single cell's output.
 
 Plane enable, cancel and drain
 ------------------------------

@@ -99,6 +99,10 @@ Reference model, peak, two iterations  6,722 Gb/s from cycle 6000  two iteration
 Reference model, one pointer set       10.5 matches a cycle        two pointer sets (Design review, second review)
 Bench test=workload (724f38e)          6,713 Gb/s                  goal met in the RTL
 Bench test=starvation                  longest wait 340 cycles     starvation token kept, bound 4,416 cycles
+Bench test=starvation (bd3ac56)        longest wait of any VOQ     bound restated as 3,465 cycles plus 150 a
+                                       381 cycles, one column      wrap and one a stall, which the hand-out
+                                       wrap at the ports           rule does not limit; checked for every VOQ
+                                                                   (Starvation bound and the column wrap)
 Bench test=token_release               released after 6 and 7      specification brought to the scheduler's
                                        held cycles                 release (Release of an empty starvation
                                                                    token holder)
