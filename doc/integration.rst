@@ -14,16 +14,19 @@ Block
 =====
 
 ``xbar_core`` is a hard block that contains the central scheduler and eight
-placed copies of the hardened plane ``xbar_tile``. Its die is 602.694 um by
-101.25 um and the tile's is 54.0 um by 90.72 um. The block routes signals on
-M1 to M7 and carries its grid on M8 and M9. Lanes enter on the north edge
-above their tile and leave on the south edge below it. Planes 6 and 7 sit on
-the switched supply VDD_SW, and the block's outputs stay valid while VDD_SW is
+placed copies of the hardened plane ``xbar_tile`` in one row. Section 3.2
+gives the sizes of its die and of the tile. The block routes signals on M1 to
+M7 and carries its grid on M8 and M9. Lanes enter on the north edge above
+their tile and leave on the south edge below it. Planes 6 and 7 sit on the
+switched supply VDD_SW, and the block's outputs stay valid while VDD_SW is
 off. The block is not signed off yet. The README gives its results and
 ``signoff/pending`` its open items.
 
 The figures of this document come from the hand-off built from the final
-databases of the release run (``make signoff`` at commit 4969043).
+databases of the release run (``make signoff`` at commit 4969043). The pin,
+supply and bump tables of sections 3 and 4 and the sizes of the die and the
+tile are generated from the final DEFs of both levels and the top's bump plan
+by the hand-off script (``make doc-tables``).
 
 ==============
 Hand-off views
@@ -35,8 +38,9 @@ Files
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 final databases of both levels. It reads the layout folders only, and fails
 when a level has not finished its flow, when the top was built on tile views
-other than the ones handed off, or when ``make ir-maps`` is missing or writes
-no map. Every file is built again on each run.
+other than the ones handed off, when the tables that these notes include
+differ from its own copies, or when ``make ir-maps`` is missing or writes no
+map. Every file is built again on each run.
 
 ==================================  ==========================================================
 File                                Content
@@ -59,6 +63,7 @@ File                                Content
 ``reports/bumps_xbar_core.csv``     bump sites and their nets
 ``reports/clock_insertion.csv``     clock arrival at the registers at each corner
 ``reports/sources.csv``             databases and views read, with size, hash and time
+``doc/integration_<part>.rst``      pin, supply and bump tables of these notes
 ``MANIFEST.csv``                    every file above with its size, sha256, commit and run
 ==================================  ==========================================================
 
@@ -138,118 +143,32 @@ needs committed views and the project commits none while the layout changes.
 Pins
 ====
 
-Signal pins
------------
+``lef/xbar_core.lef`` gives every pin's shape. It blocks every layer from M1
+to M9 over the whole die, so the chip routes nothing across the block.
 
-The pins of ``xbar_core`` other than the lanes are listed below by edge.
-Spans give the lowest and highest pin centre along the edge, and every signal
-pin lies on the die boundary.
+.. include:: integration_pins.rst
 
-======  ===============================================  =======  ========  ==================
-Edge    Ports                                            Count    Layers    Span (um)
-======  ===============================================  =======  ========  ==================
-West    ``scan_out``                                     40       M4, M6    y 1.552 to 10.266
-West    ``scan_en``, ``test_mode``, ``scan_in``          42       M4, M6    y 1.338 to 19.408
-West    ``pt_in``                                        257      M4, M6    y 19.626 to 76.698
-West    ``ring_rst_n``, ``ring_in_*``                    52       M4, M6    y 76.944 to 99.664
-West    ``ring_out_*``                                   51       M4, M6    y 77.130 to 88.314
-West    ``ring_clk``                                     1        M4        y 99.882
-North   ``req_ready``, ``gnt_*``                         84       M5, M7    x 254.985 to 347.344
-North   ``req_valid``, ``req_dest``                      80       M5, M7    x 255.504 to 299.193
-North   ``clk``                                          1        M7        x 299.792
-North   ``rst_n``, ``sw_rst_n``, ``iso_req``             3        M5, M7    x 300.297 to 301.401
-East    ``pt_out``                                       257      M4, M6    y 19.626 to 76.698
-======  ===============================================  =======  ========  ==================
-
-Each plane's lanes enter on the north edge above its tile and leave on the
-south edge below it, 1,056 pins on each edge on M5 and M7, as the next table
-shows.
-
-=======  ============  ======================  ======================
-Plane    Tile          Inputs, north (x, um)   Outputs, south (x, um)
-=======  ============  ======================  ======================
-0        ``u_tile0``   13.833 to 65.552        13.881 to 65.488
-1        ``u_tile1``   76.041 to 127.760       76.089 to 127.696
-2        ``u_tile2``   138.249 to 189.968      138.297 to 189.904
-3        ``u_tile3``   200.457 to 252.176      200.505 to 252.112
-4        ``u_tile4``   350.217 to 401.936      350.313 to 401.872
-5        ``u_tile5``   412.425 to 464.144      412.521 to 464.080
-6        ``u_tile6``   474.633 to 526.352      474.729 to 526.288
-7        ``u_tile7``   536.841 to 588.560      536.937 to 588.496
-=======  ============  ======================  ======================
-
-The lane pins of one port and bit sit above and below their tile in its
-slice order, mirrored over ``u_tile0`` to ``u_tile3``, so each lane runs
-straight through the block. ``lef/xbar_core.lef`` gives every pin's shape. It
-blocks every layer from M1 to M9 over the whole die, so the chip routes
-nothing across the block.
-
-Tile placement
---------------
-
-The tiles sit in one row, and each tile's control edge faces the scheduler
-column. The ``xbar_tile`` abstract is drawn unmirrored, with its control pins
-on its west edge, and the block places it as follows.
-
-======================  ============  ============================  ==================
-Instances               Orientation   Control edge                  West edges (x, um)
-======================  ============  ============================  ==================
-``u_tile0`` to          MY            east, toward the scheduler    12.690, 74.898,
-``u_tile3``                           column                        137.106, 199.314
-``u_tile4`` to          R0            west, toward the scheduler    349.056, 411.264,
-``u_tile7``                           column                        473.472, 535.680
-======================  ============  ============================  ==================
-
-Every tile's lower edge is at y = 6.75 um.
+Each tile's control edge thus faces the scheduler column between ``u_tile3``
+and ``u_tile4``. The lane pins of one port and bit sit above and below their
+tile in its slice order, mirrored over ``u_tile0`` to ``u_tile3``, so each
+lane runs straight through the block.
 
 ==================
 Supplies and bumps
 ==================
 
-Supply pins
------------
+VDD supplies PD_AON, VDD_SW supplies PD_SW and VSS serves both domains. There
+is no on-chip switch and no level shifter, so VDD_SW must be at the voltage of
+VDD whenever it is on.
 
-The block has the three supply nets below, all with pins on M9 straps that
-run from south to north. There is no on-chip switch and no level shifter,
-so VDD_SW must be at the voltage of VDD whenever it is on.
+.. include:: integration_supplies.rst
 
-========  ========  ==========  ================================
-Net       Domain    M9 straps   Strap centres (x, um)
-========  ========  ==========  ================================
-VDD       PD_AON    100         1.080 to 595.080
-VDD_SW    PD_SW     17          479.080 to 587.080
-VSS       both      99          3.080 to 591.080
-========  ========  ==========  ================================
-
-Bump map
---------
-
-The bumps sit on a 50 um pitch in twelve columns and two rows, with pads of
-16 um. The first column lies at x = 44.5 um and the rows at y = 25.625 and
-75.625 um, centred on the die's height. Every tile draws about 18 mA of its
-supply and of VSS at its middle, between the two rows, so each column over
-a tile carries one pad of each. Over ``u_tile6`` and ``u_tile7`` the supply
-pad is VDD_SW, and a pad of VDD or VDD_SW taken from VSS there leaves the
-switched tiles' VSS over 10% in the run record "Grid and bump study of the
-top's static drop". The next table gives the net of each bump by its
-centre.
-
-==========  ==============  ==============
-x (um)      y = 75.625 um   y = 25.625 um
-==========  ==============  ==============
-44.5        VSS             VDD
-94.5        VDD             VSS
-144.5       VSS             VDD
-194.5       VDD             VSS
-244.5       VSS             VDD
-294.5       VDD             VSS
-344.5       VSS             VDD
-394.5       VDD             VSS
-444.5       VSS             VDD
-494.5       VDD_SW          VSS
-544.5       VSS             VDD_SW
-594.5       VDD             VSS
-==========  ==============  ==============
+Each bump has a pad of 16 um. Every tile draws about 18 mA of its supply and
+of VSS at its middle, between the two rows, so each column over a tile
+carries one pad of each. Over ``u_tile6`` and ``u_tile7`` the supply pad is
+VDD_SW, and a pad of VDD or VDD_SW taken from VSS there leaves the switched
+tiles' VSS over 10% in the run record "Grid and bump study of the top's
+static drop".
 
 The bumps follow these rules.
 

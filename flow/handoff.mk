@@ -144,6 +144,32 @@ $(HANDOFF_DIR)/reports/pins_xbar_core.csv: $(HANDOFF_WORK)/xbar_core_pins.csv $(
 	@mkdir -p $(@D)
 	$(PYTHON) $(HANDOFF_ROOT)/flow/handoff.py pins $< --out $@
 
+# ---- Pin, supply and bump tables of the integration notes --------------------------
+# The notes include the copies in doc/, which make doc-tables writes from the
+# same databases. The hand-off fails while they differ from its own.
+HANDOFF_DOC_TABLES = integration_pins.rst integration_supplies.rst
+HANDOFF_DOC_FILES  = $(addprefix $(HANDOFF_DIR)/doc/,$(HANDOFF_DOC_TABLES))
+
+HANDOFF_DOC_SOURCE = the final DEFs of the top (eco/6_final.def) and the tile (base/6_final.def) \
+                     and the top's bump plan (power/bumps.csv)
+
+# handoff_tables OUTPUT_DIR
+handoff_tables = $(PYTHON) $(HANDOFF_ROOT)/flow/handoff.py tables \
+  --top-def $(HANDOFF_FINAL_xbar_core).def --tile-def $(HANDOFF_FINAL_xbar_tile).def --bumps $(HANDOFF_BUMPS) \
+  --source "$(HANDOFF_DOC_SOURCE)" \
+  --pins-out $(1)/integration_pins.rst --supplies-out $(1)/integration_supplies.rst
+
+$(HANDOFF_DOC_FILES) &: $(HANDOFF_FINAL_xbar_core).def $(HANDOFF_FINAL_xbar_tile).def $(HANDOFF_BUMPS) \
+    $(HANDOFF_ROOT)/flow/handoff.py $(HANDOFF_WORK)/tile_views.ok
+	$(call handoff_tables,$(HANDOFF_DIR)/doc)
+
+.PHONY: doc-tables handoff-tables
+
+handoff-tables: $(HANDOFF_DOC_FILES)
+
+doc-tables: $(HANDOFF_STAMPS_xbar_tile) $(HANDOFF_STAMPS_xbar_core)
+	$(call handoff_tables,$(HANDOFF_ROOT)/doc)
+
 # ---- Liberty of the top, one session a corner --------------------------------------
 # handoff_liberty CORNER
 define handoff_liberty
@@ -222,7 +248,8 @@ HANDOFF_FILES = \
   $(HANDOFF_DIR)/upf/xbar_core.upf \
   $(HANDOFF_DIR)/reports/pins_xbar_core.csv $(HANDOFF_DIR)/reports/bumps_xbar_core.csv \
   $(HANDOFF_DIR)/reports/clock_insertion.csv \
-  $(HANDOFF_DIR)/reports/sources.csv
+  $(HANDOFF_DIR)/reports/sources.csv \
+  $(HANDOFF_DOC_FILES)
 
 .PHONY: handoff handoff-views
 
@@ -233,6 +260,11 @@ handoff-views: $(HANDOFF_FILES)
 # count.
 handoff: ir-maps
 	rm -rf $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-tables
+	@for table in $(HANDOFF_DOC_TABLES); do \
+	  cmp -s $(HANDOFF_DIR)/doc/$$table $(HANDOFF_ROOT)/doc/$$table \
+	    || { echo "handoff: doc/$$table differs from the final databases (make doc-tables)"; exit 1; }; \
+	done
 	$(MAKE) --no-print-directory -j1 handoff-views
 	@mkdir -p $(HANDOFF_DIR)/ir
 	@ls $(HANDOFF_IR_MAPS)/*.png > /dev/null 2>&1 \

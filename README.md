@@ -123,6 +123,7 @@ Other targets:
 | `make gate-faults` | the same simulations on the faults that each must find, among them a clamp made a buffer and `iso_req` raised before the drain |
 | `make eq-core` | equivalence of the top's final netlist with its RTL, the tiles compared at their pins |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and IR maps of both levels from the final databases, in `build/handoff/` with a manifest (Integration Notes, section 2) |
+| `make doc-tables` | the pin, supply and bump tables that the integration notes include, written into `doc/` from the final DEFs and the bump plan; `make handoff` fails while they differ |
 | `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
 | `make signoff` | every level from a clean checkout, the project's own checks, the tile's whole `signoff run`, the top's run on every check but clocks, sdc, constrained and exceptions (whose audit cannot end in a working day, `signoff/pending`), and the early run on the top's final database; every step runs, and the target fails if one did |
 | `make ir-maps` | maps of the static drop of every supply net of both levels in `build/ir_maps/`, drawn from the node voltages of the ir check; a level's run with that check is made first where it is missing or older than the level's database, and `make ir-runs` makes both again |
