@@ -18,7 +18,6 @@ CLOCK_DIR  = $(FLAT_BUILD)/clock_report
 
 FLAT_MODES        := func func_sw_off shift
 FLAT_CORNERS      := slow fast
-FLAT_CLOCK_MODE   := func
 FLAT_TILE_MODULE  := xbar_tile
 FLAT_TILE_COUNT   := 8
 FLAT_TILE_CLOCK   := clk
@@ -35,6 +34,13 @@ CLOCK_PORT_PERCENT := 5
 CLOCK_PORT_PS      := 30
 CLOCK_SLEW_CORNER  := typical
 CLOCK_SLEW_PS      := 60
+
+# Every sign-off mode of each level is reported, since a mode's case
+# analysis changes which registers its port groups reach and shift runs at
+# its own period. In func_sw_off the clamps hold 2,120 lane outputs of the
+# top, and its scan outputs reach 31 registers where func reaches 39.
+CLOCK_MODES_tile   := func shift
+CLOCK_MODES_core   := func func_sw_off shift
 
 # Port groups as GROUP:INPUTS:OUTPUTS, patterns parted by commas
 FLAT_PORTS_tile := lanes:lane_in_*:lane_out_* route:rv_*: errors::par_err* scan:scan_in*:scan_out*
@@ -125,13 +131,13 @@ $(4)/$(1)_$(2)_$(3).rpt: $(FLAT_FINAL_$(1)).v $(FLAT_SPEF_$(1)_$(3)) $(call FLAT
 endef
 
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/core_$(mode)_$(corner).rpt))
-CLOCK_REPORTS = $(foreach level,tile core,$(foreach corner,$(CLOCK_CORNERS),\
-                  $(CLOCK_DIR)/$(level)_$(FLAT_CLOCK_MODE)_$(corner).rpt))
+CLOCK_REPORTS = $(foreach level,tile core,$(foreach mode,$(CLOCK_MODES_$(level)),$(foreach corner,$(CLOCK_CORNERS),\
+                  $(CLOCK_DIR)/$(level)_$(mode)_$(corner).rpt)))
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(eval $(call flat_session,core,$(mode),$(corner),$(FLAT_DIR),))))
-$(foreach level,tile core,$(foreach corner,$(CLOCK_CORNERS),\
-  $(eval $(call flat_session,$(level),$(FLAT_CLOCK_MODE),$(corner),$(CLOCK_DIR),clocks))))
+$(foreach level,tile core,$(foreach mode,$(CLOCK_MODES_$(level)),$(foreach corner,$(CLOCK_CORNERS),\
+  $(eval $(call flat_session,$(level),$(mode),$(corner),$(CLOCK_DIR),clocks)))))
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -144,7 +150,8 @@ flat-timing: $(FLAT_REPORTS)
 	    --corners $(FLAT_CORNERS) --tiles $(FLAT_TILE_COUNT) $(if $(filter 1,$(FLAT_TIMING_REPORT_ONLY)),--report-only)
 
 clock-report: $(CLOCK_REPORTS)
-	$(PYTHON) $(FLAT_ROOT)/scripts/flat_timing.py clocks --dir $(CLOCK_DIR) --levels tile core \
-	    --corners $(CLOCK_CORNERS) --mode $(FLAT_CLOCK_MODE) --tiles $(FLAT_TILE_COUNT) \
+	$(PYTHON) $(FLAT_ROOT)/scripts/flat_timing.py clocks --dir $(CLOCK_DIR) \
+	    --corners $(CLOCK_CORNERS) --tiles $(FLAT_TILE_COUNT) \
+	    --modes $(foreach level,tile core,$(addprefix $(level):,$(CLOCK_MODES_$(level)))) \
 	    --port-percent $(CLOCK_PORT_PERCENT) --port-ps $(CLOCK_PORT_PS) \
 	    --slew-corner $(CLOCK_SLEW_CORNER) --slew-ps $(CLOCK_SLEW_PS)

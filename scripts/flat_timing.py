@@ -156,7 +156,7 @@ def write_timing(sessions, out, report_only):
 # =============================================================================
 
 
-def read_clocks(path, level, corner):
+def read_clocks(path, level, mode, corner):
     if not path.is_file():
         raise ReportError(f"{path}: missing")
     lines = path.read_text().splitlines()
@@ -170,8 +170,8 @@ def read_clocks(path, level, corner):
         try:
             if words[0] == "session":
                 fields = words[1].split()
-                if fields[1] != level or fields[5] != corner:
-                    raise ReportError(f"{path}: holds {line!r}, not {level} at {corner}")
+                if fields[1] != level or fields[3] != mode or fields[5] != corner:
+                    raise ReportError(f"{path}: holds {line!r}, not {level} {mode} at {corner}")
             elif words[0] == "clock":
                 data["periods"][words[1]] = float(words[2])
             elif words[0] == "reg":
@@ -253,12 +253,12 @@ def write_clocks(levels, out, tiles_expected, rule):
                 f"{rule['port_ps']:g} ps.")
     text.append("The smaller is the goal, which is reported only. Margin and to goal are the")
     text.append("bound and the goal less the worst distance. Times are in ps.")
-    for (level, corner), data in levels.items():
-        key = f"{level} {corner}"
+    for (level, mode, corner), data in levels.items():
+        key = f"{level} {mode} {corner}"
         result[key] = {"clocks": {}, "ports": [], "tiles": {}}
         means = {}
         text.append("")
-        text.append(f"{level} at the {corner} corner")
+        text.append(f"{level} in {mode} at the {corner} corner")
         text.append(f"  {'clock':<10}{'registers':>10}{'min':>9}{'max':>9}{'mean':>9}{'root':>9}{'inside':>9}"
                     f"{'slew':>8}{'period':>9}{'bound':>8}{'goal':>8}")
         for clock, registers in sorted(data["registers"].items()):
@@ -293,7 +293,7 @@ def write_clocks(levels, out, tiles_expected, rule):
             mark = ""
             if port_count is not None and summary["margin"] < 0:
                 mark = "  FAIL"
-                misses.append(f"{level} {corner}: {name} ({clock}) {summary['worst_gap']:.1f} ps from the mean "
+                misses.append(f"{level} {mode} {corner}: {name} ({clock}) {summary['worst_gap']:.1f} ps from the mean "
                               f"arrival at {farthest}, bound {limits['bound']:.1f} ps")
             elif port_count is not None and summary["to_goal"] < 0:
                 over_goal += 1
@@ -330,18 +330,18 @@ def write_clocks(levels, out, tiles_expected, rule):
     slew_corner = rule["slew_corner"]
     text.append("")
     text.append(f"Clock-pin slew at the {slew_corner} corner, bound {rule['slew_ps']:g} ps")
-    text.append(f"  {'level':<7}{'clock':<10}{'pins':>7}{'worst':>8}{'margin':>8}  at")
-    for level in dict.fromkeys(level for level, _ in levels):
-        if (level, slew_corner) not in levels:
-            raise ReportError(f"{level}: no session at the {slew_corner} corner for the clock-pin slew")
-        for clock, summary in result[f"{level} {slew_corner}"]["clocks"].items():
+    text.append(f"  {'level':<7}{'mode':<13}{'clock':<10}{'pins':>7}{'worst':>8}{'margin':>8}  at")
+    for level, mode in dict.fromkeys((level, mode) for level, mode, _ in levels):
+        if (level, mode, slew_corner) not in levels:
+            raise ReportError(f"{level} {mode}: no session at the {slew_corner} corner for the clock-pin slew")
+        for clock, summary in result[f"{level} {mode} {slew_corner}"]["clocks"].items():
             margin = rule["slew_ps"] - summary["slew"]
             mark = ""
             if margin < 0:
                 mark = "  FAIL"
-                misses.append(f"{level} {slew_corner}: clock-pin slew of {clock} {summary['slew']:.1f} ps "
+                misses.append(f"{level} {mode} {slew_corner}: clock-pin slew of {clock} {summary['slew']:.1f} ps "
                               f"at {summary['slew_at']}, bound {rule['slew_ps']:g} ps")
-            text.append(f"  {level:<7}{clock:<10}{summary['slew_pins']:>7}{summary['slew']:>8.1f}{margin:>+8.1f}"
+            text.append(f"  {level:<7}{mode:<13}{clock:<10}{summary['slew_pins']:>7}{summary['slew']:>8.1f}{margin:>+8.1f}"
                         f"  {summary['slew_at']}{mark}")
 
     text.append("")
@@ -375,9 +375,8 @@ def main():
     timing.add_argument("--report-only", action="store_true")
     clocks = commands.add_parser("clocks")
     clocks.add_argument("--dir", type=Path, required=True)
-    clocks.add_argument("--levels", nargs="+", required=True)
+    clocks.add_argument("--modes", nargs="+", required=True, help="LEVEL:MODE of each session")
     clocks.add_argument("--corners", nargs="+", required=True)
-    clocks.add_argument("--mode", required=True)
     clocks.add_argument("--tiles", type=int, required=True)
     clocks.add_argument("--port-percent", type=float, required=True)
     clocks.add_argument("--port-ps", type=float, required=True)
@@ -391,9 +390,12 @@ def main():
                         for mode in arguments.modes for corner in arguments.corners]
             misses = write_timing(sessions, arguments.dir, arguments.report_only)
             return 1 if misses and not arguments.report_only else 0
-        levels = {(level, corner): read_clocks(arguments.dir / f"{level}_{arguments.mode}_{corner}.clocks",
-                                               level, corner)
-                  for level in arguments.levels for corner in arguments.corners}
+        sessions = [session.split(":") for session in arguments.modes]
+        if any(len(session) != 2 for session in sessions):
+            raise ReportError(f"--modes takes LEVEL:MODE words, not {' '.join(arguments.modes)}")
+        levels = {(level, mode, corner): read_clocks(arguments.dir / f"{level}_{mode}_{corner}.clocks",
+                                                     level, mode, corner)
+                  for level, mode in sessions for corner in arguments.corners}
         rule = {"port_percent": arguments.port_percent, "port_ps": arguments.port_ps,
                 "slew_corner": arguments.slew_corner, "slew_ps": arguments.slew_ps}
         misses = write_clocks(levels, arguments.dir, arguments.tiles, rule)
