@@ -96,7 +96,7 @@ levels is newer than the final databases. Sign-off's own reading of its
 rule, whether the larger or the smaller of the two figures binds, was not
 seen, since its audit of the top does not finish.
 
-5 Alignment of the tiles and the port registers
+6 Alignment of the tiles and the port registers
 ===============================================
 
 The tile clock step now weighs each tile's distance from the top's mean

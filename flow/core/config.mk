@@ -55,12 +55,14 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(FC_TILE_FAST_LIB)
 export HOLD_SLACK_MARGIN = 0
 
 # ---- Clock tree ------------------------------------------------------------------
-# The tree starts from root buffers at the clock pins. The tree builder
-# balances each tile's clock pin by the insertion delay in the tile's timing
-# view, and the hook then centres each pin in its lane hold window. Port
-# budgets count from the mean clock arrival, which exists only once the tree
-# stands, so repair waits for that hook, which reads the constraints again.
-export PRE_CTS_TCL            = $(FC_DIR)/clock_roots.tcl
+# The tree starts from root buffers at the clock pins. clk runs from its root
+# along the row on a trunk of its own, with a tap for each column and tile,
+# and the tree builder builds only the trees below the taps. The taps are
+# matched once those trees stand, and the hook then centres each tile pin in
+# its lane hold window. Port budgets count from the mean clock arrival, which
+# exists only once the tree stands, so repair waits for that hook, which
+# reads the constraints again.
+export PRE_CTS_TCL            = $(FC_DIR)/clock_trunk.tcl
 export CTS_ARGS               = $(FC_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FC_DIR)/post_cts.tcl

@@ -290,8 +290,8 @@ FC_LATE = CORNERS="slow fast"
 
 $(eval $(call fc_stamp,$(FC_STAMPS)/cts.sha,\
   $(FC_RESULTS)/3_place.odb $(FC_RESULTS)/3_place.sdc $(FC_SDC) \
-  $(addprefix $(FC_ROOT)/flow/core/,clock_roots.tcl tile_clock.tcl port_clock.tcl post_cts.tcl repair_limits.tcl slots.tcl \
-  report_modes.tcl) $(FC_KEEP_TREE_TCL) \
+  $(addprefix $(FC_ROOT)/flow/core/,clock_roots.tcl clock_trunk.tcl clock_taps.tcl tile_clock.tcl port_clock.tcl \
+  post_cts.tcl repair_limits.tcl slots.tcl report_modes.tcl) $(FC_KEEP_TREE_TCL) \
   $(FC_CONFIG),$(FC_SETTINGS),$(FC_STAMPS)/place.done))
 
 $(FC_STAMPS)/cts.done: $(FC_STAMPS)/cts.sha

@@ -186,7 +186,8 @@ proc move_up {block net_name loads worst} {
       set candidates [linsert $candidates 0 [$earlier getName]]
     }
     set candidates [lmap name $candidates {
-      expr {[dict exists $below $name] || [$block findNet $name] eq "NULL" ? [continue] : $name}
+      set net [$block findNet $name]
+      expr {[dict exists $below $name] || $net eq "NULL" || [weak_driver $net] ? [continue] : $name}
     }]
     set choice NULL
     set choice_worst $worst

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 source $::env(FC_DIR)/repair_limits.tcl
 estimate_parasitics -placement
 
-# ---- Tile clock pins and port registers ----------------------------------------
+# ---- Clock taps, tile clock pins and port registers -----------------------------
 # The pins and the top's port registers are aligned with the mean register
 # arrival, so the tree must stand as it is from here on, in its cells and in
 # their places. Left movable, a
@@ -29,6 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: $fixed buffers fixed in place"
+source $::env(FC_DIR)/clock_taps.tcl
 source $::env(FC_DIR)/tile_clock.tcl
 source $::env(FC_DIR)/port_clock.tcl
 source $::env(FC_KEEP_TREE_TCL)

@@ -131,6 +131,9 @@ proc upstream {net} {
     return NULL
   }
   set inst [$driver getInst]
+  if {![is_buffer $inst] && ![is_inverter $inst]} {
+    return NULL
+  }
   set input [[$inst findITerm A] getNet]
   if {[is_buffer $inst]} {
     return $input
@@ -177,13 +180,25 @@ proc polarity_of {net} {
   return [expr {[lindex [dict get $::tile_clock_nets [$net getName]] 0] ^ $inverted}]
 }
 
+# A delay cell slows everything it drives by the load it is given, so a net
+# that one drives takes no other load. Leaves moved onto the delay cells in
+# front of a trunk tap pulled every other leaf of that tap up to 100 ps late.
+proc weak_driver {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::env(FC_CLOCK_DELAY)}]
+}
+
 proc nearby {net x y reach} {
   set own [polarity_of $net]
   set found {}
   dict for {name place} $::tile_clock_nets {
     lassign $place polarity dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$name ne [$net getName] && $polarity == $own && $distance <= $reach} {
+    if {$name ne [$net getName] && $polarity == $own && $distance <= $reach
+        && ![weak_driver [[ord::get_db_block] findNet $name]]} {
       lappend found [list $name $distance]
     }
   }
