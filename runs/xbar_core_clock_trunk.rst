@@ -1,0 +1,170 @@
+==============================================================================
+Clock trunk of the top
+==============================================================================
+
+The top's ``clk`` now runs from its root on a trunk laid along the row, with
+a tap for each tile clock pin, each end column and the parts of the
+scheduler column, and the tree builder builds only the trees below the
+taps. The run (1bc476c, core flow from the placed database of the release
+netlist through the routed ECO, ``make clock-report`` on its final
+database) brings the pass-through's second stage from up to 136.2 ps to
+12.1 ps from the mean and every port group within the 58.8 ps bound, but
+misses sign-off hold by 9.7 ps.
+Figures are the flow's extraction unless marked as sign-off's.
+
+1 Cause
+=======
+
+In the release run the tree builder reached the 257 registers of
+``u_pass_east`` through a branch that ran from the scheduler to x = 529 um
+and back to 347 um, and the port clock step moved its leaves only from
+about 175 ps to 110 ps late. Run C15 fed them from the root instead and
+failed global routing with 4,717 hold buffers under ``u_tile7``. That feed
+was not kept, so it was rebuilt on a copy of the release flow in this build
+(flow variant ``c15``, the release clock tree step with the late leaves of
+``u_pass_east`` fed from the root through five BUFx12f along the row and up
+to twelve BUFx2 delay cells each). The fed leaves came within 4 to 11 ps of
+the mean in the flow's estimate, and hold repair after the tree put 3,035
+buffers, 265 more than the release. The next table compares where the new
+ones went.
+
+=================================  =========  ===========
+Hold buffers after the tree        Release    Feed (c15)
+=================================  =========  ===========
+Total                              2,770      3,035
+Driving ``pt_out`` ports           0          376
+Between x = 575 um and the edge    132        613
+=================================  =========  ===========
+
+The buffers pad the ``pt_out`` ports. Their output delay of 0 ps counts
+from the reference register, which at the fast corner was a gated matcher
+register arriving at 381.4 ps on the late clock path, while the fed stage
+launched at 317.0 ps on the early one. With 52.7 ps from its clock pin to
+the port, 8 ps of uncertainty and 4.5 ps of reconvergence credit, each port
+missed hold by about 15 ps and took two buffers. In the release run the
+late second stage had hidden that miss. The east column is 10.9 um wide,
+so the padding spilled west under ``u_tile7``. The count of C15 was not
+reproduced, since it depends on how far ahead of the reference at the fast
+corner its feed placed the stage.
+
+2 Trunk
+=======
+
+``clock_trunk.tcl`` takes every sink of ``clk`` from the root net and sorts
+it by the region box that holds it. A BUFx12f stop stands under the root in
+the middle of the scheduler column, and chains of stops run west and east,
+one at each edge of the column, one in each channel beside a tile clock
+pin and one in each end column, about 62 um apart. Each tile pin, each end
+column, the scheduler's registers, its small clock gates and each of its
+three gates of more than 32 loads get a tap buffer of their own, 15 taps in
+all. The tree builder is given 587 nets (the column taps, the root net of
+``ring_clk`` and the nets behind the clock gates below them), so it leaves
+the trunk as placed.
+
+``clock_taps.tcl`` then matches the taps. With one tap for the whole
+scheduler column, the registers behind its gates came up to 115 ps after
+the free ones. With a delay chain of its own for each scheduler tap, hold
+repair put 4,266 buffers after the tree. The kept version joins the taps
+of each stop to one shared line of BUFx12f, the scheduler first, to the
+latest tap (``u_tile0``, 568 ps slow), and the end columns to the mean that
+it sets. The line of the scheduler holds 13 buffers and each end column's
+7. Tile clock pins are still moved by ``tile_clock.tcl``, which now lets no
+pin or leaf join a net driven by a delay cell, because leaves moved onto
+the delay chain in front of the west tap had pulled the rest of it up to
+100 ps late.
+
+3 Results
+=========
+
+The next table gives the worst distance of each ``clk`` port group from
+the mean arrival, in ps, in the func mode. The release figures come from the
+same report on the release databases with the flow's extraction.
+
+================  =================  =================  =================
+Group             Slow               Fast               Typical
+                  release / trunk    release / trunk    release / trunk
+================  =================  =================  =================
+Lanes in          44.3 / 31.6        19.6 / 12.9        28.3 / 19.3
+Lanes out         38.5 / 40.7        23.0 / 20.0        25.3 / 24.7
+Pass in           4.5 / 3.8          3.8 / 17.8         4.4 / 10.7
+Pass out          109.3 / 12.1       136.2 / 10.2       132.1 / 3.8
+Requests in       35.7 / 11.0        37.4 / 10.2        37.8 / 4.0
+Requests out      32.3 / 10.3        34.5 / 9.9         35.2 / 4.7
+Scan in           45.9 / 24.4        40.0 / 16.4        43.9 / 14.3
+Scan out          33.2 / 34.1        32.3 / 17.2        31.5 / 19.4
+================  =================  =================  =================
+
+The report now covers every sign-off mode. Arrivals are the same in all
+three, and func_sw_off differs only in its port cones (2,120 clamped lane
+outputs reach no register, scan out reaches 31 registers and lies 34.1 ps
+from the mean). Shift is held to 500 ps. The verdict reads as follows.
+
+::
+
+   CLOCK REPORT PASS: every port register and clock-pin slew within its bound
+   9 port groups within their bound lie farther from the mean than the goal.
+
+The next table gives the hold buffers and the timing of the flow.
+
+==================================  =============  =============
+Figure                              Release        Trunk
+==================================  =============  =============
+Hold buffers after the tree         2,770          2,617
+Hold buffers, routed                5,240          3,754
+Hold buffers, routed ECO            6,659          4,629
+Clock cells of the tree             1,036          950
+Func setup WNS, routed ECO          +56.3 ps       +51.6 ps
+Shift setup WNS, routed ECO         +242.3 ps      +241.1 ps
+Hold WNS, routed ECO                +7.1 ps        +7.1 ps
+Global route overflow, routed       42 tracks      49 tracks
+Global route overflow, ECO          392 tracks     56 tracks
+Clock tree step                     8 min 17 s     7 min 24 s
+==================================  =============  =============
+
+Detailed routing of both stages ended without violations. Sign-off's slack
+check alone (``signoff run --only slack``, 440 s) was run on the final
+database and fails on hold, where the release passed. Its lines follow.
+
+::
+
+   fail hold/func/SS: -0.009657 ns (at least 0), u_sched.report_dest[51]$_DFF_P_/QN to
+     u_sched.u_voq_counters.g_counter[51].count_q[4]$_SDFF_PP0_/SI; 17 of 24416 endpoints miss
+   fail hold/func/FF: -0.001661 ns (at least 0), lane_in_data_p5[438] to u_tile5/lane_in_data[438];
+     18 of 24416 endpoints miss
+   figures: period_ns=1.176 setup_slack_ns=0.03769 hold_slack_ns=-0.009657
+
+The next table compares the figures with the release run's sign-off.
+
+=============================  ===========  ===========
+Sign-off slack, worst mode     Release      Trunk
+=============================  ===========  ===========
+Setup (SS)                     +67.2 ps     +37.7 ps
+Hold                           +4.9 ps      -9.7 ps (SS)
+Endpoints missing hold         0            17 SS, 11 TT, 18 FF
+=============================  ===========  ===========
+
+The slow-corner misses are scan hops from the scheduler's free registers to
+those behind its small clock gates. The two taps leave the shared line 4
+buffers apart, so about 100 ps of their clock path at the slow corner is not
+shared and carries the derates. The worst setup path runs from a VOQ
+counter to the drop row register in the same column. A second routed ECO
+with the hold step's margin at 20 ps in place of 10 stopped in legalizing
+(DPL-0038, 68 sites short) and was not kept.
+
+4 Not met or not checked
+========================
+
+Sign-off hold is not met (-9.7 ps at SS, 46 endpoints over the three
+corners) and sign-off setup stands 29.5 ps below the release, so the trunk
+is not ready to replace the release's tree. Joining the scheduler's gated
+and free taps at one node of the line, or padding the gate taps' trees
+instead of the line, is the next step. Three groups lie past the 30 ps goal at the slow corner: lanes out at
+40.7 ps, scan out at 34.1 ps and lanes in at 31.6 ps. The lanes follow the
+tile clock pins, which the tile clock step places within 15 ps of the mean
+at the flow's estimate and which then spread over 23 ps once routed, and
+the tiles' own lane registers spread over 20 ps. The pass-through's first
+stage lies 17.8 ps from the mean at the fast corner; its tap was matched
+11.9 ps late there in the flow's estimate, the nearest that one buffer more
+or less on its line gave at both corners. Global routing ends with 49 and 56 tracks of overflow, which detailed
+routing clears, as in the release run. Neither whole sign-off nor the
+drop analysis was run on the new layout.
