@@ -180,9 +180,11 @@ foreach size [lsort -integer -decreasing -index 1 $sizes] {
       if {[dict exists $next [$node getName]]} {
         set out [$block findNet [dict get $next [$node getName]]]
       } else {
+        # A net that bears its driver's name loses its wires in sign-off's
+        # timer, which reads the SPEF's nodes of that net as the cell's pins
         lassign [$tap_input getAvgXY] found x y
         set cell [odb::dbInst_create $block $line_buffer clk_tap_line_[incr added]]
-        set out  [odb::dbNet_create $block clk_tap_line_$added]
+        set out  [odb::dbNet_create $block clk_tap_line_${added}_out]
         $out setSigType CLOCK
         [$cell findITerm A] connect $node
         [$cell findITerm Y] connect $out

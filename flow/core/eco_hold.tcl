@@ -246,4 +246,22 @@ dict for {extent heights} $columns {
 }
 puts "hold eco: $restored rows put back under $bands blockages in the bridges' bands"
 
+# ---- Net names -------------------------------------------------------------------------
+# Sign-off's timer reads the SPEF nodes of a net that bears an instance's
+# name as that instance's pins and drops the net's wires, which took 35 ps
+# of clock path off the scheduler's trunk line. Such a name stops the flow.
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [$inst getName] 1
+}
+set clashes {}
+foreach net [$block getNets] {
+  if {[dict exists $instances [$net getName]]} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "hold eco: [llength $clashes] nets bear the name of an instance: [lrange [lsort $clashes] 0 9]"
+}
+
 write_db $::env(RESULTS_DIR)/5_route.odb
