@@ -9,7 +9,10 @@ taps. The run (1bc476c, core flow from the placed database of the release
 netlist through the routed ECO, ``make clock-report`` on its final
 database) brings the pass-through's second stage from up to 136.2 ps to
 12.1 ps from the mean and every port group within the 58.8 ps bound, but
-misses sign-off hold by 9.7 ps.
+misses sign-off hold by 9.7 ps. Sign-off's timer had read the nets of the
+tap lines without their wires. With those nets named apart from their
+buffers (8d7dfad, section 4) the same layout passes sign-off's slack and
+placement checks.
 Figures are the flow's extraction unless marked as sign-off's.
 
 1 Cause
@@ -151,20 +154,97 @@ counter to the drop row register in the same column. A second routed ECO
 with the hold step's margin at 20 ps in place of 10 stopped in legalizing
 (DPL-0038, 68 sites short) and was not kept.
 
-4 Not met or not checked
+4 Line nets in sign-off's timer
+===============================
+
+In the flow's own timer the worst sign-off hold path of 1bc476c
+(``u_sched.report_dest[51]`` to the scan input of
+``g_counter[51].count_q[4]``, behind a small clock gate) had +16.1 ps at the
+slow corner, where sign-off gave -9.7 ps. Data path, hold time, derates,
+uncertainty and reconvergence credit agree within 0.4 ps. The launch clock
+does not: sign-off reached the free register 36 ps sooner, 32 ps of it
+after ``clk_tap_line_7``, where the free and the gated registers part, and
+the gated one 11 ps sooner. Sign-off's timer loaded each net of the tap
+lines with its pins alone (3.2 fF on ``clk_tap_line_7``, whose extraction
+holds 8.9 fF of wire), and its log holds more than 1,000 lines of this
+kind.
+
+::
+
+   [WARNING STA-1652] .../parasitics/SS.spef line 875866, pin clk_tap_line_7:41 not found.
+
+The tap step named each line net after the buffer that drives it. The timer
+took a node such as ``clk_tap_line_7:41`` for pin 41 of the instance of that
+name, found no such pin and dropped the net's wires, on all 26 line nets.
+The free registers of the scheduler lie four line nets further down than
+those behind its small gates, so sign-off launched them early. The register
+that sets the mean for the port budgets lies behind the gate tap, so the
+lane inputs were also launched 6.7 ps early at the fast corner, and the
+``u_tile5`` input that the flow saw at +7.1 ps missed by 1.7 ps. Diagnostic
+sessions of OpenROAD's timer on the same database, with sign-off's
+libraries and constraints, gave -9.7 ps with sign-off's extraction, -10.0 ps
+with the flow's and -9.7 ps in the flow's mode (scan enable free), so the
+extraction, the libraries and the case analysis are not the cause. With the
+line nets renamed in the database and the SPEF they gave +16.3 ps (slow),
++13.7 ps (typical) and +9.0 ps (fast).
+
+The line nets are now named ``clk_tap_line_N_out``, and the hold ECO stops
+on any net that bears the name of an instance. On the final database of
+1bc476c it stopped on the 26 line nets. The top was run again from the
+clock tree at 8d7dfad (merged with the rows put back under the bridges),
+with ``FC_CORES=4``, in 11 minutes from the tree to the final database and
+17 with the reports. The tile clock moves, the 4,629 hold buffers (45 of
+them from the hold ECO) and the flow's figures equal those of 1bc476c, and
+both detailed routes ended with no violations. The sign-off lines follow.
+
+::
+
+   PASS  slack        66 of 66 items passed, 194 s
+   pass hold/func/SS: 0.016281 ns (at least 0), u_sched.report_dest[51]$_DFF_P_/QN to
+     u_sched.u_voq_counters.g_counter[51].count_q[4]$_SDFF_PP0_/SI
+   pass hold/func/FF: 0.008991 ns (at least 0), lane_in_data_p5[438] to u_tile5/lane_in_data[438]
+   figures: period_ns=1.176 setup_slack_ns=0.055696 hold_slack_ns=0.008991
+   PASS  placement    4 of 4 items passed, 20 s
+
+The next table compares sign-off's slack on the two runs, in ps. The
+release run had +67.2 ps of setup and +4.9 ps of hold at its worst corner.
+
+=================================  ===========  ===========
+Sign-off slack                     1bc476c      8d7dfad
+=================================  ===========  ===========
+Setup, func, SS                    +37.7        +55.7
+Setup, func, TT                    +247.6       +235.1
+Setup, func, FF                    +341.1       +331.1
+Setup, shift, SS                   +246.3       +246.3
+Hold, every mode, SS               -9.7         +16.3
+Hold, every mode, TT               -5.1         +13.7
+Hold, every mode, FF               -1.7         +9.0
+Endpoints missing hold             46           0
+Placement check                    not run      pass
+=================================  ===========  ===========
+
+The worst setup path is now ``pt_in[200]`` into ``u_pass_west`` at every
+corner. ``make clock-report`` on the new database gives the figures of
+section 3 to the tenth of a ps and passes. Its three groups past the 30 ps
+goal lie at the slow corner: lanes out at 40.7 ps, scan out at 34.1 ps and
+lanes in at 31.6 ps. The tile clock pins are placed for lane hold, which
+binds at the fast corner, where the tiles' means lie from -6.1 to +8.3 ps
+of the top's mean. Their BUFx2 delay cells in RVT slow down 2.1 times from
+the fast to the slow corner (43.8 against 20.5 ps), the trunk and the tile
+trees about 1.85 times, so the tiles spread from -22.0 ps (``u_tile7``) to
++24.4 ps (``u_tile4``, nine delay cells) at the slow corner. The lane and
+scan groups take the tiles' own spread of 20 ps on top.
+
+5 Not met or not checked
 ========================
 
-Sign-off hold is not met (-9.7 ps at SS, 46 endpoints over the three
-corners) and sign-off setup stands 29.5 ps below the release, so the trunk
-is not ready to replace the release's tree. Joining the scheduler's gated
-and free taps at one node of the line, or padding the gate taps' trees
-instead of the line, is the next step. Three groups lie past the 30 ps goal at the slow corner: lanes out at
-40.7 ps, scan out at 34.1 ps and lanes in at 31.6 ps. The lanes follow the
-tile clock pins, which the tile clock step places within 15 ps of the mean
-at the flow's estimate and which then spread over 23 ps once routed, and
-the tiles' own lane registers spread over 20 ps. The pass-through's first
-stage lies 17.8 ps from the mean at the fast corner; its tap was matched
-11.9 ps late there in the flow's estimate, the nearest that one buffer more
-or less on its line gave at both corners. Global routing ends with 49 and 56 tracks of overflow, which detailed
-routing clears, as in the release run. Neither whole sign-off nor the
-drop analysis was run on the new layout.
+The trunk meets the release's bound of 58.8 ps in every group, mode and
+corner, with the worst group at 40.7 ps, but not the 30 ps goal in the
+three groups above. Sign-off setup stands 11.5 ps below the release run.
+Only the slack and placement checks of sign-off were run on the new
+database. Whole sign-off, the drop analysis, flat timing and sign-off's
+clocks check were not, and the clock report reads the flow's extraction.
+The pass-through's first stage lies 17.8 ps from the mean at the fast
+corner, its tap matched 11.9 ps late there in the flow's estimate. Global
+routing ends with 49 and 56 tracks of overflow, which detailed routing
+clears, as in the release run.
