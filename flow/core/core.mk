@@ -47,10 +47,13 @@ FC_REPEATER            := BUFx4f_ASAP7_75t_SL
 # Each clock enters through a root buffer at its pin. A tile clock pin that
 # the tree leaves outside its lane hold window is moved onto a nearby net of
 # the tree within the reach, after that many trials, or fed from the root
-# through its own buffers, and then delayed one cell at a time.
+# through its own buffers, and then delayed one cell at a time. The delay
+# cells are LVT. In RVT they slowed 2.1 times from the fast to the slow
+# corner, the trunk and the tile trees 1.85 times, so a tile placed for lane
+# hold at the fast corner behind nine of them came 24 ps late at the slow one.
 FC_CLOCK_ROOT          := BUFx24_ASAP7_75t_R
 FC_CLOCK_BUFFER        := BUFx12f_ASAP7_75t_R
-FC_CLOCK_DELAY         := BUFx2_ASAP7_75t_R
+FC_CLOCK_DELAY         := BUFx2_ASAP7_75t_L
 FC_TILE_CLOCK_REACH    := 80
 FC_TILE_CLOCK_TRIALS   := 8
 FC_TILE_CLOCK_WINDOW   := 15
