@@ -93,12 +93,16 @@ C18  8e6db43     tree, blockages        n/a                  n/a         n/a    
 C19  b986f13     routed ECO, rows put   func +56.3 (flow)    0           +7.1   n/a        0 router     9,501  placement passes (legal clean); layout
                  back after the hold                                     fast              violations          that of C16 (Rows under the supply
                  ECO                                                                                           bridges)
-C20  1bc476c     clock trunk, routed    func +51.6 (flow),   0           -9.7   49 tracks  0 router     n/a    FAIL sign-off hold: line nets read
+C20  1bc476c     clock trunk, routed    func +51.6 (flow),   0           -9.7   56 tracks  0 router     n/a    FAIL sign-off hold: line nets read
                  ECO, sign-off slack    +37.7 (sign-off)                 slow              violations          without wires; every port group within
                                                                                                                40.7 ps (Clock trunk of the top)
-C21  8d7dfad     line nets renamed,     func +55.7           0           +9.0   49 tracks  0 router     n/a    PASS slack in every mode and corner,
+C21  8d7dfad     line nets renamed,     func +55.7           0           +9.0   56 tracks  0 router     n/a    PASS slack in every mode and corner,
                  routed ECO, sign-off   (sign-off)                       fast              violations          placement passes, clock report passes
                  slack and placement                                                                           (Clock trunk of the top)
+C22  685f43c     tile clock delay       func +76.7           0           +9.6   44 tracks  0 router     n/a    PASS slack and placement; port groups
+                 cells in LVT, routed   (sign-off)                       fast              violations          within 33.4 ps, lanes out past the 30 ps
+                 ECO, sign-off slack                                                                           goal at the slow corner (Clock trunk of
+                 and placement                                                                                 the top)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

@@ -12,7 +12,9 @@ database) brings the pass-through's second stage from up to 136.2 ps to
 misses sign-off hold by 9.7 ps. Sign-off's timer had read the nets of the
 tap lines without their wires. With those nets named apart from their
 buffers (8d7dfad, section 4) the same layout passes sign-off's slack and
-placement checks.
+placement checks. With the tile clock delay cells in LVT (685f43c, section
+5) every port group lies within 33.4 ps of the mean at every corner, and
+sign-off setup is 9.5 ps above the release run's.
 Figures are the flow's extraction unless marked as sign-off's.
 
 1 Cause
@@ -235,16 +237,72 @@ trees about 1.85 times, so the tiles spread from -22.0 ps (``u_tile7``) to
 +24.4 ps (``u_tile4``, nine delay cells) at the slow corner. The lane and
 scan groups take the tiles' own spread of 20 ps on top.
 
-5 Not met or not checked
+5 Tile clock delay cells in LVT
+===============================
+
+The tile clock pins are placed for lane hold, which binds at the fast
+corner, where the tiles' means lay from -6.1 to +8.3 ps of the top's mean
+on 8d7dfad. The BUFx2 delay cells in RVT in front of them slowed 2.1 times
+from the fast to the slow corner (43.8 against 20.5 ps for a cell that
+drives a tile pin), the trunk and the tile trees about 1.85 times, so at the
+slow corner the tiles spread from -22.0 ps (``u_tile7``) to +24.4 ps
+(``u_tile4``, nine delay cells), and the lane and scan groups took the
+tiles' own spread of 20 ps on top. In the kit's tables the LVT BUFx2 slows
+1.76 times and the RVT one 1.90 times at the same slew and load.
+
+The delay cells are now ``BUFx2_ASAP7_75t_L``. The run was made at 7778686
+with ``FC_CLOCK_DELAY=BUFx2_ASAP7_75t_L`` given to make, the value that
+core.mk sets from 685f43c, from the netlist through the routed ECO in a
+work folder of its own, and then took the place of the 8d7dfad databases
+for sign-off. A cell that drives a tile pin now counts 33.9 ps slow and
+17.5 ps fast in the ECO's tile moves, and the tiles carry 51 delay cells
+against 36. The next table compares the runs.
+
+=====================================  ========================  ========================
+Figure                                 8d7dfad                   LVT cells
+=====================================  ========================  ========================
+Tiles from the mean, slow (ps)         -22.0 to +24.4            -14.4 to +17.0
+Tiles from the mean, fast (ps)         -6.1 to +8.3              -5.0 to +3.7
+Lanes in, slow / fast / typical        31.6 / 12.9 / 19.3        24.0 / 11.8 / 15.3
+Lanes out, slow / fast / typical       40.7 / 20.0 / 24.7        33.4 / 15.4 / 21.8
+Scan out, slow / fast / typical        34.1 / 17.2 / 19.4        26.8 / 10.1 / 16.5
+Pass out, slow / fast / typical        12.1 / 10.2 / 3.8         6.6 / 9.6 / 5.3
+Port groups past the 30 ps goal        9                         3
+Worst lane hold, ECO estimate (ps)     +7.4                      +11.6
+Hold buffers, routed ECO               4,629                     4,737
+Global route overflow, routed / ECO    49 / 56                   50 / 44
+Sign-off setup, SS / TT / FF (ps)      +55.7 / +235.1 / +331.1   +76.7 / +269.7 / +353.7
+Sign-off setup, shift, SS (ps)         +246.3                    +210.5
+Sign-off hold, SS / TT / FF (ps)       +16.3 / +13.7 / +9.0      +13.9 / +14.7 / +9.6
+Sign-off placement check               pass                      pass
+=====================================  ========================  ========================
+
+Both detailed routes ended with no violations, and the hold ECO put 39
+delay cells. The worst sign-off hold path is now a scan hop inside
+``u_pass_east`` at the fast corner, and the worst setup path a VOQ counter
+into the drop row register at the slow corner. The lines follow.
+
+::
+
+   PASS  slack        66 of 66 items passed, 230 s
+   figures: period_ns=1.176 setup_slack_ns=0.076669 hold_slack_ns=0.009627
+   PASS  placement    4 of 4 items passed, 22 s
+   CLOCK REPORT PASS: every port register and clock-pin slew within its bound
+   3 port groups within their bound lie farther from the mean than the goal.
+
+The three groups are lanes out at the slow corner in func, func_sw_off and
+shift, at 33.4 ps. They are the lane output registers of ``u_tile5``, whose
+mean lies 17.0 ps after the top's at the slow corner and 3.7 ps at the fast
+one. One delay cell less would take 17.5 ps from its lane output hold at
+the fast corner, where the ECO's estimate left 18.5 ps.
+
+6 Not met or not checked
 ========================
 
 The trunk meets the release's bound of 58.8 ps in every group, mode and
-corner, with the worst group at 40.7 ps, but not the 30 ps goal in the
-three groups above. Sign-off setup stands 11.5 ps below the release run.
-Only the slack and placement checks of sign-off were run on the new
+corner, but lanes out stay 3.4 ps past the 30 ps goal at the slow corner.
+Only the slack and placement checks of sign-off were run on the kept
 database. Whole sign-off, the drop analysis, flat timing and sign-off's
 clocks check were not, and the clock report reads the flow's extraction.
-The pass-through's first stage lies 17.8 ps from the mean at the fast
-corner, its tap matched 11.9 ps late there in the flow's estimate. Global
-routing ends with 49 and 56 tracks of overflow, which detailed routing
-clears, as in the release run.
+Global routing ends with 50 and 44 tracks of overflow, which detailed
+routing clears, as in the release run.
