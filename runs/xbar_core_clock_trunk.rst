@@ -254,9 +254,11 @@ The delay cells are now ``BUFx2_ASAP7_75t_L``. The run was made at 7778686
 with ``FC_CLOCK_DELAY=BUFx2_ASAP7_75t_L`` given to make, the value that
 core.mk sets from 685f43c, from the netlist through the routed ECO in a
 work folder of its own, and then took the place of the 8d7dfad databases
-for sign-off. A cell that drives a tile pin now counts 33.9 ps slow and
-17.5 ps fast in the ECO's tile moves, and the tiles carry 51 delay cells
-against 36. The next table compares the runs.
+for sign-off. The flow was then run again at 685f43c from the netlist
+(16 minutes to the final database and its reports) and wrote the same final
+DEF, apart from its date. A cell that drives a tile pin now counts 33.9 ps
+slow and 17.5 ps fast in the ECO's tile moves, and the tiles carry 51 delay
+cells against 36. The next table compares the runs.
 
 =====================================  ========================  ========================
 Figure                                 8d7dfad                   LVT cells
