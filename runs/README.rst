@@ -98,6 +98,16 @@ C20  18c0cf5     grid study on the      n/a                  n/a         n/a    
                  (resistor model)                                                                              best M8 over the tiles 2.44/1.96/2.10%
                                                                                                                (Grid and bump study of the top's
                                                                                                                static drop)
+C21  1bc476c     clock trunk, routed    func +51.6 (flow),   0           -9.7   56 tracks  0 router     n/a    FAIL sign-off hold: line nets read
+                 ECO, sign-off slack    +37.7 (sign-off)                 slow              violations          without wires; every port group within
+                                                                                                               40.7 ps (Clock trunk of the top)
+C22  8d7dfad     line nets renamed,     func +55.7           0           +9.0   56 tracks  0 router     n/a    PASS slack in every mode and corner,
+                 routed ECO, sign-off   (sign-off)                       fast              violations          placement passes, clock report passes
+                 slack and placement                                                                           (Clock trunk of the top)
+C23  685f43c     tile clock delay       func +76.7           0           +9.6   44 tracks  0 router     n/a    PASS slack and placement; port groups
+                 cells in LVT, routed   (sign-off)                       fast              violations          within 33.4 ps, lanes out past the 30 ps
+                 ECO, sign-off slack                                                                           goal at the slow corner (Clock trunk of
+                 and placement                                                                                 the top)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour
