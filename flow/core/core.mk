@@ -14,7 +14,7 @@ FC_TILE_FAST_LIB ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_fast.lib
 FC_TILE_GDS ?= $(FC_ROOT)/build/flow/xbar_tile/results/asap7/xbar_tile/base/6_final.gds
 FC_TILE_INSERTION_SLOW ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_slow.insertion
 FC_TILE_INSERTION_FAST ?= $(FC_ROOT)/build/flow/xbar_tile/abstract/xbar_tile_fast.insertion
-FC_CORES    ?= 6
+FC_CORES    ?= 4
 FC_VIEWER   ?= $(shell command -v openroad)
 PYTHON      ?= python3
 
