@@ -34,6 +34,7 @@ T8   29ac290     whole sign-off run,    +181       0      -25.3      n/a        
 T9   b15aca8     whole sign-off run     +181       0      +9.9       n/a         0      3,093       PASS; ir 0.12/0.14% (Tile supply pins,
                                                                                                     M7 straps and the east bumps)
 T10  4969043     release run            +181       0      +9.9       n/a         0      3,093       PASS, 27 checks (Release run)
+T11  5f57d92     release 1.1 run        +181       0      +9.9       n/a         0      3,093       PASS, 27 checks (Release 1.1 run)
 ===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
 
 2 Top (``xbar_core``)
@@ -108,6 +109,10 @@ C23  685f43c     tile clock delay       func +76.7           0           +9.6   
                  cells in LVT, routed   (sign-off)                       fast              violations          within 33.4 ps, lanes out past the 30 ps
                  ECO, sign-off slack                                                                           goal at the slow corner (Clock trunk of
                  and placement                                                                                 the top)
+C24  5f57d92     release 1.1 run        +76.7                0           +9.6   44 tracks  0 router,    9,377  24 checks pass; OPEN ir 2.44/2.59/2.24%;
+                 (clean clone)                                           fast              DRC on 135          port groups within 33.4 ps; early run's
+                                                                                           windows             tapped rows fail at 12.5% (Release 1.1
+                                                                                                               run)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

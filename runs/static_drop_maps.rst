@@ -4,10 +4,10 @@ Static drop maps
 
 The static drop of every supply net of both levels is drawn from the node
 voltages that sign-off's ir check writes for each net. The maps below come
-from ``make ir-maps`` on the final databases of 904fd7f (tile ``base``, top
-``eco``), rebuilt from main at 8e377c8, which changes only documents. The
-runs were sign-off 1.6d with ``--only power,lvs,ir`` on the tile and
-``--only ir`` on the top, fed at the bump array's feed points.
+from ``make ir-maps`` on the final databases of release 1.1 (tile ``base``,
+top ``eco``, ``make signoff`` at 5f57d92). The runs were sign-off 1.6d with
+``--only power,lvs,ir`` on the tile and ``--only ir`` on the top, fed at the
+bump array's feed points.
 
 1 Method
 ========
@@ -24,8 +24,8 @@ pad. The tile is fed over its six M5 pin straps a net, which its maps show.
 
 Every map is a generated picture. Its caption line and its PNG text chunk
 name ``scripts/ir_map.py``, the sign-off version, the run and the DEF that
-the run read, with the first digits of its SHA-256 (``e4cd6fbef5d4`` top,
-``41b84ae202cd`` tile). The script draws a run only if that DEF is still the
+the run read, with the first digits of its SHA-256 (``3398a817e3ad`` top,
+``6b046911ae34`` tile). The script draws a run only if that DEF is still the
 one in the layout folder, and the target runs the check again when the
 database is newer than its run.
 
@@ -51,21 +51,24 @@ Top    VSS     44.3 mV   6.33%   1.8%   supply pin node of ``u_tile7`` at
 =====  ======  ========  ======  =====  =============================================
 
 The table above is that of the databases of 904fd7f. The maps below are
-drawn from the release run (4969043, record Release run), after the rework
-of the tiles' supply pins and the top's grid, whose worst nodes the next
-table gives.
+drawn from release 1.1 (``make signoff`` at 5f57d92, record Release 1.1
+run), after the rework of the tiles' supply pins and the top's grid and
+with the clock trunk, whose worst nodes the next table gives. Release 1.0
+(4969043) had 19.0 mV (2.71%) on VDD at ``output15328`` in the clamp strip
+under ``u_tile6`` and 16.9 mV (2.41%) on VSS at ``max_length26078`` at
+(4.6, 76.1), with the same VDD_SW and tile figures.
 
 =====  ======  ========  ======  =====  =============================================
 Level  Net     Drop      Share   Limit  Where
 =====  ======  ========  ======  =====  =============================================
 Tile   VDD     0.85 mV   0.12%   0.6%   a lane input register at (27.1, 86.7)
 Tile   VSS     1.00 mV   0.14%   0.6%   a lane input clock buffer at (27.9, 84.8)
-Top    VDD     19.0 mV   2.71%   1.8%   ``output15328`` at (514.2, 1.4), in the clamp
-                                        strip under ``u_tile6``
+Top    VDD     17.1 mV   2.44%   1.8%   ``u_ring._2321_`` at (11.3, 78.0), in the
+                                        upper west column
 Top    VDD_SW  15.7 mV   2.24%   1.8%   supply pin node of ``u_tile7`` at
                                         (562.3, 52.1)
-Top    VSS     16.9 mV   2.41%   1.8%   ``max_length26078`` at (4.6, 76.1), in the
-                                        west column
+Top    VSS     18.1 mV   2.59%   1.8%   ``clkbuf_leaf_4_clk_tap_west`` at (7.5, 77.8),
+                                        a leaf buffer of the west clock tap
 =====  ======  ========  ======  =====  =============================================
 
 At 904fd7f the top's VDD map showed the drop rising east of ``u_tile5`` to 61 mV at the

@@ -12,18 +12,30 @@ hardened tiles (`xbar_tile`) with the scheduler column in the middle
 
 ![Routed top: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7, with the supply bridges across the channels](runs/xbar_core_grid.png)
 
-**Status: the top is not signed off.** The tile's whole sign-off run ends in
-SIGNOFF PASS on its new layout (twelve pairs of supply straps). The top is
-routed to a merged GDS, and its sign-off run on the final database, with
-every check but the four that need the timer's search from each port,
-passes 23 checks, slack, electrical rules, power, LVS, DRC, the bench, coverage, mutants and the pairing with the RTL among them. Its placement check failed on that run because the open placer's legality check, which sign-off runs, stopped with a range error where the rows under the supply bridges were missing at every x. The flow now puts those rows back under hard placement blockages after the last placement step, and the check passes on a top built that way with the release run's placement (run record Rows under the supply bridges). The static IR drop of the top stays over its 1.8% limit on
-every rail (VDD 2.71%, VSS 2.41%, VDD_SW 2.24%, down from 8.7%, 6.3% and 6.3%), and the project's port clock report finds the
-pass-through's second stage up to 136 ps from the mean clock arrival,
-against a bound of 58.8 ps. The clocks, sdc, constrained and exceptions
-checks of a whole run cannot end, because the sign-off timer's audit
-searches from each of the top's 17,762 ports in turn (about 15 hours a
-mode); the early run on the final database passes sdc, constrained and
-exceptions. `signoff/pending` lists each open item and what stands in for it.
+**Status: the top is not signed off.** Release 1.1 (run record Release 1.1
+run) was built by `make signoff` from a clean clone at 5f57d92. The tile's
+whole sign-off run ends in SIGNOFF PASS. The top's run on the final
+database, with every check but the four that need the timer's search from
+each port, passes 24 checks, placement, slack in every mode and corner,
+electrical rules, power, LVS, DRC, the bench, coverage, mutants and the
+pairing with the RTL among them, and leaves the static IR drop open. The
+drop at the top stays over its 1.8% limit on every rail (VDD 2.44%, VSS
+2.59%, VDD_SW 2.24%, down from 8.7%, 6.3% and 6.3%), and a study of fifteen
+grid plans found none on the present grid that reaches it (run record Grid
+and bump study of the top's static drop). Summed with the tile's own drop
+it is 2.56%, 2.73% and 2.36% at the workload's power and 3.20%, 3.41% and
+2.95% at 1.25 times it, so VDD and VSS also miss the specification's 3% in
+all. The clock trunk brings every port group within 33.4 ps of the mean
+clock arrival (bound 58.8 ps, goal 30 ps), and the project's port clock
+report passes. The early run on the final DEF fails one item of its
+placement check: 12.5% of the rows lie over 30 um from a tap (limit 2%),
+namely the rows put back under the supply bridges for the open placer's
+legality check, which hold no cell and no tap (section Release). The
+clocks, sdc, constrained and exceptions checks of a whole run cannot end,
+because the sign-off timer's audit searches from each of the top's 17,762
+ports in turn (about 15 hours a mode); the early run on the final database
+passes sdc, constrained and exceptions. `signoff/pending` lists each open
+item and what stands in for it.
 
 **RTL freeze** is declared at commit 627d4db. One change has been made since,
 on a failing test: 257d613 samples the new starvation token holder's row at
@@ -33,21 +45,21 @@ Hand-out order of the starvation token).
 ## Targets and results
 
 Each figure names the run that gave it. Run records are in `runs/`. The
-final databases of both levels are those of the release run (`make signoff`
-at 4969043, record Release run).
+final databases of both levels are those of release 1.1 (`make signoff` at
+5f57d92, record Release 1.1 run).
 
 | Target | Limit | Tile (`xbar_tile`) | Top (`xbar_core`) |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +181 ps, all modes (sign-off) | +67.2 ps, worst of every mode and corner (sign-off); flat timing with the tiles' netlists +56.0 ps func, +242.3 ps shift |
-| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +9.9 ps (sign-off) | +4.9 ps, worst of every mode and corner (sign-off); flat +12.6 ps slow, +1.0 ps fast in every mode |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +181 ps, all modes (sign-off) | +76.7 ps func and func_sw_off, +210.5 ps shift (sign-off); flat timing with the tiles' netlists +70.7 ps func, +208.1 ps shift |
+| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +9.9 ps (sign-off) | +9.6 ps fast, +13.9 ps slow, +14.7 ps typical in every mode (sign-off); flat +14.1 ps slow, +10.1 ps fast |
 | Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,708 Gb/s, sign-off's bench run (cycles 9,924 to 14,628 ns) |
 | Lane in to lane out | <= 4 cycles | 2 cycles (all bench runs) | |
 | Report to route vector in force | <= 11 cycles (three iterations) | | 8 cycles, 9 with planes 6 and 7 off (bench); 10 and 11 at three iterations (bench run test=latency in `make latency-three`) |
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
 | Synthesized cells | at most 1.5 times the plan (size check) | 14,388 | 33,289 plus 2,156 clamps |
-| SLVT share of cells | <= 28% | 7.3% routed | 11.1% of the top's own 78,815 cells, 8.5% of all 260,959 with the tiles |
-| Static IR drop at peak workload | <= 0.6% tile, <= 1.8% top (3% at 1.25x peak) | 0.12% VDD, 0.14% VSS (sign-off) | fails: VDD 2.71%, VSS 2.41%, VDD_SW 2.24% (sign-off, release run) (8.7%, 6.3% and 6.3% at 904fd7f) |
-| Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 16.3 ps (`make clock-report`) | fails: pass-through second stage 109.3 ps slow, 136.2 ps fast, 132.1 ps typical; lanes 44.3 ps, requests 35.7 ps, scan 45.9 ps (`make clock-report`) |
+| SLVT share of cells | <= 28% | 7.3% routed | 6.5% of the top's own 76,291 cells, 7.1% of all 258,435 with the tiles |
+| Static IR drop at peak workload | <= 0.6% tile, <= 1.8% top (3% at 1.25x peak) | 0.12% VDD, 0.14% VSS (sign-off) | fails: VDD 2.44%, VSS 2.59%, VDD_SW 2.24% (sign-off, release 1.1) (8.7%, 6.3% and 6.3% at 904fd7f); both levels summed 2.56%, 2.73%, 2.36%, and 3.20%, 3.41%, 2.95% at 1.25 times the workload's power against 3% |
+| Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 16.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: lanes out 33.4 ps slow, 15.4 ps fast, 21.8 ps typical; every other group within 26.8 ps (`make clock-report`, release 1.1) |
 | Outline | tile about 0.6:1 at 52%, top about 6:1, die area goals | 54.00 x 90.72 um (0.595:1), 4,898.9 um2 of 5,000, 51.2% at floorplan | 602.69 x 101.25 um (5.95:1), 61,023 um2 of 62,000 |
 | Channels between tiles | <= 12 um | | 7.99 um |
 | Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, M7 straps over the tiles, 0 router violations, routing and LVS pass, DRC passes on the 135 of 671 windows that the deck drew |
@@ -62,7 +74,7 @@ iterations and is measured there by the bench run test=latency
 (Specification, sections 2.1 and 4.1).
 
 The plan's size estimates are corrected to the measured sizes below, from
-synthesis and from the final layout of the release run. At the top, the scheduler
+synthesis and from the final layout of release 1.1. At the top, the scheduler
 alone is larger than the estimate, and port buffers, repeaters, hold buffers
 and the clock tree account for most of the rest (Specification, section
 11.2, by category).
@@ -70,8 +82,8 @@ and the clock tree account for most of the rest (Specification, section
 | Level | Estimate | Synthesized | Placed |
 |---|---|---|---|
 | Tile, each | 24,000 | 14,388 | 22,769 |
-| Top's own logic | 18,000 | 35,437 with the clamps | 78,815 |
-| Block | about 210,000 | | 260,959 |
+| Top's own logic | 18,000 | 35,437 with the clamps | 76,291 |
+| Block | about 210,000 | | 258,435 |
 
 ## Layout of the repository
 
