@@ -105,10 +105,48 @@ The layout of a79b29d, with the rows kept throughout, also went through
 ``signoff run --only drc``: it passed, with 114,048 markers in the 16 rules
 that stock blocks break too (109,372 on the release run) and none judged.
 
-4 Not run
+4 One row piece a height
+=======================
+
+Release 1.1 (run record Release 1.1 run) put the rows back in every span,
+483 rows under 18 blockages. The whole run's placement check passed on it,
+but the early run on its final DEF, whose placement check also judges the
+rows, failed one item, since the rows put back carry no tap.
+
+::
+
+   fail tapped_rows: 12.489 % (at most 2), of the rows lie over 30 um from a tap, as a
+     row at (1.08, 37.26)
+
+The check of section 1 needs a row at every height, not in every span. The
+step now puts back only the heights that no row holds, 21 at each bridge
+level, and each in the first column that has the gap, the west strip. The
+top was laid out again at the flow of this change from the netlist of
+release 1.1 with ``make core-eco`` on four threads. The step put back 42
+rows under 2 blockages, and the final DEF's components and nets are those of
+release 1.1 exactly, so only its rows and blockages differ. The next table
+compares the placement items of both sign-off runs on the two DEFs.
+
+==============================  ======================  ======================
+Item                            Release 1.1             One piece a height
+==============================  ======================  ======================
+Rows put back, blockages        483, 18                 42, 2
+Whole run, legal                clean                   clean
+Whole run, taps (cells)         24.9 um                 24.9 um
+Early run, tapped rows          12.489% (FAIL)          0.749%
+Early run, taps (cells)         0 too far               0 too far
+Early run, sdc, constrained,    pass                    pass
+exceptions
+==============================  ======================  ======================
+
+5 Not run
 =========
 
 The drc check was not run on b986f13, whose routed layout is that of the
 release run, and no whole sign-off run was made on it. The range error
 stays a fault of the open placer's grid, which any layout with a full-width
 gap of three or more row heights would meet again.
+
+On the layout with one piece a height, only the placement check of the
+whole run and the early run were made. Its other checks were not run again,
+since the cells, nets and routing are those of release 1.1.

@@ -193,9 +193,11 @@ global_connect
 # The floorplan takes the rows under the M8 bridges out. The bands of all
 # spans line up, and where no row at all is left at a height, the open
 # placer's legality check maps cells to the wrong row or past its last one.
-# Placement is done, so every gap in a column of row pieces beside the tiles
-# gets its rows back, with the pitch and flips of the others, under a hard
-# placement blockage. Blockages during placement changed its legalizing.
+# Placement is done, so each height with no row in any column gets one row
+# piece back, with the pitch and flip of the others, in the first column of
+# row pieces beside the tiles that has the gap, under a hard placement
+# blockage. A piece put back carries no tap, so no more are made than the
+# check needs. Blockages during placement changed its legalizing.
 set first   [lindex [$block getRows] 0]
 set site    [$first getSite]
 set height  [$site getHeight]
@@ -208,9 +210,11 @@ foreach inst [$block getInsts] {
   }
 }
 set columns [dict create]
+set present [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend columns "[$box xMin] [$box xMax]" [$box yMin]
+  dict set present [$box yMin] 1
 }
 set bands    0
 set restored 0
@@ -231,9 +235,13 @@ dict for {extent heights} $columns {
     if {$over} {
       continue
     }
-    odb::dbBlockage_create $block $x0 [expr {$y + $height}] $x1 $next
-    incr bands
+    set low  ""
+    set high ""
     for {set gap [expr {$y + $height}]} {$gap < $next} {incr gap $height} {
+      if {[dict exists $present $gap]} {
+        continue
+      }
+      dict set present $gap 1
       set orient [$first getOrient]
       if {(($gap - $first_y) / $height) % 2} {
         set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
@@ -241,6 +249,14 @@ dict for {extent heights} $columns {
       odb::dbRow_create $block BRIDGE_ROW_$restored $site $x0 $gap $orient HORIZONTAL \
         [expr {($x1 - $x0) / [$site getWidth]}] [$site getWidth]
       incr restored
+      if {$low eq ""} {
+        set low $gap
+      }
+      set high [expr {$gap + $height}]
+    }
+    if {$low ne ""} {
+      odb::dbBlockage_create $block $x0 $low $x1 $high
+      incr bands
     }
   }
 }
