@@ -113,6 +113,10 @@ C24  5f57d92     release 1.1 run        +76.7                0           +9.6   
                  (clean clone)                                           fast              DRC on 135          port groups within 33.4 ps; early run's
                                                                                            windows             tapped rows fail at 12.5% (Release 1.1
                                                                                                                run)
+C25  d1337bb     routed ECO, one row    n/a                  n/a         n/a    n/a        n/a          n/a    placement passes in the whole run and the
+                 piece a height                                                                                early run (tapped rows 0.749%); cells and
+                 under the bridges                                                                             nets those of C24 (Rows under the supply
+                                                                                                               bridges)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

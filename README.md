@@ -30,7 +30,8 @@ clock arrival (bound 58.8 ps, goal 30 ps), and the project's port clock
 report passes. The early run on the final DEF fails one item of its
 placement check: 12.5% of the rows lie over 30 um from a tap (limit 2%),
 namely the rows put back under the supply bridges for the open placer's
-legality check, which hold no cell and no tap (section Release). The
+legality check, which hold no cell and no tap, and passes on the flow
+after the release (section Release). The
 clocks, sdc, constrained and exceptions checks of a whole run cannot end,
 because the sign-off timer's audit searches from each of the top's 17,762
 ports in turn (about 15 hours a mode); the early run on the final database
@@ -155,6 +156,14 @@ repository.
 | Release | Commit | Databases | Verdicts |
 |---|---|---|---|
 | 1.0 | be6680c | release run, `make signoff` at 4969043 (run record Release run) | tile SIGNOFF PASS; top SIGNOFF FAIL for the items in `signoff/pending` |
+| 1.1 | 7ebd4f8 | `make signoff` at 5f57d92 from a clean clone (run record Release 1.1 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL with its drop open; early run on the final DEF SIGNOFF FAIL on tapped rows |
 
 `make handoff` builds the views for chip integration from a release's
 databases (Integration Notes, section 2).
+
+After release 1.1 the flow puts back one row piece at each height that no
+row holds, 42 pieces in the west strip, in place of every span's 483 rows
+under the bridges. On the top laid out again that way, whose cells, nets and
+routing equal release 1.1's, the whole run's placement check and the early
+run on the final DEF pass, with tapped rows at 0.749% (run record Rows under
+the supply bridges, section 4). No whole `make signoff` has been run on it.
