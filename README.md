@@ -30,9 +30,9 @@ clock arrival (bound 58.8 ps, goal 30 ps), and the project's port clock
 report passes. The early run on the final DEF fails one item of its
 placement check: 12.5% of the rows lie over 30 um from a tap (limit 2%),
 namely the rows put back under the supply bridges for the open placer's
-legality check, which hold no cell and no tap, and passes on the flow
-after the release (section Release). The
-clocks, sdc, constrained and exceptions checks of a whole run cannot end,
+legality check, which hold no cell and no tap. The flow after the release
+puts back one row piece a height only and passes the item (section
+Release). The clocks, sdc, constrained and exceptions checks of a whole run cannot end,
 because the sign-off timer's audit searches from each of the top's 17,762
 ports in turn (about 15 hours a mode); the early run on the final database
 passes sdc, constrained and exceptions. `signoff/pending` lists each open
