@@ -117,6 +117,9 @@ C25  d1337bb     routed ECO, one row    n/a                  n/a         n/a    
                  piece a height                                                                                early run (tapped rows 0.749%); cells and
                  under the bridges                                                                             nets those of C24 (Rows under the supply
                                                                                                                bridges)
+C26  6f866ca     make signoff, clean    +76.7                0           +9.6   44 tracks  0 router,    9,377  24 checks pass; OPEN ir 2.44/2.59/2.24%;
+                 clone, one row piece                                     fast              DRC on 135          early run passes placement, sdc,
+                 a height                                                                   windows             constrained and exceptions
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

@@ -147,6 +147,7 @@ release run, and no whole sign-off run was made on it. The range error
 stays a fault of the open placer's grid, which any layout with a full-width
 gap of three or more row heights would meet again.
 
-On the layout with one piece a height, only the placement check of the
-whole run and the early run were made. Its other checks were not run again,
-since the cells, nets and routing are those of release 1.1.
+On the layout with one piece a height, the placement check of the whole
+run and the early run were made first. ``make signoff`` from a clean clone at
+6f866ca then ran every step on it in 103 minutes, with the verdicts and
+figures of release 1.1 but for the early run, which passes.

@@ -166,4 +166,10 @@ row holds, 42 pieces in the west strip, in place of every span's 483 rows
 under the bridges. On the top laid out again that way, whose cells, nets and
 routing equal release 1.1's, the whole run's placement check and the early
 run on the final DEF pass, with tapped rows at 0.749% (run record Rows under
-the supply bridges, section 4). No whole `make signoff` has been run on it.
+the supply bridges, section 4). `make signoff` from a clean clone at 6f866ca
+then ran to its end in 103 minutes and gave the verdicts of release 1.1,
+except that its early run on the final DEF passes, with the same figures
+(setup +76.7 ps, hold +9.6 ps, drop 2.44/2.59/2.24%; run table C26). It
+exited 0, because the top's run ends PARTIAL with its drop open and no check
+failed. The hand-off was
+not rebuilt from it.
