@@ -840,13 +840,16 @@ follows.
 ========  ========  ==========================================================
 Level     Share     Path
 ========  ========  ==========================================================
-Tile      0.6%      from the tile's M5 pins through its own grid to its cells
-Top       1.8%      from the bumps to the tile pins and to the top's own rows
+Tile      0.3%      from the tile's M5 pins through its own grid to its cells
+Top       2.1%      from the bumps to the tile pins and to the top's own rows
 ========  ========  ==========================================================
 
 The tile gets the smaller share because its grid carries one plane's current
 over at most half its width, while the top carries the whole block's current
-between bumps 50 um apart.
+between bumps 50 um apart. The shares were first 0.6% and 1.8%. The finished
+tile measures 0.12% on VDD and 0.14% on VSS, so 0.3 points of its share went
+to the top; the sum, 2.4%, is unchanged. The tile's rails are sized for
+0.2%, below its share (*Tile layout flow*, Floorplan).
 
 The drop analysis draws each tile's current, about 18 mA a net, at the
 middle of each of its supply pins, so the tile's pin plan is part of the

@@ -12,7 +12,7 @@ FLOW_CORES   ?= 6
 PYTHON       ?= python3
 
 # ---- Floorplan targets -------------------------------------------------------------
-# Rails and their via stacks get 0.4 of the tile's 0.6 % drop budget. The
+# Rails and their via stacks get 0.2 of the tile's 0.3 % drop budget. The
 # power density is that of the busiest rows under the peak workload, where
 # sign-off read 2.7 W/mm2 over the whole tile and a drop in the lane input
 # rows that 6.2 W/mm2 explains. Each via of a stack under a 0.12 um strap has
@@ -31,7 +31,7 @@ TILE_STRAP_WIDTH   := 0.216
 TILE_STRAP_SPACING := 0.072
 TILE_POWER_DENSITY := 6.2
 TILE_SUPPLY        := 0.63
-TILE_RAIL_DROP_PCT := 0.4
+TILE_RAIL_DROP_PCT := 0.2
 TILE_STACK_CUTS    := 2
 TILE_STRAP_PAIRS   := 12
 

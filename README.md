@@ -19,7 +19,8 @@ database, with every check but the four that need the timer's search from
 each port, passes 24 checks, placement, slack in every mode and corner,
 electrical rules, power, LVS, DRC, the bench, coverage, mutants and the
 pairing with the RTL among them, and leaves the static IR drop open. The
-drop at the top stays over its 1.8% limit on every rail (VDD 2.44%, VSS
+drop at the top stays over its limit on every rail (1.8% then, 2.1% since
+the shares were revised) (VDD 2.44%, VSS
 2.59%, VDD_SW 2.24%, down from 8.7%, 6.3% and 6.3%), and a study of fifteen
 grid plans found none on the present grid that reaches it (run record Grid
 and bump study of the top's static drop). Summed with the tile's own drop
@@ -59,7 +60,7 @@ final databases of both levels are those of release 1.1 (`make signoff` at
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
 | Synthesized cells | at most 1.5 times the plan (size check) | 14,388 | 33,289 plus 2,156 clamps |
 | SLVT share of cells | <= 28% | 7.3% routed | 6.5% of the top's own 76,291 cells, 7.1% of all 258,435 with the tiles |
-| Static IR drop at peak workload | <= 0.6% tile, <= 1.8% top (3% at 1.25x peak) | 0.12% VDD, 0.14% VSS (sign-off) | fails: VDD 2.44%, VSS 2.59%, VDD_SW 2.24% (sign-off, release 1.1) (8.7%, 6.3% and 6.3% at 904fd7f); both levels summed 2.56%, 2.73%, 2.36%, and 3.20%, 3.41%, 2.95% at 1.25 times the workload's power against 3% |
+| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.12% VDD, 0.14% VSS (sign-off) | fails: VDD 2.44%, VSS 2.59%, VDD_SW 2.24% (sign-off, release 1.1) (8.7%, 6.3% and 6.3% at 904fd7f); both levels summed 2.56%, 2.73%, 2.36%, and 3.20%, 3.41%, 2.95% at 1.25 times the workload's power against 3% |
 | Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 16.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: lanes out 33.4 ps slow, 15.4 ps fast, 21.8 ps typical; every other group within 26.8 ps (`make clock-report`, release 1.1) |
 | Outline | tile about 0.6:1 at 52%, top about 6:1, die area goals | 54.00 x 90.72 um (0.595:1), 4,898.9 um2 of 5,000, 51.2% at floorplan | 602.69 x 101.25 um (5.95:1), 61,023 um2 of 62,000 |
 | Channels between tiles | <= 12 um | | 7.99 um |
