@@ -39,6 +39,12 @@ FC_TREE_FANOUT         := 16
 FC_M9_PITCH            := 6.0
 FC_MIN_ROW_PIECE       := 5.5
 
+# The rows rise to M7 straps of 0.544 um, the widest that the kit allows,
+# one under each gap of the M9 pattern. Pins on M5 and M7 keep 0.15 um from
+# them, the kit's wide-metal spacing of 0.072 um and a track's width more.
+FC_M7_STRAP_WIDTH      := 0.544
+FC_M7_STRAP_CLEARANCE  := 0.15
+
 # Repeaters and tree buffers are SLVT: they carry every path across the row
 # and are a few percent of the cells, well inside the SLVT share.
 FC_REPEATER            := BUFx4f_ASAP7_75t_SL
@@ -164,6 +170,7 @@ endef
 
 FC_CONFIG   := $(FC_ROOT)/flow/core/core.mk $(FC_ROOT)/flow/core/config.mk $(FC_ROOT)/tools/flow_core.mk
 FC_SETTINGS := $(FC_ROUTER_EXE) $(FC_CORES) $(FC_DONT_USE) $(FC_SWITCHED_TILES) $(FC_M9_PITCH) $(FC_BUMP_PITCH) \
+               $(FC_M7_STRAP_WIDTH) $(FC_M7_STRAP_CLEARANCE) \
                $(FC_BUMP_PAD) $(FC_SCAN_MAP) $(FC_SYNC_FIRST_STAGES) $(FC_ISO_INVERTER) $(FC_MAX_FANOUT) \
                $(FC_REPEATER) $(FC_REPEATER_SPAN) $(FC_TREE_FANOUT) $(FC_TREE_THRESHOLD) $(FC_TREE_BUFFER) \
                $(FC_CTS_ARGS) $(FC_CLOCK_ROOT) $(FC_CLOCK_BUFFER) $(FC_CLOCK_DELAY) $(FC_TILE_CLOCK_REACH) \
@@ -211,6 +218,8 @@ $(FC_STAMPS)/floorplan_data.done: $(FC_STAMPS)/floorplan_data.sha $(FC_STAMPS)/t
 	  --channel-utilization $(FC_CHANNEL_UTILIZATION) --channel-track-share $(FC_CHANNEL_TRACK_SHARE) \
 	  --channel-limit $(FC_CHANNEL_LIMIT) --min-row-piece $(FC_MIN_ROW_PIECE) --port-buffer $(FC_PORT_BUFFER) --repeater $(FC_REPEATER) \
 	  --tree-fanout $(FC_TREE_FANOUT) --scan-map "$(FC_SCAN_MAP)" \
+	  --m9-pitch $(FC_M9_PITCH) --m7-strap-width $(FC_M7_STRAP_WIDTH) \
+	  --m7-strap-clearance $(FC_M7_STRAP_CLEARANCE) \
 	  --bump-pitch $(FC_BUMP_PITCH) --bump-pad $(FC_BUMP_PAD) --out $(FC_FLOORPLAN)
 	touch $@
 

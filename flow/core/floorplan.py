@@ -173,9 +173,10 @@ def place_origin(low, grid_origin, step, mirrored, width, residues, tracks, dire
 # =============================================================================
 
 
-def spread_along(targets, layers, tracks, key, low, high):
+def spread_along(targets, layers, tracks, key, low, high, blocked=None):
     # Pins alternate between the two layers and each takes the nearest free
-    # track at or beyond its target, so the order along the edge is kept.
+    # track at or beyond its target, so the order along the edge is kept. A
+    # track that blocked() names for the layer is skipped.
     placed = []
     last = {layer: None for layer in layers}
     for index, (name, target) in enumerate(targets):
@@ -184,11 +185,40 @@ def spread_along(targets, layers, tracks, key, low, high):
         offset = tracks[layer][f"{key}_offset"]
         floor = max(low, target if last[layer] is None else max(target, last[layer] + pitch))
         position = offset + ceil_to(floor - offset, pitch)
+        while blocked is not None and blocked(layer, position):
+            position += pitch
         if position > high:
             sys.exit(f"floorplan: pin {name} runs past the edge segment on {layer}")
         last[layer] = position
         placed.append((name, layer, position))
     return placed
+
+
+class StrapPlan:
+    """The top's M7 straps, which the rows of the strips, columns and channels
+    rise to. They lie under the gaps of the M9 pattern, whose VDD strap is
+    centred on the core's west edge with VSS one third of the pitch east of it
+    and VDD_SW two thirds, each 1 um wide; away from the switched tiles VDD and
+    VSS take the VDD_SW slot's halves, which leaves gaps centred one sixth and
+    four sixths of the pitch east of each VDD strap. VDD's M7 strap takes the
+    first gap and VSS's the second."""
+
+    def __init__(self, core_x0, m9_pitch, width, clearance):
+        self.core_x0 = core_x0
+        self.pitch = m9_pitch
+        self.width = width
+        self.clearance = clearance
+        self.offset = m9_pitch // 6
+        self.step = m9_pitch // 2
+
+    def blocks(self, x):
+        # A pin track within the strap or its clearance is taken, on M7 by the
+        # strap and on M5 by the stacks that bring the rails up to it.
+        if x < self.core_x0:
+            return False
+        relative = (x - self.core_x0 - self.offset) % self.step
+        distance = min(relative, self.step - relative)
+        return distance < self.width // 2 + self.clearance
 
 
 # =============================================================================
@@ -223,6 +253,10 @@ def main():
     parser.add_argument("--lane-layers", default="M5 M7")
     parser.add_argument("--side-layers", default="M4 M6")
     parser.add_argument("--drop-layers", default="M5 M7")
+    parser.add_argument("--m9-pitch", type=float, required=True, help="repeat of the M9 pattern, um")
+    parser.add_argument("--m7-strap-width", type=float, required=True, help="um")
+    parser.add_argument("--m7-strap-clearance", type=float, required=True,
+                        help="room kept free of pins beside each M7 strap, um")
     parser.add_argument("--bump-pitch", type=float, required=True, help="um")
     parser.add_argument("--bump-pad", type=float, required=True, help="um")
     parser.add_argument("--out", required=True)
@@ -395,9 +429,18 @@ def main():
     }
 
     # ---- Pins over the tiles ------------------------------------------------------
+    # Lane and scheduler pins keep off the top's M7 straps and the stacks
+    # under them, which run through the strips beside the pins.
     lane_layers = args.lane_layers.split()
     side_layers = args.side_layers.split()
+    straps = StrapPlan(core_x0, round(args.m9_pitch * dbu), round(args.m7_strap_width * dbu),
+                       round(args.m7_strap_clearance * dbu))
+
+    def strap_blocked(layer, x):
+        return layer in lane_layers and straps.blocks(x)
+
     pins = []
+    track_counts = {}
     for name, (origin_x, origin_y, orient) in origins.items():
         plane = name.replace("u_tile", "")
         low = origin_x - channel // 2
@@ -411,7 +454,19 @@ def main():
                     local = tile["width"] - pin_x if orient == "MY" else pin_x
                     targets.append((f"{port}[{index}]", origin_x + local))
             targets.sort(key=lambda entry: entry[1])
-            pins += [(n, l, p, y) for n, l, p in spread_along(targets, lane_layers, tracks, "x", low, high)]
+            placed = spread_along(targets, lane_layers, tracks, "x", low, high, strap_blocked)
+            pins += [(n, l, p, y) for n, l, p in placed]
+            if prefix == "lane_in_":
+                counts = {}
+                for layer in lane_layers:
+                    pitch = tracks[layer]["x_pitch"]
+                    offset = tracks[layer]["x_offset"]
+                    first = offset + ceil_to(low - offset, pitch)
+                    free = sum(1 for x in range(first, high + 1, pitch) if not straps.blocks(x))
+                    used = sum(1 for _, pin_layer, _ in placed if pin_layer == layer)
+                    counts[layer] = {"pins": used, "free_tracks": free,
+                                     "all_tracks": len(range(first, high + 1, pitch))}
+                track_counts[name] = counts
 
     # ---- Pins of the scheduler column --------------------------------------------
     scheduler_bits = []
@@ -421,7 +476,7 @@ def main():
     x0, _, x1, _ = regions["scheduler"][0]
     step = (x1 - x0) // (len(scheduler_bits) + 1)
     targets = [(name, x0 + (index + 1) * step) for index, name in enumerate(scheduler_bits)]
-    pins += [(n, l, p, die_y1) for n, l, p in spread_along(targets, lane_layers, tracks, "x", x0, x1)]
+    pins += [(n, l, p, die_y1) for n, l, p in spread_along(targets, lane_layers, tracks, "x", x0, x1, strap_blocked)]
 
     # ---- Pins of the west and east edges -----------------------------------------
     # The bus bits take the middle of the edge, level with the tiles, so that
@@ -482,6 +537,8 @@ def main():
         lines.append(f"    ports    {{{' '.join(region_ports[name])}}}")
         lines.append("  }")
     lines.append("}")
+    lines.append(f"set fc_m7_straps   {{offset {um(straps.offset)} pitch {um(2 * straps.step)} "
+                 f"width {um(straps.width)}}}")
     lines.append(f"set fc_pins_file {out.resolve() / 'pins.txt'}")
     (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 
@@ -512,6 +569,9 @@ def main():
         "clamp_bits": clamp_bits,
         "port_buffers": port_buffers,
         "pins": len(pins),
+        "m7_straps_um": {"offset": float(um(straps.offset)), "pitch": float(um(2 * straps.step)),
+                         "width": float(um(straps.width)), "clearance": float(um(straps.clearance))},
+        "lane_pin_tracks": track_counts,
         "cell_area_um2": round(cell_area / dbu ** 2, 1),
         "utilization_estimate": round((cell_area + tile_area) / core_area, 3),
         "utilization_outside_tiles": round(cell_area / (core_area - tile_area), 3),
