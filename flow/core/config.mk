@@ -39,7 +39,11 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FC_DIR)/repair_limits.tcl
 export DONT_BUFFER_PORTS      = 1
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export GLOBAL_PLACEMENT_ARGS  = -timing_driven
+# The placer's own buffering and sizing passes stopped the placer with an
+# internal error (an index past the end of its list of regions) once the
+# lane pins kept off the M7 straps, so they are left out, and the resizing
+# and repair steps after placement do that work.
+export GLOBAL_PLACEMENT_ARGS  = -timing_driven -keep_resize_below_overflow 0
 export PLACE_DENSITY          = 0.65
 export SKIP_REPORT_METRICS    = 1
 

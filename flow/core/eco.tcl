@@ -94,10 +94,19 @@ proc single_load {inst} {
 
 set removed {}
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+set unchecked 0
 foreach path_end $ends {
   set endpoint [get_property $path_end endpoint]
-  set hold_slow [get_property [lindex [find_timing_paths -path_delay min -scenes slow -to $endpoint] 0] slack]
-  set hold_fast [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
+  # An endpoint with no hold check, such as an output without a minimum
+  # delay, has no hold buffer in front of it to take off.
+  set min_slow [lindex [find_timing_paths -path_delay min -scenes slow -to $endpoint] 0]
+  set min_fast [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0]
+  if {$min_slow eq "" || $min_fast eq ""} {
+    incr unchecked
+    continue
+  }
+  set hold_slow [get_property $min_slow slack]
+  set hold_fast [get_property $min_fast slack]
   set candidates {}
   set points [lrange [lreverse [get_property $path_end points]] 1 end]
   foreach point $points {
@@ -128,6 +137,7 @@ foreach path_end $ends {
     lappend removed $name
   }
 }
+puts $report "setup misses at the slow corner: [llength $ends], $unchecked of them with no hold check"
 puts $report "hold buffers taken off setup paths: [llength $removed]"
 if {[llength $removed] > 0} {
   remove_buffers [get_cells $removed]
