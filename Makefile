@@ -57,7 +57,7 @@ CORE_POWER_SOURCES  ?= $(BUILD)/flow_core/power/power_sources.toml
 CHECK_FLOORPLAN     ?= scripts/check_floorplan.py
 CHECK_FLOORPLAN_ARGS ?=
 
-.PHONY: FORCE grid-study lint sim sim-verilator sim-simulator sim-token model synth synth-tile synth-core cells \
+.PHONY: FORCE grid-study grid-plan lint sim sim-verilator sim-simulator sim-token model synth synth-tile synth-core cells \
         clean-synth eq-tile own-checks signoff-bench early early-tile early-core signoff check-floorplan \
         ci ci-tile ci-core-bench ci-core-early ci-layout ir-runs ir-maps
 
@@ -300,6 +300,27 @@ grid-study:
 	$(PYTHON) scripts/grid_study.py --odb $(BUILD)/signoff/xbar_core/layout/final.odb \
 	  --power $(BUILD)/signoff/xbar_core/power/instances.tsv \
 	  --tile-report $(BUILD)/signoff/xbar_tile/report.json --out $(GRID_STUDY)
+
+# The plan of release 1.2: the grid that the floorplan stage builds, put into
+# the layout of the last whole sign-off run, weighed for each bump map of the
+# plan with the same model
+GRID_PLAN := $(BUILD)/grid_plan
+GRID_PLAN_EMPTY :=
+GRID_PLAN_SPACE := $(GRID_PLAN_EMPTY) $(GRID_PLAN_EMPTY)
+GRID_PLAN_LEFS := $(subst $(GRID_PLAN_SPACE),:,$(FC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FC_CELL_LEFS) \
+                  $(BUILD)/flow/xbar_tile/abstract/xbar_tile.lef)
+
+grid-plan:
+	mkdir -p $(GRID_PLAN)
+	GP_ODB=$(FC_RESULTS)/2_floorplan.odb GP_DEF=$(GRID_PLAN)/grid.def \
+	  $(FC_ROUTER_EXE) -no_init -exit scripts/grid_plan/write_def.tcl > $(GRID_PLAN)/write_def.log
+	$(PYTHON) scripts/grid_plan/merge_grid.py $(BUILD)/signoff/xbar_core/layout/final.def \
+	  $(GRID_PLAN)/grid.def $(GRID_PLAN)/layout.def
+	GP_LEFS=$(GRID_PLAN_LEFS) GP_DEF=$(GRID_PLAN)/layout.def GP_ODB=$(GRID_PLAN)/layout.odb \
+	  openroad -no_init -exit scripts/grid_plan/read_def.tcl > $(GRID_PLAN)/read_def.log
+	$(PYTHON) scripts/grid_study.py --plan --odb $(GRID_PLAN)/layout.odb \
+	  --power $(BUILD)/signoff/xbar_core/power/instances.tsv \
+	  --tile-report $(BUILD)/signoff/xbar_tile/report.json --out $(GRID_PLAN) | tee $(GRID_PLAN)/table.txt
 
 # ------------------------------------------------------------------------------
 # Static drop maps

@@ -102,3 +102,59 @@ was not made in this release.
 No plan that the study found reaches 1.8% with margin on all three rails,
 so none was laid out, and the release grid stands. The top's drop stays
 open at its sign-off figures, with the cause above.
+
+5 The buildable grid of release 1.2
+===================================
+
+Release 1.2 builds plan 13 with the lane pins kept off the M7 straps' tracks
+(*Top layout flow*, sections 3 and 5). The model was run again on the grid
+that the floorplan stage builds: ``make grid-plan`` writes that grid's DEF,
+puts its supply nets into the layout of the last whole sign-off run
+(``scripts/grid_plan/merge_grid.py``), and solves it for each bump map of
+the plan (``scripts/grid_study.py --plan``), with the cell powers of that
+run. The figures below were made so on the layout and powers of the release
+1.1 run (make signoff at 6f866ca, run table C26), before the new grid was
+laid out; cells sit where release 1.1 placed them.
+
+The first buildable form of the grid had no VDD strap across the switched
+tiles. It gave VDD 3.24%, at a repeater in the channel between the switched
+tiles, with VSS and VDD_SW at 1.91%: the always-on cells between, under and
+over those tiles drew VDD only through the strips' straps. M8 rows of VDD
+across the switched tiles in place of VDD_SW were then weighed with the
+release bumps.
+
+================================================  ======  ======  ======
+VDD rows over the switched tiles                  VDD     VSS     VDD_SW
+================================================  ======  ======  ======
+none                                              3.24%   1.91%   1.91%
+every third over both tiles                       1.41%   1.91%   2.13%
+every fourth over both tiles                      1.41%   1.91%   2.24%
+every third over ``u_tile6`` alone                1.60%   1.91%   1.94%
+================================================  ======  ======  ======
+
+Rows over ``u_tile7`` raise its VDD_SW, whose pad lies 18 um from its middle,
+the more the nearer they come to the middle, where the analysis draws the
+tile's current; every fourth row has one there and every third row does not.
+Rows over ``u_tile6`` alone reach the channel between the switched tiles
+from the west and leave ``u_tile7`` all its VDD_SW straps, so they were
+kept. With them, the bump maps of the plan gave the table below, as the
+script printed it.
+
+==  ====================================  ======  ======  ======  ===========================
+#   Plan                                  VDD     VSS     VDD_SW  Worst node of the worst rail
+==  ====================================  ======  ======  ======  ===========================
+1   release bumps                         1.60%   1.91%   1.94%   VDD_SW, ``u_tile7`` pins
+2   two VDD_SW bumps on ``u_tile7``       1.60%   6.33%   1.71%   VSS, ``u_tile7`` pins
+3   array on ``u_tile7``'s middle         6.36%   1.73%   1.86%   VDD, east column (592, 79)
+4   same, two VDD_SW on ``u_tile7``       6.36%   11.80%  1.83%   VSS, ``u_tile7`` pins
+5   both switched columns VDD_SW          1.60%   10.16%  1.31%   VSS, ``u_tile7`` pins
+==  ====================================  ======  ======  ======  ===========================
+
+The release bumps rank best: every rail lies under the top's limit of 2.1%,
+VSS and VDD_SW above the aim of 1.8%. A second VDD_SW pad on ``u_tile7``
+takes VSS there to 6.3%, and an array with a column over the middle of
+``u_tile7`` leaves no column past it, so the east end's VDD rises to 6.4%.
+The layout was therefore made with the release bumps. The model's figures
+beside sign-off's for the routed grid are given in the run record Release
+1.2 run.
+

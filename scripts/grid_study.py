@@ -47,6 +47,19 @@ VARIANTS = [
 ]
 
 
+# The plan of release 1.2: M8 across the core on the grid that the layout
+# flow builds, read from a database whose grid is the flow's (--odb), with the
+# bump maps weighed for it. An array from 12.68 um puts a column over the
+# middle of u_tile7 and none past it.
+PLAN_VARIANTS = [
+    ("plan, release bumps", RELEASE_MAP, [], "", 16),
+    ("plan, two VDD_SW bumps on u_tile7", TWO_FOR_TILE7, [], "", 16),
+    ("plan, array on u_tile7's middle", "12.68:DS,SD,DS,SD,DS,SD,DS,SD,DS,SD,SW,WS", [], "", 16),
+    ("plan, same, two VDD_SW on u_tile7", "12.68:DS,SD,DS,SD,DS,SD,DS,SD,DS,SD,SW,WW", [], "", 16),
+    ("plan, both switched columns VDD_SW", BOTH_SWITCHED, [], "", 16),
+]
+
+
 class StudyError(Exception):
     pass
 
@@ -104,6 +117,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--only", help="comma-separated variant numbers, from 1")
+    parser.add_argument("--plan", action="store_true",
+                        help="weigh the bump maps of the plan on a database that has its grid")
     args = parser.parse_args()
     for path in (args.odb, args.power, args.tile_report):
         if not path.is_file():
@@ -116,13 +131,14 @@ def main():
         return 1
     args.out.mkdir(parents=True, exist_ok=True)
 
-    chosen = range(1, len(VARIANTS) + 1)
+    variants = PLAN_VARIANTS if args.plan else VARIANTS
+    chosen = range(1, len(variants) + 1)
     if args.only:
         chosen = [int(item) for item in args.only.split(",")]
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for number in chosen:
-            label, spec, edits, scale, pad = VARIANTS[number - 1]
+            label, spec, edits, scale, pad = variants[number - 1]
             name = f"v{number:02d}"
             bumps = args.out / f"{name}_bumps.csv"
             write_bumps(spec, bumps)
@@ -131,7 +147,7 @@ def main():
     failed = False
     print(f"{'#':>2}  {'Variant':36}  {'VDD':>6}  {'VSS':>6}  {'VDD_SW':>6}  Worst node of the worst net")
     for number in chosen:
-        label = VARIANTS[number - 1][0]
+        label = variants[number - 1][0]
         shares = {}
         places = {}
         for net in NETS:
