@@ -15,7 +15,7 @@ Findings
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan then
-found four more cases (S1 to S4). Rows D1 to D3 record changes and limits
+found four more cases (S1 to S4). Rows D1 to D7 record changes and limits
 that came up during design, each with the case behind it. Every R and S
 finding was shown with a failing case and has been fixed in the
 specification. Severity is high where a requirement was broken, medium where
@@ -123,6 +123,28 @@ D3   A core reset in mid-traffic cuts the      Low     None. The lanes have no r
                                                        The loss is stated as a known
                                                        limitation in *Interface*, section
                                                        7.1.
+D4   The tile measures 0.12% and 0.14% of      None    The 2.4% at the workload's power is   sign-off's ir check of
+     static drop against its share of 0.6%,            shared 0.3% tile and 2.1% top; the    both levels (run record
+     while the top stays over its 1.8% on              sum is unchanged.                     Release 1.2 run)
+     every rail.
+D5   M7 straps under the M9 gaps cannot feed   High    Each tile pin rises in a stack to     the grid study's table
+     the tiles' M5 pins, both layers running           every M8 strap of its net that        for the buildable grid
+     vertically, so a strap under a gap lands          crosses it, M8 runs across the whole  (run record Grid and
+     on at most a few of a tile's 24 pins.             core, the tiles' M7 straps keep       bump study of the top's
+                                                       clear of those stacks, and the rows   static drop, section 5)
+                                                       rise to M7 straps that join M8.       and sign-off's ir
+                                                                                             figures of the routed
+                                                                                             top (run record Release
+                                                                                             1.2 run)
+D6   A VDD_SW pad at the middle of u_tile7     Medium  The array keeps its column past       the study's bump
+     does not fit the present die: with the            u_tile7, whose VDD_SW pad lies 18 um  variants (same record,
+     array shifted east the east column's pad          west of its middle, and the pad       section 5) and
+     lies past the die's edge and the east             beside it stays VSS; the model        sign-off's VDD_SW figure
+     end's VDD comes from far.                         weighed both alternatives.            (run record Release 1.2
+                                                                                             run)
+D7   The tile's rails were sized for a drop    Low     The rail target is 0.2%; the floor    the tile's sign-off ir
+     of 0.4%, above its new share of 0.3%.             of twelve strap pairs still sets the  check (run record
+                                                       pitch.                                Release 1.2 run)
 ===  ========================================  ======  ====================================  ========================
 
 =======

@@ -808,6 +808,25 @@ the tile.
 | East                   | 257      | ``pt_out``                                           |
 +------------------------+----------+------------------------------------------------------+
 
+The lane pins sit on M5 and M7, in turn, and keep off the tracks of the
+top's M7 supply straps (section Power grid and IR drop) and of the via
+stacks under them: a pin's track keeps 0.15 um from the edge of a 0.544 um
+strap, so each strap, one every 3 um, takes about 15 M7 tracks and 20 M5
+tracks. The floorplan derives the strap positions from the M9 pattern's
+pitch and offset and skips those tracks. Over each tile column, from the
+middle of one channel to the middle of the next (62.2 um), this leaves the
+free tracks below for the 1,056 pins of each edge.
+
+==========  ===========  ===============  ========  =======
+Layer       All tracks   Free of straps   Pins      Share
+==========  ===========  ===============  ========  =======
+M5          1,292        924 to 941       528       56% to 57%
+M7          968 or 969   692 to 705       528       75% to 76%
+==========  ===========  ===============  ========  =======
+
+The counts are those of the floorplan for the present netlist
+(``build/flow_core/floorplan/floorplan.json``, ``lane_pin_tracks``).
+
 Routing layers
 --------------
 
@@ -854,14 +873,64 @@ to the top; the sum, 2.4%, is unchanged. The tile's rails are sized for
 The drop analysis draws each tile's current, about 18 mA a net, at the
 middle of each of its supply pins, so the tile's pin plan is part of the
 top's budget. The tile's supply pins are twelve pairs of M5 straps 0.216 um
-wide, each fed from the top through stacks of three by four cuts at every
-M8 strap of its net. Over each tile the top lays four M7 straps of 0.544 um
-in every gap between pin pairs, beside M9, to carry the current from the
-bump rows, about 25 um away, towards the tile's middle. M8 bridges cross
-every channel and the scheduler column, and a bump column past ``u_tile7``
-gives the always-on cells at the east end VDD of their own. The drops reached
-are given in the run record "Tile supply pins, M7 straps and the east bumps".
+wide, 4.32 um apart.
 
+The top's grid is laid out as follows.
+
+* M9 runs vertically every 6 um in three slots of 1 um, VDD, VSS and
+  VDD_SW. VDD_SW is kept only over ``u_tile6`` and ``u_tile7``; elsewhere
+  VDD and VSS take its slot and are 2 um wide.
+* M8 runs along the row across the whole core, VDD and VSS in turn, in
+  straps of 2 um with 1 um gaps, the widest and densest that the kit allows.
+  Thirty straps lie over the tiles; the south strip has a pair of 2 um
+  straps and the north strip, 2.7 um high, a VDD strap of 0.5 um and a VSS
+  strap of 0.9 um. Over the switched tiles VDD_SW takes the VDD straps, but
+  for every third VDD strap over ``u_tile6``, which carries VDD across it
+  to the always-on cells in the channel between the switched tiles and in
+  the strips beside them. Two VDD_SW straps cross that channel, at a third
+  and two thirds of the tile height, and join the two switched tiles.
+* No stack of one net passes an M8 strap of another, so the rows rise to M7
+  straps of 0.544 um, one under each gap of the M9 pattern, VDD and VSS in
+  turn every 3 um. They run the core's height in the columns and channels
+  and across the strips over the tiles, and join M8 where they cross a strap
+  of their net. M8 joins M9 only where straps of one net cross.
+* Each tile pin rises in a stack to every M8 strap of its net that crosses
+  it. Over each tile four M7 straps of 0.544 um lie in each gap between pin
+  pairs, two of each of the tile's nets, clear of those stacks, and join M8.
+
+The cut arrays follow from the currents that they carry, at the typical
+corner's 0.7 V.
+
+==========================  ==========  ============  ============  ============
+Crossing                    Cuts        Resistance    Current       Drop
+==========================  ==========  ============  ============  ============
+Tile pin to M8 (V5, V6,     12 each,    2.4 ohm       0.10 mA       0.24 mV
+V7 under a 0.216 um pin)    4 x 3                     (0.15 mA on
+                                                      VDD_SW)
+M8 to M9, 2 um by 2 um      17 x 18     0.021 ohm     up to 3 mA    under 0.1 mV
+M7 strap to M8, 0.544 um    20 x 5      0.082 ohm     under 0.1 mA  under 0.01
+by 2 um                                                             mV
+Rail to M7 strap (V2 to     2, 2, 2,    39 ohm        5 uA          0.2 mV
+V6)                         1, 2
+==========================  ==========  ============  ============  ============
+
+A tile draws 18 mA a net through 12 pins and 15 M8 straps of the net
+(10 over ``u_tile6`` and 15 over ``u_tile7``), 180 stacks. The M8 to M9
+crossings carry a bump's current, about 20 mA, spread over the seven or so
+crossings of its net under the pad and more beside it. The top's own cells draw 36.7 mW (52 mA), of which
+the scheduler column takes 24.2 mA over 93 um by 99 um, so a rail between
+two straps of its net 6 um apart carries about 5 uA to its stack.
+
+The bump array has a 50 um pitch and 16 um pads in two rows, and its columns
+start 44.5 um from the west edge, so that each switched tile has a column
+inside it and a last column lies past ``u_tile7`` for the always-on cells at
+the east end. Pads alternate VDD and VSS like a checkerboard, and a pad over
+a switched tile carries VDD_SW in place of VDD. The choice was weighed with
+the model of the run record "Grid and bump study of the top's static drop",
+on the layout of release 1.1 with this grid (section 5 of that record): two
+VDD_SW pads on ``u_tile7`` take VSS there from 1.9% to 6.3%, and an array
+with a column over the middle of ``u_tile7`` and none past it leaves the
+east end's VDD at 6.4%.
 ====
 Test
 ====
