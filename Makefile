@@ -320,7 +320,8 @@ grid-plan:
 	  openroad -no_init -exit scripts/grid_plan/read_def.tcl > $(GRID_PLAN)/read_def.log
 	$(PYTHON) scripts/grid_study.py --plan --odb $(GRID_PLAN)/layout.odb \
 	  --power $(BUILD)/signoff/xbar_core/power/instances.tsv \
-	  --tile-report $(BUILD)/signoff/xbar_tile/report.json --out $(GRID_PLAN) | tee $(GRID_PLAN)/table.txt
+	  --tile-report $(BUILD)/signoff/xbar_tile/report.json --out $(GRID_PLAN) > $(GRID_PLAN)/table.txt; \
+	  status=$$?; cat $(GRID_PLAN)/table.txt; exit $$status
 
 # ------------------------------------------------------------------------------
 # Static drop maps
