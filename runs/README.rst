@@ -35,6 +35,8 @@ T9   b15aca8     whole sign-off run     +181       0      +9.9       n/a        
                                                                                                     M7 straps and the east bumps)
 T10  4969043     release run            +181       0      +9.9       n/a         0      3,093       PASS, 27 checks (Release run)
 T11  5f57d92     release 1.1 run        +181       0      +9.9       n/a         0      3,093       PASS, 27 checks (Release 1.1 run)
+T12  be72b6e     release 1.2 run        +181       0      +9.9       n/a         0      3,093       PASS, 27 checks; ir 0.12/0.14% against
+                                                                                                    0.3% (Release 1.2 run)
 ===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
 
 2 Top (``xbar_core``)
@@ -120,6 +122,21 @@ C25  d1337bb     routed ECO, one row    n/a                  n/a         n/a    
 C26  6f866ca     make signoff, clean    +76.7                0           +9.6   44 tracks  0 router,    9,377  24 checks pass; OPEN ir 2.44/2.59/2.24%;
                  clone, one row piece                                     fast              DRC on 135          early run passes placement, sdc,
                  a height                                                                   windows             constrained and exceptions
+C27  b911a0a     grid plan, M8 across   n/a                  n/a         n/a    n/a        n/a          n/a    model on release 1.1's layout: 1.60/1.91/
+                 the core, model                                                                               1.94% with the release bumps, best of five
+                                                                                                               maps (Grid and bump study of the top's
+                                                                                                               static drop, section 5)
+C28  d6daf0d     M8 across the core,    func +71.3 (flow)    0           n/a    150        2 shorts on  n/a    not kept: VDD rows over both switched
+                 VDD rows over both                                             tracks     M9 at the           tiles; vias to removed VDD_SW straps
+                 switched tiles,                                                           bridges             (Release 1.2 run, section 7)
+                 routed
+C29  d6daf0d     same, VDD rows over    func +75.0           0           +8.7   128        0 router     n/a    placement, electrical, slack pass; ir
+                 u_tile6 only, routed   (sign-off)                       fast   tracks     violations          1.49/1.92/1.95% passes, fails only on its
+                 ECO, sign-off subset                                                                          pending row (Release 1.2 run, section 7)
+C30  be72b6e     release 1.2 run        +75.0                0           +8.7   128        0 router,    9,263  25 checks pass, none open; ir
+                 (clean clone)                                           fast   tracks     DRC on 135          1.49/1.92/1.95%; early run passes;
+                                                                                           windows             port groups within 39.6 ps (Release 1.2
+                                                                                                               run)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

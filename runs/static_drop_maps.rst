@@ -4,10 +4,10 @@ Static drop maps
 
 The static drop of every supply net of both levels is drawn from the node
 voltages that sign-off's ir check writes for each net. The maps below come
-from ``make ir-maps`` on the final databases of release 1.1 (tile ``base``,
-top ``eco``, ``make signoff`` at 5f57d92). The runs were sign-off 1.6d with
-``--only power,lvs,ir`` on the tile and ``--only ir`` on the top, fed at the
-bump array's feed points.
+from ``make ir-maps`` on the final databases of release 1.2 (tile ``base``,
+top ``eco``, ``make signoff`` at be72b6e), read from that run's own ir checks
+(sign-off 1.6d, ``IR_CORE_RUN`` and ``IR_TILE_RUN`` set to its folders), fed
+at the bump array's feed points.
 
 1 Method
 ========
@@ -24,7 +24,7 @@ pad. The tile is fed over its six M5 pin straps a net, which its maps show.
 
 Every map is a generated picture. Its caption line and its PNG text chunk
 name ``scripts/ir_map.py``, the sign-off version, the run and the DEF that
-the run read, with the first digits of its SHA-256 (``3398a817e3ad`` top,
+the run read, with the first digits of its SHA-256 (``fc66a14c6da6`` top,
 ``6b046911ae34`` tile). The script draws a run only if that DEF is still the
 one in the layout folder, and the target runs the check again when the
 database is newer than its run.
@@ -71,13 +71,29 @@ Top    VSS     18.1 mV   2.59%   1.8%   ``clkbuf_leaf_4_clk_tap_west`` at (7.5, 
                                         a leaf buffer of the west clock tap
 =====  ======  ========  ======  =====  =============================================
 
+The maps below are drawn from release 1.2, with M8 across the core (run
+record Release 1.2 run). The limits are now 0.3% for the tile and 2.1% for
+the top.
+
+=====  ======  ========  ======  =====  =============================================
+Level  Net     Drop      Share   Limit  Where
+=====  ======  ========  ======  =====  =============================================
+Tile   VDD     0.85 mV   0.12%   0.3%   a lane input register at (27.1, 86.7)
+Tile   VSS     1.00 mV   0.14%   0.3%   a lane input clock buffer at (27.9, 84.8)
+Top    VDD     10.4 mV   1.49%   2.1%   ``u_clamp7.g_bit[20].u_and`` at (551.2, 1.4),
+                                        in the clamp strip under ``u_tile7``
+Top    VDD_SW  13.6 mV   1.95%   2.1%   supply pin node of ``u_tile7`` at
+                                        (562.3, 52.1)
+Top    VSS     13.5 mV   1.92%   2.1%   supply pin node of ``u_tile7`` at
+                                        (562.6, 52.1)
+=====  ======  ========  ======  =====  =============================================
+
 At 904fd7f the top's VDD map showed the drop rising east of ``u_tile5`` to 61 mV at the
 east edge, where the always-on cells beside the switched tiles draw VDD from
 the easternmost VDD bump, at x = 456.5 um. The VDD tile pin nodes lie between 33.6 and 38.0 mV,
 and the VSS ones between 33.8 and 44.3 mV, highest at ``u_tile0``, ``u_tile6``
 and ``u_tile7`` at the ends of the row. The VDD_SW map has only two nodes,
-since the switched tiles are the net's only loads. The figures equal those of
-the pending list.
+since the switched tiles are the net's only loads.
 
 .. image:: xbar_core_drop_VDD.png
 
@@ -88,6 +104,14 @@ the pending list.
 .. image:: xbar_tile_drop_VDD.png
 
 .. image:: xbar_tile_drop_VSS.png
+
+The check's lines for release 1.2:
+
+::
+
+   PASS  ir           3 of 3 items passed, 1447 s
+
+Those of 904fd7f:
 
 ::
 

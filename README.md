@@ -10,34 +10,29 @@ turns that rail off. The design is laid out in ASAP7 as a row of eight
 hardened tiles (`xbar_tile`) with the scheduler column in the middle
 (`xbar_core`).
 
-![Routed top: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7, with the supply bridges across the channels](runs/xbar_core_grid.png)
+![Routed top of release 1.2: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7, with M8 across the core](runs/xbar_core_release_1_2.png)
 
-**Status: the top is not signed off.** Release 1.1 (run record Release 1.1
-run) was built by `make signoff` from a clean clone at 5f57d92. The tile's
-whole sign-off run ends in SIGNOFF PASS. The top's run on the final
-database, with every check but the four that need the timer's search from
-each port, passes 24 checks, placement, slack in every mode and corner,
-electrical rules, power, LVS, DRC, the bench, coverage, mutants and the
-pairing with the RTL among them, and leaves the static IR drop open. The
-drop at the top stays over its limit on every rail (1.8% then, 2.1% since
-the shares were revised) (VDD 2.44%, VSS
-2.59%, VDD_SW 2.24%, down from 8.7%, 6.3% and 6.3%), and a study of fifteen
-grid plans found none on the present grid that reaches it (run record Grid
-and bump study of the top's static drop). Summed with the tile's own drop
-it is 2.56%, 2.73% and 2.36% at the workload's power and 3.20%, 3.41% and
-2.95% at 1.25 times it, so VDD and VSS also miss the specification's 3% in
-all. The clock trunk brings every port group within 33.4 ps of the mean
-clock arrival (bound 58.8 ps, goal 30 ps), and the project's port clock
-report passes. The early run on the final DEF fails one item of its
-placement check: 12.5% of the rows lie over 30 um from a tap (limit 2%),
-namely the rows put back under the supply bridges for the open placer's
-legality check, which hold no cell and no tap. The flow after the release
-puts back one row piece a height only and passes the item (section
-Release). The clocks, sdc, constrained and exceptions checks of a whole run cannot end,
-because the sign-off timer's audit searches from each of the top's 17,762
-ports in turn (about 15 hours a mode); the early run on the final database
-passes sdc, constrained and exceptions. `signoff/pending` lists each open
-item and what stands in for it.
+**Status: the top is not signed off, only because four of its checks cannot
+end.** Release 1.2 (run record Release 1.2 run) was built by `make signoff`
+from a clean clone at be72b6e. The tile's whole sign-off run ends in SIGNOFF
+PASS. The top's run on the final database, with every check but the four
+that need the timer's search from each port, passes all 25 that it runs and
+leaves none open: placement, slack in every mode and corner, electrical
+rules, power, static IR drop, LVS, DRC, the bench, coverage, mutants and the
+pairing with the RTL among them. The top's grid now runs M8 across the whole
+core, with the rows rising to M7 straps and the lane pins kept off their
+tracks, and its static drop is 1.49% on VDD, 1.92% on VSS and 1.95% on
+VDD_SW against the top's 2.1% (2.44%, 2.59% and 2.24% in release 1.1).
+Summed with the tile's own drop it is 2.06% at most at the workload's power
+and 2.59% at 1.25 times it, against the specification's 3%. The project's
+port clock report passes, with every port group within 39.6 ps of the mean
+clock arrival (bound 58.8 ps, goal 30 ps, which the scan ports miss at the
+slow corner), and the early run on the final DEF passes placement, sdc,
+constrained and exceptions. The clocks, sdc, constrained and exceptions
+checks of a whole run cannot end, because the sign-off timer's audit
+searches from each of the top's 17,762 ports in turn; tried again with
+version 1.6d, it searched from 472 ports in three hours of one mode.
+`signoff/pending` lists each open item and what stands in for it.
 
 **RTL freeze** is declared at commit 627d4db. One change has been made since,
 on a failing test: 257d613 samples the new starvation token holder's row at
@@ -47,24 +42,24 @@ Hand-out order of the starvation token).
 ## Targets and results
 
 Each figure names the run that gave it. Run records are in `runs/`. The
-final databases of both levels are those of release 1.1 (`make signoff` at
-5f57d92, record Release 1.1 run).
+final databases of both levels are those of release 1.2 (`make signoff` at
+be72b6e, record Release 1.2 run).
 
 | Target | Limit | Tile (`xbar_tile`) | Top (`xbar_core`) |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +181 ps, all modes (sign-off) | +76.7 ps func and func_sw_off, +210.5 ps shift (sign-off); flat timing with the tiles' netlists +70.7 ps func, +208.1 ps shift |
-| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +9.9 ps (sign-off) | +9.6 ps fast, +13.9 ps slow, +14.7 ps typical in every mode (sign-off); flat +14.1 ps slow, +10.1 ps fast |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +181 ps, all modes (sign-off) | +75.0 ps func and func_sw_off, +396.2 ps shift (sign-off); flat timing with the tiles' netlists +85.7 ps func, +393.6 ps shift |
+| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +9.9 ps (sign-off) | +8.7 ps fast, +18.3 ps slow, +14.0 ps typical in every mode (sign-off); flat +19.8 ps slow, +4.8 ps fast |
 | Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,708 Gb/s, sign-off's bench run (cycles 9,924 to 14,628 ns) |
 | Lane in to lane out | <= 4 cycles | 2 cycles (all bench runs) | |
 | Report to route vector in force | <= 11 cycles (three iterations) | | 8 cycles, 9 with planes 6 and 7 off (bench); 10 and 11 at three iterations (bench run test=latency in `make latency-three`) |
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
 | Synthesized cells | at most 1.5 times the plan (size check) | 14,388 | 33,289 plus 2,156 clamps |
-| SLVT share of cells | <= 28% | 7.3% routed | 6.5% of the top's own 76,291 cells, 7.1% of all 258,435 with the tiles |
-| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.12% VDD, 0.14% VSS (sign-off) | fails: VDD 2.44%, VSS 2.59%, VDD_SW 2.24% (sign-off, release 1.1) (8.7%, 6.3% and 6.3% at 904fd7f); both levels summed 2.56%, 2.73%, 2.36%, and 3.20%, 3.41%, 2.95% at 1.25 times the workload's power against 3% |
-| Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 16.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: lanes out 33.4 ps slow, 15.4 ps fast, 21.8 ps typical; every other group within 26.8 ps (`make clock-report`, release 1.1) |
+| SLVT share of cells | <= 28% | 7.3% routed | 11.8% of the top's own 75,568 cells, 8.6% of all 257,712 with the tiles |
+| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.12% VDD, 0.14% VSS (sign-off) | passes: VDD 1.49%, VSS 1.92%, VDD_SW 1.95% (sign-off, release 1.2; model 1.49%, 1.91%, 1.94%) (2.44%, 2.59%, 2.24% in release 1.1); both levels summed 1.61%, 2.06%, 2.07%, and 2.01%, 2.58%, 2.59% at 1.25 times the workload's power against 3% |
+| Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 16.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: scan out 39.6 ps and scan in 37.4 ps slow, past the goal; every other group within 23.7 ps at every corner (`make clock-report`, release 1.2) |
 | Outline | tile about 0.6:1 at 52%, top about 6:1, die area goals | 54.00 x 90.72 um (0.595:1), 4,898.9 um2 of 5,000, 51.2% at floorplan | 602.69 x 101.25 um (5.95:1), 61,023 um2 of 62,000 |
 | Channels between tiles | <= 12 um | | 7.99 um |
-| Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, M7 straps over the tiles, 0 router violations, routing and LVS pass, DRC passes on the 135 of 671 windows that the deck drew |
+| Routing layers | tile M1 to M5, top M1 to M7, M7 to M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, M7 straps over the tiles and over the rows, 0 router violations, global route overflow 128 tracks, routing and LVS pass, DRC passes on the 135 of 671 windows that the deck drew |
 | Power cycle of planes 6 and 7, four states on the final netlists | no unknown output or always-on flop, no matching to a disabled plane, no cell lost | | pass: 1,822 cycles, 7,154 nets forced unknown, 8,880 output bits and 22,210 always-on flops checked every cycle (`runs/xbar_core_power_cycle.rst`) |
 
 The matcher runs two iterations. In trial synthesis two was the count whose
@@ -76,7 +71,7 @@ iterations and is measured there by the bench run test=latency
 (Specification, sections 2.1 and 4.1).
 
 The plan's size estimates are corrected to the measured sizes below, from
-synthesis and from the final layout of release 1.1. At the top, the scheduler
+synthesis and from the final layout of release 1.2. At the top, the scheduler
 alone is larger than the estimate, and port buffers, repeaters, hold buffers
 and the clock tree account for most of the rest (Specification, section
 11.2, by category).
@@ -84,8 +79,8 @@ and the clock tree account for most of the rest (Specification, section
 | Level | Estimate | Synthesized | Placed |
 |---|---|---|---|
 | Tile, each | 24,000 | 14,388 | 22,769 |
-| Top's own logic | 18,000 | 35,437 with the clamps | 76,291 |
-| Block | about 210,000 | | 258,435 |
+| Top's own logic | 18,000 | 35,437 with the clamps | 75,568 |
+| Block | about 210,000 | | 257,712 |
 
 ## Layout of the repository
 
@@ -140,6 +135,7 @@ Other targets:
 | `make doc-tables` | the pin, supply and bump tables that the integration notes include, written into `doc/` from the final DEFs and the bump plan; `make handoff` fails while they differ |
 | `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
 | `make signoff` | every level from a clean checkout, the project's own checks, the tile's whole `signoff run`, the top's run on every check but clocks, sdc, constrained and exceptions (whose audit cannot end in a working day, `signoff/pending`), and the early run on the top's final database; every step runs, and the target fails if one did |
+| `make grid-plan` | the model of the top's static drop (run record Grid and bump study of the top's static drop, section 5) for the floorplan's grid put into the last sign-off run's layout, for each bump map of the plan, in `build/grid_plan/table.txt` |
 | `make ir-maps` | maps of the static drop of every supply net of both levels in `build/ir_maps/`, drawn from the node voltages of the ir check; a level's run with that check is made first where it is missing or older than the level's database, and `make ir-runs` makes both again |
 
 The maps need matplotlib, which `make ir-maps` installs from PyPI into its
@@ -158,19 +154,14 @@ repository.
 |---|---|---|---|
 | 1.0 | be6680c | release run, `make signoff` at 4969043 (run record Release run) | tile SIGNOFF PASS; top SIGNOFF FAIL for the items in `signoff/pending` |
 | 1.1 | 7ebd4f8 | `make signoff` at 5f57d92 from a clean clone (run record Release 1.1 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL with its drop open; early run on the final DEF SIGNOFF FAIL on tapped rows |
+| 1.2 | the commit that records it (below) | `make signoff` at be72b6e from a clean clone (run record Release 1.2 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks |
 
 `make handoff` builds the views for chip integration from a release's
 databases (Integration Notes, section 2).
 
-After release 1.1 the flow puts back one row piece at each height that no
-row holds, 42 pieces in the west strip, in place of every span's 483 rows
-under the bridges. On the top laid out again that way, whose cells, nets and
-routing equal release 1.1's, the whole run's placement check and the early
-run on the final DEF pass, with tapped rows at 0.749% (run record Rows under
-the supply bridges, section 4). `make signoff` from a clean clone at 6f866ca
-then ran to its end in 103 minutes and gave the verdicts of release 1.1,
-except that its early run on the final DEF passes, with the same figures
-(setup +76.7 ps, hold +9.6 ps, drop 2.44/2.59/2.24%; run table C26). It
-exited 0, because the top's run ends PARTIAL with its drop open and no check
-failed. The hand-off was
-not rebuilt from it.
+Release 1.2 lays the top's grid with M8 across the whole core and the lane
+pins off the M7 straps' tracks (Specification, section Power grid and IR
+drop), and its hand-off was rebuilt from the run's databases. After release
+1.1, the flow had put back one row piece a height under the M8 bridges of
+that grid (run record Rows under the supply bridges, run table C25 and C26);
+the present grid takes no rows out.
