@@ -778,7 +778,7 @@ estimates and narrow channels, the row would be about 570 um long (5.4:1).
 The scheduler column is widened to 50 um, for the matcher's dense wiring, and
 the channels to 10 um (within the limit of 12 um), which gives 630 um by 105
 um, or 6.0:1. With the present netlist the layout flow gives a die of
-598.2 um by 101.25 um (5.91:1), because the scheduler column needs about
+602.7 um by 101.25 um (5.95:1), because the scheduler column needs about
 94 um for its cells and the channels about 8 um.
 
 Top pins
@@ -830,7 +830,9 @@ The counts are those of the floorplan for the present netlist
 Routing layers
 --------------
 
-The top routes signals on M1 to M7 and keeps M8 and M9 for the grid. Over the
+The top routes signals on M1 to M7 and keeps M8 and M9 for the grid, whose
+M7 straps (section Power grid and IR drop) take about a quarter of M7 outside
+the tiles. Over the
 tiles, M6 carries the pass-through bus and the route vectors of the outer
 tiles, and M7 the drops into the channels, between the via stacks that bring
 VDD and VDD_SW from M8 down to the tiles' M5 straps. A tile is 1,422 M6
