@@ -39,6 +39,9 @@ include scripts/gate_sims.mk
 # Flat timing across both levels and clocks at the port registers
 include scripts/flat_timing.mk
 
+# Power by cell group, hold buffers by path class and SLVT slack
+include scripts/power_area.mk
+
 # The top's layout flow places this netlist around the tile's views
 FC_NETLIST := $(CORE_NETLIST)
 FC_SDC     := $(CORE_SDC)
