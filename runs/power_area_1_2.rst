@@ -112,9 +112,10 @@ Reset or synchronizer       10       5/89       62.6    -30.6 32.0  14.6        
 No hold check               5        \-         \-      \-    \-    \-           \-            \-
 ==========================  =======  =========  ======  ====  ====  ===========  ============  =====
 
-The ranges behind these medians are in ``build/power_area/hold_LEVEL.txt``.
-In the tile the net clock difference of scan hops runs from about 1 to 27 ps
-and the buffer delay from 13.8 to 37.9 ps. Port paths at the top reach a
+The ranges behind these medians are in ``hold_xbar_tile.json`` and ``hold_xbar_core.json`` of the target's output folder.
+In the tile the net clock difference of scan hops runs from 3.0 to 30.6 ps
+and the buffer delay from 13.8 to 37.9 ps (top: -7.5 to 62.0 ps and 12.9 to
+76.5 ps). Port paths at the top reach a
 buffer delay of 123.2 ps.
 
 The port-path buffers come from the inputs. In the tile 2,048 of the 2,260
