@@ -44,6 +44,15 @@ TILE_SCAN_KEEP          := *u_reset_sync*
 TILE_SYNC_FIRST_STAGES  := *u_reset_sync.stage?0?*
 TILE_CLOCK_GATE_MASTERS := ICG*
 
+# ---- Hold cells --------------------------------------------------------------------
+# The kit's delay cells in RVT, freed for hold repair alone
+TILE_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# ---- Power recovery ----------------------------------------------------------------
+# Setup slack (ps) kept in hand after the tree when cells are sized down for
+# power; the tile's sign-off goal is 100 ps
+TILE_RECOVER_MARGIN := 130
+
 # The kit's plain flop with a Q output has no scan twin, so it is barred on
 # top of the platform's own list. The platform sets this list and the track
 # script unconditionally, so both are given on the command line.
@@ -76,7 +85,9 @@ TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_FLOP_MASTERS="$(TILE_FLOP_MASTERS)" \
   TILE_SCAN_KEEP="$(TILE_SCAN_KEEP)" \
   TILE_SYNC_FIRST_STAGES="$(TILE_SYNC_FIRST_STAGES)" \
-  TILE_CLOCK_GATE_MASTERS="$(TILE_CLOCK_GATE_MASTERS)"
+  TILE_CLOCK_GATE_MASTERS="$(TILE_CLOCK_GATE_MASTERS)" \
+  TILE_HOLD_CELLS="$(TILE_HOLD_CELLS)" \
+  TILE_RECOVER_MARGIN=$(TILE_RECOVER_MARGIN)
 
 # ---- Content stamps ----------------------------------------------------------------
 # A stage is redone when its inputs or settings change in content, whatever
@@ -96,7 +107,7 @@ endef
 TILE_CONFIG_FILES := $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/tile_config.mk \
                      $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/tools/flow_tools.mk
 TILE_SETTINGS     := $(ROUTER_EXE) $(FLOW_CORES) $(TILE_DONT_USE) $(TILE_SCAN_MAP) \
-                     $(TILE_FLOP_MASTERS) $(TILE_SCAN_KEEP) $(TILE_SYNC_FIRST_STAGES)
+                     $(TILE_FLOP_MASTERS) $(TILE_SCAN_KEEP) $(TILE_SYNC_FIRST_STAGES) $(TILE_HOLD_CELLS) $(TILE_RECOVER_MARGIN)
 
 # ---- Netlist import ----------------------------------------------------------------
 # The netlist is an order-only prerequisite, named from the working folder as
@@ -186,7 +197,8 @@ $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.sha
 
 # ---- Clock tree --------------------------------------------------------------------
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,\
-  $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(FLOW_ROOT)/flow/post_cts.tcl $(TILE_CONFIG_FILES),\
+  $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/scan_restitch.tcl \
+  $(TILE_CONFIG_FILES),\
   $(TILE_SETTINGS),$(TILE_STAMPS)/place.done))
 
 $(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.sha

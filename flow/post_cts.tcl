@@ -9,11 +9,67 @@
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
+
+# ---- Scan chains by clock leaf ---------------------------------------------------
+set ::restitch_chains {}
+for {set chain 0} {$chain < $::env(TILE_SCAN_CHAINS)} {incr chain} {
+  lappend ::restitch_chains $chain
+}
+set ::restitch_sync $::env(TILE_SYNC_FIRST_STAGES)
+source $::env(TILE_FLOW_DIR)/scan_restitch.tcl
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing_helper
+
+# ---- Setup -----------------------------------------------------------------------
+repair_timing_helper -setup
+
+# ---- Hold ------------------------------------------------------------------------
+# Hold is repaired with the kit's delay cells, which the platform bars with
+# its other weak cells. One of them gives two to three times the delay of a
+# BUFx2 on the same area at the fast corner, so a path needs one cell where
+# it needed two or three buffers. They are barred again afterwards, so that
+# no later repair picks them for speed.
+unset_dont_use [get_lib_cells $::env(TILE_HOLD_CELLS)]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells $::env(TILE_HOLD_CELLS)]
+
+# ---- Power recovery --------------------------------------------------------------
+# Sign-off leaves the tile over 180 ps of setup slack. Cells on paths with
+# more than the margin below are sized down or moved to a slower threshold,
+# which saves their internal power and the load they put on their drivers.
+# scan_en is held low here, because the flow mode times the shift paths at
+# the functional clock, and their 20 ps would stop any recovery. Sign-off
+# times them in the shift mode alone, at 100 MHz. The scan_en tree is kept
+# as it stands, and so are the hold cells, which are not timed on the scan
+# paths then.
+set test_nets {}
+set test_cells {}
+set pending [get_nets -of_objects [get_ports scan_en]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend test_nets $net
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]] || [string match INV* [get_property $cell ref_name]]} {
+      lappend test_cells $cell
+      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+}
+set hold_cells [get_cells -quiet hold*]
+set_dont_touch $test_nets
+set_dont_touch $test_cells
+set_dont_touch $hold_cells
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -recover_power 100 -setup_margin $::env(TILE_RECOVER_MARGIN)
+unset_case_analysis [get_ports scan_en]
+unset_dont_touch $test_nets
+unset_dont_touch $test_cells
+unset_dont_touch $hold_cells
+
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1
