@@ -39,18 +39,11 @@ if {$xbar_mode ni {func shift flow abstract}} {
 #                     shift, so that the flow builds the shift paths there
 #   rst_n     500 ps  half of the top's 1000 ps bound on reset assertion,
 #                     and the scan inputs' budget in shift
-#
-# Minimum delays are zero, but for the lane inputs. The top brings each lane
-# to its tile pin through a port buffer and a delay cell, at least 24.6 ps
-# after the tile's mean register arrival at the fast corner (flat timing of
-# release 1.2), so 20 ps is taken as given there and the tile pads its lane
-# input registers by that much less.
 set lane_in_budget  530
 set lane_out_budget 550
 set rv_budget       400
 set par_err_budget  400
 set reset_bound     500
-set lane_in_minimum 20
 if {$xbar_mode eq "shift"} {
     set scan_budget 4500
 } else {
@@ -117,7 +110,7 @@ set lane_inputs  [get_ports lane_in_*]
 set lane_outputs [get_ports lane_out_*]
 
 set_input_delay  {*}$clk_reference -max $lane_in_budget  $lane_inputs
-set_input_delay  {*}$clk_reference -min $lane_in_minimum $lane_inputs
+set_input_delay  {*}$clk_reference -min 0                $lane_inputs
 set_output_delay {*}$clk_reference -max $lane_out_budget $lane_outputs
 set_output_delay {*}$clk_reference -min 0                $lane_outputs
 

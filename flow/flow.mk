@@ -46,7 +46,8 @@ TILE_CLOCK_GATE_MASTERS := ICG*
 
 # ---- Hold cells --------------------------------------------------------------------
 # The kit's delay cells in RVT, freed for hold repair alone
-TILE_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+TILE_HOLD_CELLS        := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+TILE_LANE_INPUT_BUFFER := HB4xp67_ASAP7_75t_R
 
 # ---- Power recovery ----------------------------------------------------------------
 # Setup slack (ps) kept in hand after the tree when cells are sized down for
@@ -87,6 +88,7 @@ TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_SYNC_FIRST_STAGES="$(TILE_SYNC_FIRST_STAGES)" \
   TILE_CLOCK_GATE_MASTERS="$(TILE_CLOCK_GATE_MASTERS)" \
   TILE_HOLD_CELLS="$(TILE_HOLD_CELLS)" \
+  TILE_LANE_INPUT_BUFFER=$(TILE_LANE_INPUT_BUFFER) \
   TILE_RECOVER_MARGIN=$(TILE_RECOVER_MARGIN)
 
 # ---- Content stamps ----------------------------------------------------------------
@@ -107,7 +109,7 @@ endef
 TILE_CONFIG_FILES := $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/tile_config.mk \
                      $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/tools/flow_tools.mk
 TILE_SETTINGS     := $(ROUTER_EXE) $(FLOW_CORES) $(TILE_DONT_USE) $(TILE_SCAN_MAP) \
-                     $(TILE_FLOP_MASTERS) $(TILE_SCAN_KEEP) $(TILE_SYNC_FIRST_STAGES) $(TILE_HOLD_CELLS) $(TILE_RECOVER_MARGIN)
+                     $(TILE_FLOP_MASTERS) $(TILE_SCAN_KEEP) $(TILE_SYNC_FIRST_STAGES) $(TILE_HOLD_CELLS) $(TILE_LANE_INPUT_BUFFER) $(TILE_RECOVER_MARGIN)
 
 # ---- Netlist import ----------------------------------------------------------------
 # The netlist is an order-only prerequisite, named from the working folder as

@@ -31,6 +31,22 @@ repair_timing_helper -setup
 # BUFx2 on the same area at the fast corner, so a path needs one cell where
 # it needed two or three buffers. They are barred again afterwards, so that
 # no later repair picks them for speed.
+#
+# A lane input's hold is short by about two such buffers, because the top
+# delivers its lanes with no minimum delay to spare and the input registers
+# sit late on the tree. Its port buffer is therefore a delay cell itself,
+# which the strip of the top does likewise.
+set lane_buffers {}
+foreach port [get_ports lane_in_*] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^input\d+$} [get_full_name $cell]]} {
+      replace_cell $cell $::env(TILE_LANE_INPUT_BUFFER)
+      lappend lane_buffers $cell
+    }
+  }
+}
+puts "hold: [llength $lane_buffers] lane input buffers are $::env(TILE_LANE_INPUT_BUFFER)"
 unset_dont_use [get_lib_cells $::env(TILE_HOLD_CELLS)]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells $::env(TILE_HOLD_CELLS)]
@@ -43,7 +59,7 @@ set_dont_use [get_lib_cells $::env(TILE_HOLD_CELLS)]
 # the functional clock, and their 20 ps would stop any recovery. Sign-off
 # times them in the shift mode alone, at 100 MHz. The scan_en tree is kept
 # as it stands, and so are the hold cells, which are not timed on the scan
-# paths then.
+# paths then, and the lane input buffers.
 set test_nets {}
 set test_cells {}
 set pending [get_nets -of_objects [get_ports scan_en]]
@@ -59,7 +75,7 @@ while {[llength $pending] > 0} {
     }
   }
 }
-set hold_cells [get_cells -quiet hold*]
+set hold_cells [concat [get_cells -quiet hold*] $lane_buffers]
 set_dont_touch $test_nets
 set_dont_touch $test_cells
 set_dont_touch $hold_cells

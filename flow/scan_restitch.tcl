@@ -191,6 +191,8 @@ foreach inst [lreverse $buffers] {
   if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
     continue
   }
+  # Repeaters that the top placed on a long hop are kept from repair
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   if {$output ne "NULL"} {
     odb::dbNet_destroy $output
