@@ -19,7 +19,7 @@ from pathlib import Path
 # The first rule that matches decides.
 INSERTED = [
     ("clock tree",   r"^(clkbuf|clkload|clknet|cts|clk_buf)"),
-    ("hold buffers", r"^hold\d+"),
+    ("hold buffers", r"^hold(_eco)?\d+"),
     ("port buffers", r"^(input|output)\d+$"),
     ("repeaters",    r"^(rebuffer|split|wire|max_length|max_cap|max_slew|load_slew|repeater|fanout|buffer|gate_sizing)\d+"),
     ("scan",         r"^(scan|lockup)"),

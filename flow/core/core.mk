@@ -89,8 +89,11 @@ FC_TREE_THRESHOLD  := 64
 FC_TREE_BUFFER     := BUFx4f_ASAP7_75t_SL
 
 # The kit's plain flop with a Q output has no scan twin, so it is barred on
-# top of the platform's own list, which a setting here would replace.
-FC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# top of the platform's own list, which a setting here would replace. That
+# list bars every cell named with xp. It is written out here by first
+# letter, so that the kit's delay cells HB1xp67 to HB4xp67 stay free for
+# hold repair.
+FC_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ---- Work areas ----------------------------------------------------------------------
 FC_WORK      := $(FC_ROOT)/build/flow_core
@@ -347,7 +350,11 @@ FC_ECO_HOLD_MARGIN := 10
 # out of repair, so the small hold margin costs no strip room. A margin of
 # 15 ps ran out of rows on the lane outputs.
 FC_ECO_HOLD_REPAIR  := 5
-FC_ECO_SETUP_REPAIR := 10
+FC_ECO_SETUP_REPAIR := 60
+
+# Hold buffers also come out of paths below this setup slack (ps) at the
+# slow corner, sign-off's goal of 50 ps and 10 ps for the extraction
+FC_ECO_SETUP_GOAL := 60
 FC_ECO_ORFS         = $(FC_ORFS) $(FC_LATE) FLOW_VARIANT=eco
 
 # The detailed route still takes a few ps of hold from some scan paths of the
@@ -355,7 +362,7 @@ FC_ECO_ORFS         = $(FC_ORFS) $(FC_LATE) FLOW_VARIANT=eco
 # each register input within this margin (ps) at either corner, if its setup
 # slack at the slow corner has the room, and routes only those nets again.
 FC_HOLD_ECO_MARGIN     := 10
-FC_HOLD_ECO_SETUP_ROOM := 30
+FC_HOLD_ECO_SETUP_ROOM := 80
 FC_HOLD_ECO_CELL       := HB1xp67_ASAP7_75t_R
 
 # A miss deeper than one cell's delay at the fast corner (ps) gets as many
@@ -368,23 +375,32 @@ FC_HOLD_ECO_STEP       := 12
 # reroute left one lone wire 21 ps over the limit in sign-off.
 FC_HOLD_ECO_SLEW_MARGIN := 30
 
+# SLVT cells then go back to LVT wherever every setup path through them keeps
+# this slack (ps) at the slow corner. Sign-off's goal is 50 ps, and it read
+# the top's routed slack within 4 ps of the flow's in release 1.2.
+FC_VT_RECOVER_MARGIN := 60
+
 $(eval $(call fc_stamp,$(FC_STAMPS)/eco.sha,\
   $(FC_RESULTS)/6_final.odb $(FC_RESULTS)/6_final.spef $(FC_RESULTS)/4_cts.sdc $(FC_SDC) \
-  $(FC_ROOT)/flow/core/eco.tcl $(FC_ROOT)/flow/core/eco_hold.tcl $(FC_REPORT_SCRIPTS) $(FC_CONFIG),$(FC_SETTINGS) \
-  $(FC_ECO_HOLD_MARGIN) $(FC_ECO_HOLD_REPAIR) $(FC_ECO_SETUP_REPAIR) $(FC_HOLD_ECO_MARGIN) $(FC_HOLD_ECO_SETUP_ROOM) \
-  $(FC_HOLD_ECO_CELL) $(FC_HOLD_ECO_STEP) $(FC_HOLD_ECO_SLEW_MARGIN),$(FC_STAMPS)/final.done))
+  $(FC_ROOT)/flow/core/eco.tcl $(FC_ROOT)/flow/core/eco_hold.tcl $(FC_ROOT)/flow/core/eco_vt.tcl \
+  $(FC_ROOT)/flow/vt_recover.tcl $(FC_REPORT_SCRIPTS) $(FC_CONFIG),$(FC_SETTINGS) \
+  $(FC_ECO_HOLD_MARGIN) $(FC_ECO_HOLD_REPAIR) $(FC_ECO_SETUP_REPAIR) $(FC_ECO_SETUP_GOAL) $(FC_HOLD_ECO_MARGIN) $(FC_HOLD_ECO_SETUP_ROOM) \
+  $(FC_HOLD_ECO_CELL) $(FC_HOLD_ECO_STEP) $(FC_HOLD_ECO_SLEW_MARGIN) $(FC_VT_RECOVER_MARGIN),$(FC_STAMPS)/final.done))
 
 $(FC_STAMPS)/eco.done: $(FC_STAMPS)/eco.sha
 	@mkdir -p $(FC_ECO_RESULTS)
 	cp $(FC_RESULTS)/4_cts.sdc $(FC_ECO_RESULTS)/4_cts.sdc
 	$(FC_ECO_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/eco.tcl RUN_LOG_NAME_STEM=5_0_eco \
-	  FC_ECO_SOURCE=$(FC_RESULTS) FC_ECO_HOLD_MARGIN=$(FC_ECO_HOLD_MARGIN)
+	  FC_ECO_SOURCE=$(FC_RESULTS) FC_ECO_HOLD_MARGIN=$(FC_ECO_HOLD_MARGIN) FC_ECO_SETUP_GOAL=$(FC_ECO_SETUP_GOAL)
 	$(FC_ECO_ORFS) HOLD_SLACK_MARGIN=$(FC_ECO_HOLD_REPAIR) SETUP_SLACK_MARGIN=$(FC_ECO_SETUP_REPAIR) do-route
 	$(FC_ECO_ORFS) do-finish
 	$(FC_ECO_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_eco \
 	  FC_HOLD_ECO_MARGIN=$(FC_HOLD_ECO_MARGIN) FC_HOLD_ECO_SETUP_ROOM=$(FC_HOLD_ECO_SETUP_ROOM) \
 	  FC_HOLD_ECO_CELL=$(FC_HOLD_ECO_CELL) FC_HOLD_ECO_STEP=$(FC_HOLD_ECO_STEP) \
 	  FC_HOLD_ECO_SLEW_MARGIN=$(FC_HOLD_ECO_SLEW_MARGIN)
+	$(FC_ECO_ORFS) do-finish
+	$(FC_ECO_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_eco \
+	  FC_VT_RECOVER_MARGIN=$(FC_VT_RECOVER_MARGIN)
 	$(FC_ECO_ORFS) do-finish
 	$(FC_ECO_ORFS) do-gds
 	$(foreach mode,func func_sw_off shift,\

@@ -82,7 +82,10 @@ proc delay_chain {pin} {
   return $chain
 }
 
-# ---- Hold buffers on paths that miss setup -----------------------------------------
+# ---- Hold buffers on paths short of the setup goal ---------------------------------
+# The pass-through registers sit early on the tree at the slow corner and
+# late at the fast one, so hold repair at the fast corner can take a pass
+# input below the setup goal at the slow one.
 # A hold buffer comes out where the endpoint keeps the margin at both corners
 # without it. It is judged ahead of the tile clock edits, which leave the
 # timer without parasitics on their nets. Only buffers in a chain of single loads in front of one data pin
@@ -93,7 +96,8 @@ proc single_load {inst} {
 }
 
 set removed {}
-set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $::env(FC_ECO_SETUP_GOAL)]
 set unchecked 0
 foreach path_end $ends {
   set endpoint [get_property $path_end endpoint]

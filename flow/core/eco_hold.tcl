@@ -73,15 +73,28 @@ foreach line [split $checks "\n"] {
 }
 
 # ---- Endpoints short of the margin -----------------------------------------------
-# Tile pins and ports are left out: the lane windows are set by the delay
-# cells of the ECO stage, and the ports by their budgets.
+# Tile pins and lane ports are left out, because the lane windows are set by
+# the delay cells of the ECO stage. Another output port takes its cell in
+# front of its port buffer, which stays at the pin.
 set ends [dict create]
 foreach corner $::env(CORNERS) {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
                   -group_path_count 10000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
+    set reach -to
     if {[get_property $pin is_port]} {
-      continue
+      if {[string match lane_* [get_full_name $pin]]} {
+        continue
+      }
+      set port_buffer ""
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set port_buffer [get_cells -of_objects $driver]
+      }
+      if {$port_buffer eq "" || ![string match BUF* [get_property $port_buffer ref_name]]} {
+        continue
+      }
+      set pin [get_pins -of_objects $port_buffer -filter "direction == input"]
+      set reach -through
     }
     set inst [$block findInst [get_property [get_property $pin instance] full_name]]
     if {[[$inst getMaster] isBlock]} {
@@ -90,7 +103,7 @@ foreach corner $::env(CORNERS) {
     set name [get_full_name $pin]
     set slack [get_property $path slack]
     if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} {
-      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow $reach $pin] 0] slack]
       dict set ends $name [list $pin $slack $setup]
     }
   }
