@@ -140,15 +140,15 @@ dict for {chain members} $chain_flops {
     }
   }
 
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![restitch_sync [lindex $order $index]]} {
-      break
-    }
+  # The last flop stays last, next to the scan output. It is loaded every
+  # cycle once reset ends, where a flop that waits for an enable, such as a
+  # route vector shadow register, left scan_out unknown after power-up.
+  set last [lindex $members end]
+  if {[restitch_sync $last]} {
+    error "scan restitch: chain $chain ends on a synchronizer first stage"
   }
-  if {$index < 0} {
-    error "scan restitch: chain $chain holds only synchronizer first stages"
-  }
-  dict set orders $chain [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  set index [lsearch -exact $order $last]
+  dict set orders $chain [concat [lreplace $order $index $index] [list $last]]
 }
 
 # ---- Stitch ---------------------------------------------------------------------
