@@ -941,7 +941,9 @@ Scan is full. Each tile has four chains of its own. The top has seven chains
 in the ``clk`` domain and one in the ``ring_clk`` domain. A tile's chains
 never join another tile's or the top's. The flops are swapped for scan flops
 after the floorplan and stitched by location after global placement, so in
-the RTL ``scan_out`` is tied low. The chain map at the pins is given in
+the RTL ``scan_out`` is tied low. A tile's chains are stitched again after
+the clock tree from the same flops and ends, with the flops of one leaf
+buffer next to each other, so that most hops need no hold cell. The chain map at the pins is given in
 *Integration Notes*, section 9.
 
 The chains follow these rules.
@@ -1085,3 +1087,85 @@ whole estimate, and because the buffer categories that the layout adds
 the rest of the top's logic. A tile stays below its estimate. Its output
 lanes are most of its cells, and its buffers add about half again to its
 synthesized logic.
+
+==============
+Power and area
+==============
+
+Release 1.2 closed both levels with margin to spare, and paid for it in
+hold buffers, SLVT cells and power. Release 1.3 recovers that cost on the
+same RTL, testbench, workload, clock, corners, uncertainties and OCV. Its
+goals are set against release 1.2's figures (run record Power and area of
+release 1.2) and are given in the next table. They are the block's own
+goals, and none relaxes a sign-off limit.
+
+===================================  ====================  ===========================
+Goal                                 Release 1.2           Release 1.3 goal
+===================================  ====================  ===========================
+Hold buffers in each tile            3,050                 1,525 at most (one half)
+Hold buffers at the top              5,605                 2,800 at most (one half)
+Cells in the block                   257,712               240,000 at most
+Power at the workload (sign-off)     137.42 mW             130.5 mW at most (5% less)
+SLVT share of the top's own cells    11.8%                 7% at most
+Setup WNS at SS, tile                +181 ps               +100 ps at least
+Setup WNS at SS, top, every mode     +75.0 ps              +50 ps at least
+Hold WNS, sign-off and flat timing   +8.7 ps               0 ps at least, every corner
+===================================  ====================  ===========================
+
+The top's release 1.2 count of 5,605 hold buffers leaves out the 19 delay
+cells of its routed ECO, which the cell categories have counted as hold
+buffers since release 1.3 (5,624 with them).
+
+Every other check of release 1.2 stays closed: the static drop (0.3% in the
+tile and 2.1% at the top on each rail), throughput, the port clock report
+(every group within 58.8 ps), routing without violations, DRC, LVS,
+antennas, placement legality and tapped rows, equivalence, the scan shift,
+four-state reset and power-cycle simulations, mutants, coverage and the
+early run.
+
+The measurement of release 1.2 gives the causes that the goals act on.
+
+* Hold buffers of the tile sit mostly on the lane inputs (2,048), whose
+  registers capture 14 to 22 ps after the mean clock arrival while the
+  inputs have no minimum delay, and on scan hops (787) between flops of
+  different leaf buffers, where skew and the derate below the common point
+  are about as large as the 14 ps hold requirement.
+* Hold buffers of the top sit on the pass-through and request ports
+  (2,994) and on scan hops (2,083).
+* Each hold path took two to six BUFx2 or BUFx4 cells, because the
+  platform bars the kit's delay cells with its other weak cells.
+* Every SLVT cell of both levels has more than 100 ps of setup slack at SS
+  in the functional mode.
+* The tiles take 100.3 of the 137.4 mW, and a tile's repeaters, port
+  buffers and hold buffers 4.8 of its 12.5 mW.
+
+Release 1.3 reaches the goals below (run record Release 1.3 run). A goal
+that is missed names what limits it.
+
+===================================  ===========  ===========  ==================
+Goal                                 Release 1.2  Release 1.3  Result
+===================================  ===========  ===========  ==================
+Hold buffers in each tile            3,050        347          met
+Hold buffers at the top              5,624        4,409        missed, see below
+Cells in the block                   257,712      232,467      met
+Power at the workload (sign-off)     137.42 mW    124.50 mW    met
+SLVT share of the top's own cells    11.8%        5.0%         met
+Setup WNS at SS, tile                +181 ps      +207.2 ps    met
+Setup WNS at SS, top, worst mode     +75.0 ps     +78.4 ps     met
+Hold WNS, sign-off, worst corner     +8.7 ps      +9.6 ps      met
+Hold WNS, flat timing, fast corner   +4.8 ps      +7.7 ps      met
+===================================  ===========  ===========  ==================
+
+The top's hold buffers fell by a fifth, not by half. Most of them serve the
+pass-through and request ports, whose registers sit early on the tree at
+the slow corner and late at the fast one against the register that the
+port budgets count from, so that their hold at the fast corner and their
+setup at the slow one share one window. Four attempts were made on their
+causes: scan chains reordered by clock leaf (as in the tile), hold cells of
+the kit's delay cells at every repair, the delay cells limited to the two
+largest, and the routed ECO's hold cells taken off paths below the setup
+goal. Reordering saved up to 1,000 hold cells but cost 2,200 to 2,700
+repeaters and the setup goal. The repair prices area, so it took the
+smallest delay cell for most paths, and limited to the largest two it used
+as many cells. Bringing the port registers onto the reference register's
+arrival at both corners is left for a later release.

@@ -37,6 +37,13 @@ T10  4969043     release run            +181       0      +9.9       n/a        
 T11  5f57d92     release 1.1 run        +181       0      +9.9       n/a         0      3,093       PASS, 27 checks (Release 1.1 run)
 T12  be72b6e     release 1.2 run        +181       0      +9.9       n/a         0      3,093       PASS, 27 checks; ir 0.12/0.14% against
                                                                                                     0.3% (Release 1.2 run)
+T13  30e67e1     routed, slack check    +164.4     0      +10.3      n/a         n/a    n/a         chains by clock leaf, delay cells for
+                                                                                                    hold, 20 ps lane minimum: 19,802 cells,
+                                                                                                    408 hold buffers (Release 1.3 run)
+T14  9308f62     routed, slack and      +162.8     0      +10.5      n/a         n/a    n/a         HB4xp67 lane input buffers, lane minimum
+                 power                                                                              0 ps: 316 hold buffers, 11.16 mW
+T15  24719fe     release 1.3 run        +207.2     0      +11.3      n/a         0      n/a         PASS, 27 checks; 19,705 cells, 347 hold
+                                                                                                    buffers, 11.16 mW (Release 1.3 run)
 ===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
 
 2 Top (``xbar_core``)
@@ -137,6 +144,32 @@ C30  be72b6e     release 1.2 run        +75.0                0           +8.7   
                  (clean clone)                                           fast   tracks     DRC on 135          1.49/1.92/1.95%; early run passes;
                                                                                            windows             port groups within 39.6 ps (Release 1.2
                                                                                                                run)
+C31  30e67e1     routed ECO, top        func +8.1 (flow)     0           +5.2   n/a        0 router     n/a    not kept: 2,817 hold buffers, 13,602
+                 chains by clock leaf,                                                     violations          repeaters; lane input hold 5 to 21 ps
+                 setup and hold                                                                                short with 20 ps of lane minimum
+                 repaired apart                                                                                (Release 1.3 run, section 2)
+C32  9308f62     same, chains within    func -23.7 (flow)    -0.05       -5.2   n/a        0 router     n/a    not kept: 2,664 hold buffers, 13,046
+                 runs of 64 flops, Vt                                                      violations          repeaters, SLVT 5.6%
+                 recovery
+C33  9308f62     no top chain order,    func +6.4 (flow)     0           -7.0   n/a        0 router     n/a    not kept: 3,360 hold buffers; pass-
+                 one repair                                                                violations          through outputs short of hold
+C34  9308f62     chains within runs of  func -21.8 (flow)    -0.07       -6.2   n/a        0 router     n/a    not kept: 2,605 hold buffers, 13,632
+                 64, one repair                                                            violations          repeaters
+C35  9308f62     C33 with port hold     func +6.4 (flow)     0           +8.0   n/a        0 router     n/a    not kept: 3,644 hold buffers;
+                 cells in the ECO                                                          violations          pass-through input at +6.4 ps
+C36  9308f62     C34, runs of 16, port  func -33.9 (flow)    -0.15       +8.4   n/a        0 router     n/a    not kept: 3,292 hold buffers, 13,110
+                 hold cells                                                                violations          repeaters
+C37  9308f62     C35, ECO setup goal    func +29.7 (flow)    0           +9.1   n/a        0 router     n/a    not kept: 3,668 hold buffers, SLVT
+                 60 ps                                                                     violations          5.1%
+C38  9308f62     C37, delay cells free  func +66.4 (flow),   0           +7.8   n/a        0 router     n/a    kept: 4,280 hold buffers, SLVT 4.9%,
+                 in every repair        +79.4 (sign-off)                 fast              violations          top's own power 35.5 mW (c36f06c)
+C39  9308f62     C38 with HB3xp67 and   func +29.2 (flow)    0           +6.9   n/a        0 router     n/a    not kept: 4,069 hold buffers
+                 HB4xp67 alone                                                             violations
+C40  24719fe     release 1.3 run        +78.4                0           +9.6   135        0 router,    8,987  25 checks pass, none open; 124.5 mW,
+                 (clean clone)                                           fast   tracks     DRC on 135          232,467 cells, 4,409 hold buffers at the
+                                                                                           windows,            top; ir 1.45/1.72/1.73% (Release 1.3 run)
+                                                                                           301 with
+                                                                                           seeds
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

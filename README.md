@@ -10,29 +10,31 @@ turns that rail off. The design is laid out in ASAP7 as a row of eight
 hardened tiles (`xbar_tile`) with the scheduler column in the middle
 (`xbar_core`).
 
-![Routed top of release 1.2: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7, with M8 across the core](runs/xbar_core_release_1_2.png)
+![Routed top of release 1.3: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7, with M8 across the core](runs/xbar_core_release_1_3.png)
 
 **Status: the top is not signed off, only because four of its checks cannot
-end.** Release 1.2 (run record Release 1.2 run) was built by `make signoff`
-from a clean clone at be72b6e. The tile's whole sign-off run ends in SIGNOFF
-PASS. The top's run on the final database, with every check but the four
-that need the timer's search from each port, passes all 25 that it runs and
-leaves none open: placement, slack in every mode and corner, electrical
-rules, power, static IR drop, LVS, DRC, the bench, coverage, mutants and the
-pairing with the RTL among them. The top's grid now runs M8 across the whole
-core, with the rows rising to M7 straps and the lane pins kept off their
-tracks, and its static drop is 1.49% on VDD, 1.92% on VSS and 1.95% on
-VDD_SW against the top's 2.1% (2.44%, 2.59% and 2.24% in release 1.1).
-Summed with the tile's own drop it is 2.06% at most at the workload's power
-and 2.59% at 1.25 times it, against the specification's 3%. The project's
-port clock report passes, with every port group within 39.6 ps of the mean
-clock arrival (bound 58.8 ps, goal 30 ps, which the scan ports miss at the
-slow corner), and the early run on the final DEF passes placement, sdc,
-constrained and exceptions. The clocks, sdc, constrained and exceptions
-checks of a whole run cannot end, because the sign-off timer's audit
-searches from each of the top's 17,762 ports in turn; tried again with
-version 1.6d, it searched from 472 ports in three hours of one mode.
-`signoff/pending` lists each open item and what stands in for it.
+end.** Release 1.3 (run record Release 1.3 run) was built by `make signoff`
+from a clean clone at 24719fe. It recovers the area and power that closure
+spent in release 1.2, on the same RTL, testbench and sign-off constraints: the block
+holds 232,467 cells (257,712), draws 124.5 mW at the workload (137.4 mW)
+and has 1.6% SLVT cells (8.6%). The tile's whole sign-off run ends in SIGNOFF
+PASS, with setup +207.2 ps and hold +11.3 ps. The top's run on the final
+database, with every check but the four that need the timer's search from
+each port, passes all 25 that it runs and leaves none open: placement, slack
+in every mode and corner (setup +78.4 ps, hold +9.6 ps), electrical rules,
+power, static IR drop, LVS, DRC, the bench, coverage, mutants and the pairing
+with the RTL among them. The static drop is 1.45% on VDD, 1.72% on VSS and
+1.73% on VDD_SW against the top's 2.1%, and 2.36% at most with the tile's
+own drop at 1.25 times the workload's power, against the specification's 3%.
+The project's port clock report passes, with every port group within 32.4 ps
+of the mean clock arrival (bound 58.8 ps, goal 30 ps, which the scan outputs
+miss at the slow corner), and the early run on the final DEF passes
+placement, sdc, constrained and exceptions. The top keeps 4,409 hold
+buffers, past the release's goal of 2,800 (Specification, section Power and
+area). The clocks, sdc, constrained and exceptions checks of a whole run
+cannot end, because the sign-off timer's audit searches from each of the
+top's 17,762 ports in turn. `signoff/pending` lists each open item and what
+stands in for it.
 
 **RTL freeze** is declared at commit 627d4db. One change has been made since,
 on a failing test: 257d613 samples the new starvation token holder's row at
@@ -42,25 +44,39 @@ Hand-out order of the starvation token).
 ## Targets and results
 
 Each figure names the run that gave it. Run records are in `runs/`. The
-final databases of both levels are those of release 1.2 (`make signoff` at
-be72b6e, record Release 1.2 run).
+final databases of both levels are those of release 1.3 (`make signoff` at
+24719fe, record Release 1.3 run).
 
 | Target | Limit | Tile (`xbar_tile`) | Top (`xbar_core`) |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +181 ps, all modes (sign-off) | +75.0 ps func and func_sw_off, +396.2 ps shift (sign-off); flat timing with the tiles' netlists +85.7 ps func, +393.6 ps shift |
-| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +9.9 ps (sign-off) | +8.7 ps fast, +18.3 ps slow, +14.0 ps typical in every mode (sign-off); flat +19.8 ps slow, +4.8 ps fast |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +207.2 ps, all modes (sign-off) | +78.4 ps func and func_sw_off, +480.3 ps shift (sign-off); flat timing with the tiles' netlists +68.8 ps func, +62.6 ps func_sw_off, +477.7 ps shift |
+| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +11.3 ps (sign-off) | +9.6 ps fast, +12.0 ps slow, +13.2 ps typical in every mode (sign-off); flat +12.0 ps slow, +7.7 ps fast |
 | Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,708 Gb/s, sign-off's bench run (cycles 9,924 to 14,628 ns) |
 | Lane in to lane out | <= 4 cycles | 2 cycles (all bench runs) | |
 | Report to route vector in force | <= 11 cycles (three iterations) | | 8 cycles, 9 with planes 6 and 7 off (bench); 10 and 11 at three iterations (bench run test=latency in `make latency-three`) |
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
-| Synthesized cells | at most 1.5 times the plan (size check) | 14,388 | 33,289 plus 2,156 clamps |
-| SLVT share of cells | <= 28% | 7.3% routed | 11.8% of the top's own 75,568 cells, 8.6% of all 257,712 with the tiles |
-| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.12% VDD, 0.14% VSS (sign-off) | passes: VDD 1.49%, VSS 1.92%, VDD_SW 1.95% (sign-off, release 1.2; model 1.49%, 1.91%, 1.94%) (2.44%, 2.59%, 2.24% in release 1.1); both levels summed 1.61%, 2.06%, 2.07%, and 2.01%, 2.58%, 2.59% at 1.25 times the workload's power against 3% |
-| Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 16.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: scan out 39.6 ps and scan in 37.4 ps slow, past the goal; every other group within 23.7 ps at every corner (`make clock-report`, release 1.2) |
+| Synthesized cells | at most 1.5 times the plan (size check) | 14,455 (14,388 in release 1.2; the tile's flow constraints now hold test_mode low) | 33,289 plus 2,156 clamps |
+| SLVT share of cells | <= 28% | 0.0% routed | 5.0% of the top's own 74,835 cells, 1.6% of all 232,467 with the tiles |
+| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.15% VDD, 0.16% VSS (sign-off) | passes: VDD 1.45%, VSS 1.72%, VDD_SW 1.73% (sign-off, release 1.3) (1.49%, 1.92%, 1.95% in release 1.2); both levels summed 1.61%, 1.88%, 1.89%, and 2.01%, 2.35%, 2.36% at 1.25 times the workload's power against 3% |
+| Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 10.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: scan out 32.4 ps slow, past the goal; every other group within 29.9 ps at every corner (`make clock-report`, release 1.3) |
 | Outline | tile about 0.6:1 at 52%, top about 6:1, die area goals | 54.00 x 90.72 um (0.595:1), 4,898.9 um2 of 5,000, 51.2% at floorplan | 602.69 x 101.25 um (5.95:1), 61,023 um2 of 62,000 |
 | Channels between tiles | <= 12 um | | 7.99 um |
-| Routing layers | tile M1 to M5, top M1 to M7, M7 to M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, M7 straps over the tiles and over the rows, 0 router violations, global route overflow 128 tracks, routing and LVS pass, DRC passes on the 135 of 671 windows that the deck drew |
+| Routing layers | tile M1 to M5, top M1 to M7, M7 to M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, M7 straps over the tiles and over the rows, 0 router violations, global route overflow 135 tracks, routing and LVS pass, DRC passes on the 135 of 671 windows that the deck drew, and on 301 distinct windows over five draws (release 1.3) |
 | Power cycle of planes 6 and 7, four states on the final netlists | no unknown output or always-on flop, no matching to a disabled plane, no cell lost | | pass: 1,822 cycles, 7,154 nets forced unknown, 8,880 output bits and 22,210 always-on flops checked every cycle (`runs/xbar_core_power_cycle.rst`) |
+
+The power and area goals of release 1.3 are set against release 1.2's
+figures (Specification, section Power and area; run record Release 1.3 run,
+section 3).
+
+| Goal | Release 1.2 | Release 1.3 | Goal |
+|---|---|---|---|
+| Hold buffers, each tile | 3,050 | 347 | at most 1,525, met |
+| Hold buffers, top | 5,624 | 4,409 | at most 2,800, missed: the pass-through and request ports' hold and setup share one window across the corners |
+| Cells, block | 257,712 | 232,467 | at most 240,000, met |
+| Power at the workload (sign-off) | 137.42 mW (tile 12.54 mW) | 124.50 mW (tile 11.16 mW, top's own 35.25 mW) | at most 130.5 mW, met |
+| SLVT share of the top's own cells | 11.8% | 5.0% | at most 7%, met |
+| Setup WNS at SS | tile +181 ps, top +75.0 ps | tile +207.2 ps, top +78.4 ps | at least +100 ps and +50 ps, met |
+| Hold WNS, sign-off and flat | +8.7 ps, flat +4.8 ps | +9.6 ps, flat +7.7 ps | at least 0, met |
 
 The matcher runs two iterations. In trial synthesis two was the count whose
 size came nearest the planned 36,000 cells of the top's own logic (about
@@ -71,16 +87,16 @@ iterations and is measured there by the bench run test=latency
 (Specification, sections 2.1 and 4.1).
 
 The plan's size estimates are corrected to the measured sizes below, from
-synthesis and from the final layout of release 1.2. At the top, the scheduler
+synthesis and from the final layout of release 1.3. At the top, the scheduler
 alone is larger than the estimate, and port buffers, repeaters, hold buffers
 and the clock tree account for most of the rest (Specification, section
 11.2, by category).
 
 | Level | Estimate | Synthesized | Placed |
 |---|---|---|---|
-| Tile, each | 24,000 | 14,388 | 22,769 |
-| Top's own logic | 18,000 | 35,437 with the clamps | 75,568 |
-| Block | about 210,000 | | 257,712 |
+| Tile, each | 24,000 | 14,455 | 19,705 |
+| Top's own logic | 18,000 | 35,437 with the clamps | 74,835 |
+| Block | about 210,000 | | 232,467 |
 
 ## Layout of the repository
 
@@ -155,11 +171,16 @@ repository.
 | 1.0 | be6680c | release run, `make signoff` at 4969043 (run record Release run) | tile SIGNOFF PASS; top SIGNOFF FAIL for the items in `signoff/pending` |
 | 1.1 | 7ebd4f8 | `make signoff` at 5f57d92 from a clean clone (run record Release 1.1 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL with its drop open; early run on the final DEF SIGNOFF FAIL on tapped rows |
 | 1.2 | 0184361 | `make signoff` at be72b6e from a clean clone (run record Release 1.2 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks |
+| 1.3 | @REL@ | `make signoff` at 24719fe from a clean clone (run record Release 1.3 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks; top's drc alone passes with four more seeds |
 
 `make handoff` builds the views for chip integration from a release's
 databases (Integration Notes, section 2).
 
-Release 1.2 lays the top's grid with M8 across the whole core and the lane
+Release 1.3 reorders the tile's scan chains by clock leaf, repairs hold
+with the kit's delay cells at both levels, gives the tile's lane inputs a
+delay cell as their port buffer, recovers power in the tile and threshold
+flavour at the top, and keeps the sign-off margins (run record Release 1.3
+run). Release 1.2 lays the top's grid with M8 across the whole core and the lane
 pins off the M7 straps' tracks (Specification, section Power grid and IR
 drop), and its hand-off was rebuilt from the run's databases. After release
 1.1, the flow had put back one row piece a height under the M8 bridges of
