@@ -297,3 +297,16 @@ which the check does not judge.
   tile survive.
 * The measurement of hold buffers by path class was made on release 1.2
   only. This release's hold buffers are counted by category, not by class.
+
+9 The clocks check tried again
+==============================
+
+The clocks check was run alone on this release's top with version 1.6d and
+two threads, beside the other work. It timed every mode and corner in 8
+minutes and entered the per-port audit of func at the slow corner at 06:30.
+That audit had searched from 1,379 of the 17,762 ports when it was stopped
+19.5 minutes later, about 0.85 s a port (23 s a port on release 1.1's top
+in release 1.2's try). At that rate one mode and corner needs about 4.2
+hours, so the check still cannot end in a working day, and the 'tool:' rows
+of ``signoff/pending`` stay. The port clock report and the early run stand
+in, and both pass.

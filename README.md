@@ -171,7 +171,7 @@ repository.
 | 1.0 | be6680c | release run, `make signoff` at 4969043 (run record Release run) | tile SIGNOFF PASS; top SIGNOFF FAIL for the items in `signoff/pending` |
 | 1.1 | 7ebd4f8 | `make signoff` at 5f57d92 from a clean clone (run record Release 1.1 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL with its drop open; early run on the final DEF SIGNOFF FAIL on tapped rows |
 | 1.2 | 0184361 | `make signoff` at be72b6e from a clean clone (run record Release 1.2 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks |
-| 1.3 | @REL@ | `make signoff` at 24719fe from a clean clone (run record Release 1.3 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks; top's drc alone passes with four more seeds |
+| 1.3 | 3d53d04 | `make signoff` at 24719fe from a clean clone (run record Release 1.3 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks; top's drc alone passes with four more seeds |
 
 `make handoff` builds the views for chip integration from a release's
 databases (Integration Notes, section 2).
