@@ -5,7 +5,7 @@
 
 include  = ["signoff/xbar_core.limits.toml", "$power_sources"]
 design   = "designs/xbar_core.json"
-patience = 3
+patience = 6
 
 # The flow's bump plan writes the supplies' feed points, and a whole run names
 # that file with -D power_sources=build/flow_core/power/power_sources.toml.
