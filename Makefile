@@ -50,6 +50,9 @@ include flow/core/core.mk
 # Views of both levels for chip integration
 include flow/handoff.mk
 
+# Patched sources of the functional ECO
+include eco/eco.mk
+
 # What the flow hands back. TILE_PLACE_TARGET runs the tile through global
 # placement and leaves the stitched netlist and the placed DEF.
 TILE_PLACE_TARGET   ?= tile-place-gp
