@@ -23,3 +23,41 @@ $(ECO_SRC)/.done-$(ECO_SRC_HASH): $(ECO_INPUTS)
 	  (cd $(ECO_SRC) && git apply -p1 $(CURDIR)/$$patch) || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Bench runs on the patched copy
+# ------------------------------------------------------------------------------
+
+ECO_DESIGN      := designs/xbar_core_eco.json
+ECO_CORE_FILES   = $(call design_list,xbar_core_eco,files)
+ECO_BENCH_FILES  = $(call design_list,xbar_core_eco,bench-files)
+ECO_SIM_DIR     := $(BUILD)/eco/sim
+ECO_TOKEN_RUNS  ?= $(TOKEN_RUNS)
+ECO_TOKEN_FILES  = $(addprefix $(ECO_SRC)/,$(TOKEN_FILES))
+
+.PHONY: sim-eco sim-eco-verilator sim-eco-simulator sim-eco-token
+
+sim-eco: sim-eco-verilator sim-eco-simulator sim-eco-token
+
+sim-eco-verilator: eco-src
+	@mkdir -p $(ECO_SIM_DIR)/verilator
+	$(VERILATOR_BENCH) --top-module $(BENCH_TOP) -Mdir $(ECO_SIM_DIR)/verilator/obj -o bench \
+	    $(KIT_MODEL_ARGS) $(ECO_CORE_FILES) $(ECO_BENCH_FILES) > $(ECO_SIM_DIR)/verilator/build.log 2>&1 \
+	    || { tail -30 $(ECO_SIM_DIR)/verilator/build.log; exit 1; }
+	$(PYTHON) scripts/design_files.py $(ECO_DESIGN) plusargs \
+	    | scripts/bench_runs.sh $(ECO_SIM_DIR)/verilator +period_ns=$(BENCH_PERIOD) -- $(ECO_SIM_DIR)/verilator/obj/bench
+
+sim-eco-simulator: eco-src
+	@mkdir -p $(ECO_SIM_DIR)/simulator
+	$(PYTHON) scripts/design_files.py $(ECO_DESIGN) plusargs \
+	    | scripts/bench_runs.sh $(ECO_SIM_DIR)/simulator +period_ns=$(BENCH_PERIOD) -- \
+	        $(SIM_RUN) --top $(BENCH_TOP) $(ECO_CORE_FILES) $(ECO_BENCH_FILES)
+
+sim-eco-token: eco-src
+	@mkdir -p $(ECO_SIM_DIR)/token
+	$(VERILATOR_BENCH) --top-module $(TOKEN_TOP) -Mdir $(ECO_SIM_DIR)/token/obj -o bench \
+	    $(KIT_MODEL_ARGS) $(ECO_TOKEN_FILES) > $(ECO_SIM_DIR)/token/build.log 2>&1 \
+	    || { tail -30 $(ECO_SIM_DIR)/token/build.log; exit 1; }
+	printf '%s\n' $(ECO_TOKEN_RUNS) | scripts/bench_runs.sh $(ECO_SIM_DIR)/token/verilator -- $(ECO_SIM_DIR)/token/obj/bench
+	printf '%s\n' $(ECO_TOKEN_RUNS) | scripts/bench_runs.sh $(ECO_SIM_DIR)/token/simulator -- \
+	    $(SIM_RUN) --top $(TOKEN_TOP) $(ECO_TOKEN_FILES)
