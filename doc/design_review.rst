@@ -194,6 +194,101 @@ In the power_cycle run the isolation raised while plane 6 was still enabled
 counted 45 cells in ISOLATION_LOSSES, and the testbench saw the same 45
 cells cut at the lane outputs.
 
+========================================
+Review of the release 1.4 hand-out rule
+========================================
+
+The hand-out rule of release 1.4 (Specification, section Scheduler,
+Starvation token) was reviewed before its RTL was written, against the
+requirements and the specification of release 1.3, by a reviewer who had no
+part in it. Every case was worked by hand. No sequence was found in which a
+stall or a hand-out passes a VOQ that is in view, and the bound's figures
+add up. The findings are given in the next table, with the same severities
+as section 1. The last column names the runs of the patched testbench
+(token bench runs ``token_order`` and ``token_bound``, bench run
+``starvation``) that cover each row, or says that none does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - E1
+     - The bound held only for a fixed set of enabled planes with at most one
+       disabled cycle in a row. A plane-enable change can cancel the holder's
+       request (a hold of 14 cycles in place of 9), and plane 5 masked with
+       planes 6 and 7 off gives two disabled cycles in a row.
+     - Medium
+     - The bound is stated with d, the longest run of disabled frame
+       positions, and adds 2I + 2 cycles for each change of the enabled set
+       during a wait. It holds while at least one plane is enabled.
+     - Not covered. No run changes the enables during a wait or masks a
+       third plane.
+   * - E2
+     - The hand-out cycle was not stated exactly enough to be checked at the
+       ports (a stall, the skipped cycle and a disabled cycle can delay it by
+       two cycles), so the release 1.3 survivors 6 and 101, which only move
+       the cycle in which the token changes hands, could not be caught.
+     - Medium
+     - The specification gives the hand-out at t + 4 plus one cycle for each
+       disabled or skipped choice cycle, and no other case.
+     - ``starvation`` (lone cells granted exactly 330 cycles after their
+       report, and the grant cycles of cell pairs at four VOQs),
+       ``token_order`` (t + 4 in every row).
+   * - E3
+     - The last row's view was loaded whenever a column was found with no
+       holder. In a disabled choice cycle that is no hand-out, and the next
+       choice then read the wrong row and could pass over a VOQ in view.
+     - Medium
+     - The view is sampled from the chosen row only in a hand-out cycle.
+     - ``token_order`` (the reference agrees with the RTL in every cycle over
+       139 deferred choices). No directed case of the sequence.
+   * - E4
+     - The reset value of the empty-view state was not given. Reset to
+       not empty, the first cycle after reset would stall to (0, 15).
+     - Low
+     - The empty flag resets to empty and the skip flag to 0.
+     - ``token_order`` sweep after reset, four-state reset simulation of the
+       ECO netlist.
+   * - E5
+     - With planes 6 and 7 off at two iterations a hold of 10 cycles and a
+       disabled cycle after its release cannot both occur, so 4,106 cycles
+       is not reached (3,786 is).
+     - None
+     - 4,106 is kept as an upper bound and said to be one.
+     - ``starvation`` six-plane sweep (no cell starved, longest wait 267
+       cycles).
+   * - E6
+     - At three and four iterations the bound is 4,877 and 6,289 cycles,
+       above 3,800.
+     - Low
+     - The 3,800-cycle figure is stated for two iterations, and the bench's
+       bound is a formula in ``ITERATIONS``.
+     - Not run at three iterations.
+   * - E7
+     - An empty choice searched row 15 and handed out there at t + 2, so
+       after every idle period a VOQ of input 15 won ties.
+     - Low
+     - No token is handed out from an empty view.
+     - ``token_order`` sweep, ``starvation`` cell pair at (15, 3), which
+       fails on release 1.3's RTL.
+   * - E8
+     - The token bench's reference, the reference model and the stall case
+       of run record Starvation bound and the column wrap followed the
+       release 1.3 rule.
+     - Low
+     - All three follow the new rule. The stall case is a pass check.
+     - ``token_bound``, ``token_order``, ``token_release``, the model's run.
+   * - E9
+     - The ECO's contents were not listed.
+     - Low
+     - They are listed in the specification, section Token ECO.
+     - Equivalence check of the ECO netlist, gate-level runs on it.
+
 =======================
 Checked and found sound
 =======================

@@ -442,9 +442,17 @@ clears the return counter, so a saturated VOQ always has a cell in its
 counter or in flight.
 
 The next holder is chosen round-robin in VOQ index order (input x 16 +
-output), starting after the last holder (``r``, ``c``), which is (15, 15)
-after reset. The choice is made in a cycle in which no VOQ holds the token,
-and the new holder has the token from the next cycle, h. A VOQ counts as
+output), starting after the last position (``r``, ``c``), which is (15, 15)
+after reset. A hand-out and a stall both move the last position. A choice is
+made only in a cycle that meets four conditions:
+
+* no VOQ holds the token,
+* the entering matching's plane is enabled (the term that lets that
+  matching issue requests),
+* the cycle does not follow a stall, and
+* the choice is not empty (step 2).
+
+The new holder has the token from the next cycle, h. A VOQ counts as
 saturated in a cycle when its counter, with the returns and grants of all
 earlier cycles, stands at STARVE_LIMIT. The row is taken from the VOQs
 saturated in cycle h - 3 and the column from those saturated in cycle h - 1,
@@ -454,72 +462,95 @@ as follows:
    row is ``r`` and the column search starts at ``c`` + 1.
 2. Otherwise the row is the first one after ``r``, wrapping from 15 to 0 and
    ending with ``r`` itself, that had a saturated VOQ in h - 3, and the
-   search starts at column 0. With no VOQ saturated in h - 3 the row is 15.
-3. The column is the first one from the start, wrapping within the row,
-   whose VOQ is saturated in h - 1 and not granted in h - 1. A VOQ granted
-   in that cycle is passed over, because it may have no cell left.
-4. If no column qualifies, no token is handed out, and the choice is made
-   again in the next cycle.
+   search starts at column 0. With no VOQ saturated in h - 3 the choice is
+   empty, and nothing is handed out.
+3. The column is the first one from the start up to column 15 whose VOQ is
+   saturated in h - 1 and not granted in h - 1. A VOQ granted in that cycle
+   is passed over, because it may have no cell left. The search does not
+   wrap to columns below its start.
+4. If a column qualifies, the token is handed out and (``r``, ``c``) becomes
+   the new holder.
+5. If no column qualifies, no token is handed out (a stall), (``r``, ``c``)
+   becomes (row, 15), and no choice is made in the next cycle.
+
+The cycle after a stall is skipped because the row is registered from the
+last position one cycle ahead, so that a choice in that cycle would still
+start from the old position. The row's view of saturated VOQs after ``c``
+is sampled from the new holder's row in a hand-out cycle and from row ``r``
+in every other cycle. After a stall ``c`` is 15, so that view is not read.
+After reset the view is empty and no cycle follows a stall.
 
 A VOQ whose counter reaches STARVE_LIMIT with a return in cycle t is
-saturated from t + 1. With the token free and no other VOQ saturated, it
-holds the token from t + 4. In row 15, which step 2 gives while no VOQ is
-saturated, it holds the token from t + 2. A
-holder that is granted in its first held cycle h is followed from h + 2 by
-the next VOQ after it in its own row that was saturated in h - 1, if that
-VOQ is not granted in h - 1 to h + 1.
+saturated from t + 1. With the token free and no other VOQ saturated from
+t - 2 on, it holds the token from t + 4. The hand-out comes one cycle later
+for each cycle from t + 3 on whose entering plane is disabled or that
+follows a stall. A holder
+that is granted in its first held cycle h is followed from h + 2 by the
+next VOQ after it in its own row that was saturated in h - 1, if that VOQ is
+not granted in h - 1 to h + 1 and the choice cycle h + 1 is enabled.
 
-The row's older view has two effects that plain round-robin does not have.
-A VOQ first saturated in h - 2 or h - 1 can be passed over for a later row.
-When every VOQ of the chosen row that was saturated in h - 3 has been
-granted by h - 1, step 3 either finds no column, so that no token is handed
-out in that cycle (a stall), or wraps to a lower column of row ``r`` (a
-wrap). Both occur at the core's ports.
+Release 1.3 wrapped the column search within the row, left the last
+position where it was after a stall, made choices in disabled cycles and
+handed out from an empty view in row 15 (run record Starvation bound and
+the column wrap). The first three let a case recur without limit, so its
+bound in cycles had terms that the rule did not limit. The rule above is
+release 1.4's.
 
 The wait of a VOQ runs from the report of its oldest cell, or from its last
-grant if that is later, to its next grant at the pins. The figures below are
-for two iterations while the set of enabled planes does not change and the
-link layers keep their cap, so that every holder has a cell in its counter
-or in flight.
+grant if that is later, to its next grant at the pins. The bound holds while
+at least one plane is enabled and the link layers keep their cap, so that
+every holder has a cell in its counter or in flight. It is derived for a
+set of enabled planes that does not change, with I = ``ITERATIONS`` and d
+the longest run of disabled frame positions (0 with all planes on, 1 with
+planes 6 and 7 off, whose frame positions 3 and 7 never follow each other).
+Each change of the enabled set during a wait can cancel the requests of
+the hold in progress, and adds at most 2I + 2 cycles.
 
-* A holder is granted within 9 held cycles. A request that entered before
-  the hand-out cycle h is back in the counter by h + 4 unless it is granted,
-  and the holder's next request is then the only one at its input and
-  output, so it is granted four cycles later. The next choice is made in the
-  cycle after the release, so hand-outs follow each other within 10 cycles.
-* A lone cell returns every five cycles. A holder of the same input or
-  output withholds it only while it holds the token, and the cell enters in
-  the cycle after that holder's release, at most 9 cycles late. The 64th
-  return therefore comes within 1 + 9 + 63 x 14 + 4 = 896 cycles of the
-  report, and the VOQ is saturated from the next cycle.
+* A request returns into its counter F = 2I + 1 cycles after its entry.
+* A holder is granted within H = 4I + 1 + d held cycles. A request that
+  entered before h is back in the counter by h + 2I unless it is granted,
+  the holder's next request enters within d cycles and is then the only
+  one at its input and output, and it is granted 2I cycles after it enters.
+* Hand-outs follow each other within H + d + 1 cycles, the hold and the
+  choice cycle after the release, which can wait d disabled cycles.
+* A lone cell that a holder of its input or output withholds enters in the
+  first choice cycle after that holder's release, because that cycle is
+  enabled and no VOQ then holds the token. Each return is therefore
+  withheld by one holder at most, and takes at most F + H + d cycles.
 * From two cycles after it saturates, the VOQ is in the view of every row
-  choice. A hand-out other than a wrap moves the last holder forward in VOQ
-  index order without passing it, so at most 256 other VOQs hold the token
-  first: the holder of that time, one chosen before the VOQ was seen and
-  the 254 between. A wrap in another row moves the last holder back by up
-  to 14 columns and adds up to 15 hand-outs. A stall adds one cycle.
+  choice. From then on every hand-out and every stall lies after the last
+  position and before the VOQ in index order. A hand-out takes the first
+  qualifying column after the start without wrapping. A stall cannot fall
+  in the VOQ's own row at a start at or before its column, because the VOQ
+  qualifies there unless it is granted, and the skipped cycle makes the
+  next choice start after the stall's position. So at most 256 other
+  events come first: the holder of that time, one choice made before the
+  VOQ was seen and the 254 between. A stall costs at most 2 + d cycles,
+  which is less than a hand-out.
 
-With W wraps in other rows and S stall cycles between the saturation and
-the hand-out, the wait is at most
+The 64th return of a lone cell then comes within 1 + (H + d) + 63 x
+(F + H + d) + (F - 1) cycles of its report, and the VOQ is saturated from
+the next cycle. Its own hold ends with its grant within H - 1 cycles of the
+hand-out. The next table gives the bound for each case. With planes 6 and 7
+off at two iterations a hold of 10 cycles and a disabled cycle after its
+release cannot both occur, so 4,106 cycles is an upper bound there.
 
-   897 + 256 x 10 + 8 + 150 x W + S = 3,465 + 150 x W + S cycles
+========================  ===  ===  ==============  ============  ========  ========
+Case                      d    H    Saturated from  Other events  Own hold  Bound
+========================  ===  ===  ==============  ============  ========  ========
+I = 2, all planes         0    9    897             256 x 10      8         3,465
+I = 2, planes 6, 7 off    1    10   1,025           256 x 12      9         4,106
+I = 2, two disabled       2    11   1,153           256 x 14      10        4,747
+I = 3, all planes         0    13   1,281           256 x 14      12        4,877
+I = 3, planes 6, 7 off    1    14   1,409           256 x 16      13        5,518
+========================  ===  ===  ==============  ============  ========  ========
 
-With planes 6 and 7 off, a disabled frame cycle adds one cycle to each
-return and to each hold, and the cycle after a release can be disabled, so
-that the next holder can withhold the cell again before it enters. With N
-hand-outs to VOQs of the same input or output during the 64 returns, the
-wait is then at most
+The goal of 3,800 cycles holds at two iterations with all planes on. Each
+row is ``1 + (H + d) + 63 x (F + H + d) + F`` plus ``256 x (H + d + 1)``
+plus ``H - 1``.
 
-   385 + 256 x 11 + 9 + 11 x N + 165 x W + S = 3,210 + 11 x N + 165 x W + S cycles
-
-The rule does not limit W, S or N. A stall and a wrap each need a VOQ
-saturated in h - 3 to be granted without the token by h - 1, and every such
-VOQ can saturate again after 64 more returns. The token therefore bounds the
-wait in hand-outs, and in cycles only as far as the matcher lets these cases
-recur. Driven alone, with VOQs of rows 0 to 8 each granted two cycles after it
-saturates, the token logic handed out no token for 6,000 cycles while VOQ
-(9, 0) stayed saturated (run record Starvation bound and the column wrap).
-No sequence at the core's ports is known that repeats either case.
+No term of the bound counts wraps, stalls or hand-outs to VOQs of the same
+input or output, which release 1.3's bound had to leave open.
 
 The testbench run ``test=starvation`` fails when a VOQ waits longer than
 3,465 cycles, the figure without wraps and stalls, although its own stimulus
@@ -1169,3 +1200,37 @@ repeaters and the setup goal. The repair prices area, so it took the
 smallest delay cell for most paths, and limited to the largest two it used
 as many cells. Bringing the port registers onto the reference register's
 arrival at both corners is left for a later release.
+
+=========
+Token ECO
+=========
+
+Release 1.4 brings the hand-out rule of section Scheduler, Starvation token
+into release 1.3's routed top as a functional ECO. The RTL, testbench and
+model of release 1.3 stay as they are, and the ECO's patches of them are
+applied to a copy in the build folder. The tiles are not touched. The ECO's
+own sign-off configuration starts from release 1.3's routed top and keeps
+the tiles, the clock tree apart from the leaves of new or removed flops,
+and the placement of every other cell. Its goals are given in the next
+table.
+
+====================================  ====================================
+Goal                                  Value
+====================================  ====================================
+Setup WNS at SS, every mode           +50 ps at least, sign-off and flat
+Hold WNS, every mode and corner       0 ps at least, sign-off and flat
+Static drop of the top, each rail     2.1% at most
+Power at the workload (sign-off)      130.5 mW at most
+Checks that release 1.3 passed        all pass again, the project's own
+                                      checks on the ECO netlist included
+Cells added, removed, resized and     counted and reported against the
+moved                                 patch's synthesized cone
+====================================  ====================================
+
+The patch changes only ``u_sched.u_starvation`` and its port list, with one
+new input (``entry_enable``, the entering plane's enable, which the
+scheduler already builds for the VOQ counters), two new flops (the empty
+view and the skipped cycle after a stall), the gating of the hand-out and
+of the last row's view, the stall's update of the last position, and a
+column mask in front of the column arbiter. The arbiter module is shared
+with the matcher and is not changed.

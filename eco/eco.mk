@@ -32,7 +32,7 @@ ECO_DESIGN      := designs/xbar_core_eco.json
 ECO_CORE_FILES   = $(call design_list,xbar_core_eco,files)
 ECO_BENCH_FILES  = $(call design_list,xbar_core_eco,bench-files)
 ECO_SIM_DIR     := $(BUILD)/eco/sim
-ECO_TOKEN_RUNS  ?= $(TOKEN_RUNS)
+ECO_TOKEN_RUNS  ?= $(TOKEN_RUNS) +test=token_bound
 ECO_TOKEN_FILES  = $(addprefix $(ECO_SRC)/,$(TOKEN_FILES))
 
 .PHONY: sim-eco sim-eco-verilator sim-eco-simulator sim-eco-token
