@@ -9,8 +9,8 @@ include $(FLAT_ROOT)/tools/tools.mk
 endif
 
 FLAT_BUILD = $(or $(BUILD),build)
-FLAT_DIR   = $(FLAT_BUILD)/flat_timing
-CLOCK_DIR  = $(FLAT_BUILD)/clock_report
+FLAT_DIR  ?= $(FLAT_BUILD)/flat_timing
+CLOCK_DIR ?= $(FLAT_BUILD)/clock_report
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -69,12 +69,15 @@ FLAT_LEFS    ?=
 # Final databases
 # ------------------------------------------------------------------------------
 
-FLAT_FINAL_tile = $(FLAT_BUILD)/flow/xbar_tile/results/asap7/xbar_tile/base/6_final
-FLAT_FINAL_core = $(FLAT_BUILD)/flow_core/results/asap7/xbar_core/eco/6_final
-FLAT_TOP_tile   = xbar_tile
-FLAT_TOP_core   = xbar_core
-FLAT_SDC_tile   = $(FLAT_ROOT)/constraints/xbar_tile.sdc
-FLAT_SDC_core   = $(FLAT_ROOT)/constraints/xbar_core.sdc
+# The top's flow variant gives its final netlist, database and extraction
+FLAT_CORE_VARIANT ?= eco
+
+FLAT_FINAL_tile  = $(FLAT_BUILD)/flow/xbar_tile/results/asap7/xbar_tile/base/6_final
+FLAT_FINAL_core ?= $(FLAT_BUILD)/flow_core/results/asap7/xbar_core/$(FLAT_CORE_VARIANT)/6_final
+FLAT_TOP_tile    = xbar_tile
+FLAT_TOP_core    = xbar_core
+FLAT_SDC_tile    = $(FLAT_ROOT)/constraints/xbar_tile.sdc
+FLAT_SDC_core    = $(FLAT_ROOT)/constraints/xbar_core.sdc
 
 # The sign-off command extracts each corner into its output folder. Its files
 # are taken when both levels have one newer than their final database, and

@@ -6,7 +6,7 @@
 GATE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(GATE_ROOT)/tools/gate_sims.mk
 
-GATE_DIR     = $(or $(BUILD),build)/gatesim
+GATE_DIR    ?= $(or $(BUILD),build)/gatesim
 GATE_SCRIPTS = $(GATE_ROOT)/scripts/gate_sims
 GATE_MODELS  = $(GATE_DIR)/models/models.txt
 
@@ -14,8 +14,11 @@ GATE_MODELS  = $(GATE_DIR)/models/models.txt
 # Netlists
 # ------------------------------------------------------------------------------
 
+# The top's flow variant whose final netlist is checked
+GATE_CORE_VARIANT ?= eco
+
 GATE_FLOW_TILE    = $(or $(BUILD),build)/flow/xbar_tile/results/asap7/xbar_tile/base
-GATE_FLOW_CORE    = $(or $(BUILD),build)/flow_core/results/asap7/xbar_core/eco
+GATE_FLOW_CORE   ?= $(or $(BUILD),build)/flow_core/results/asap7/xbar_core/$(GATE_CORE_VARIANT)
 GATE_TILE_SYNTH  ?= $(or $(BUILD),build)/synth/xbar_tile/synth.v
 GATE_TILE_FINAL  ?= $(GATE_FLOW_TILE)/6_final.v
 GATE_CORE_SYNTH  ?= $(or $(BUILD),build)/synth/xbar_core/synth.v
