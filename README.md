@@ -150,6 +150,8 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and IR maps of both levels from the final databases, in `build/handoff/` with a manifest (Integration Notes, section 2) |
 | `make doc-tables` | the pin, supply and bump tables that the integration notes include, written into `doc/` from the final DEFs and the bump plan; `make handoff` fails while they differ |
 | `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
+| `make own-checks-eco` | the top's scan, reset and power-cycle simulations, flat timing and port clocks on the functional ECO's routed top (flow variant `feco`) with release 1.3's tiles, and the reset simulation on its synthesized netlist, all in `build/eco/`. Flat timing reads the top's extraction from the ECO's sign-off run (`build/signoff/xbar_core_eco`) where it is newer than the database. `ECO_CORE_VARIANT=eco` runs the same checks on release 1.3's top |
+| `make early-feco` | the early run of the ECO's sign-off configuration on the final DEF of variant `feco`, in `build/signoff-early-final-core-eco/` |
 | `make signoff` | every level from a clean checkout, the project's own checks, the tile's whole `signoff run`, the top's run on every check but clocks, sdc, constrained and exceptions (whose audit cannot end in a working day, `signoff/pending`), and the early run on the top's final database; every step runs, and the target fails if one did |
 | `make grid-plan` | the model of the top's static drop (run record Grid and bump study of the top's static drop, section 5) for the floorplan's grid put into the last sign-off run's layout, for each bump map of the plan, in `build/grid_plan/table.txt` |
 | `make ir-maps` | maps of the static drop of every supply net of both levels in `build/ir_maps/`, drawn from the node voltages of the ir check; a level's run with that check is made first where it is missing or older than the level's database, and `make ir-runs` makes both again |
