@@ -553,11 +553,20 @@ No term of the bound counts wraps, stalls or hand-outs to VOQs of the same
 input or output, which release 1.3's bound had to leave open.
 
 The testbench run ``test=starvation`` fails when a VOQ waits longer than
-3,465 cycles, the figure without wraps and stalls, although its own stimulus
-reaches both. Its longest wait is 381 cycles. The reference model hands the
-token out by plain round-robin over the updated return counters, with no
-stall and no wrap, and its starvation run waits 325 cycles at most, with
-five deep VOQs on the single cell's output.
+the bound for two iterations, 3,465 cycles with all planes on and 4,106 in
+a sweep with planes 6 and 7 off. It also checks the hand-out cycle at the
+ports: a lone cell that starves must be granted exactly 330 cycles after
+its report, and two cells of one VOQ that enter around the hand-out, at
+(6, 14), (12, 4), (12, 9) and (15, 3), must each be granted in the cycle
+that the rule gives. The token bench run ``test=token_bound`` drives the
+counters and token logic alone through the stall sequence and the wrap of
+run record Starvation bound and the column wrap, and through a holder
+sequence with planes 6 and 7 off in which a withheld cell must enter before
+the next holder can withhold it again. The token bench's reference of the
+rule must agree with the token logic in every cycle. The reference model
+hands the token out by plain round-robin over the updated return counters,
+only in cycles whose entering plane is enabled, and its starvation run
+waits 325 cycles at most.
 
 Plane enable, cancel and drain
 ------------------------------
