@@ -4,6 +4,7 @@
 # ==============================================================================
 
 include  = ["signoff/xbar_core.limits.toml", "signoff/xbar_core_common.toml", "$power_sources"]
+name     = "xbar_core"
 design   = "designs/xbar_core_eco.json"
 patience = 6
 
