@@ -67,8 +67,8 @@ CHECK_FLOORPLAN     ?= scripts/check_floorplan.py
 CHECK_FLOORPLAN_ARGS ?=
 
 .PHONY: FORCE grid-study grid-plan lint sim sim-verilator sim-simulator sim-token model synth synth-tile synth-core cells \
-        clean-synth eq-tile own-checks signoff-bench early early-tile early-core signoff check-floorplan \
-        ci ci-tile ci-core-bench ci-core-early ci-layout ir-runs ir-maps
+        clean-synth eq-tile own-checks signoff-bench early early-tile early-core signoff signoff-1-3 check-floorplan \
+        ci ci-tile ci-core-bench ci-core-early ci-eco-bench ci-layout ir-runs ir-maps
 
 # ------------------------------------------------------------------------------
 # Lint
@@ -287,7 +287,8 @@ SIGNOFF_CORE_FINAL_DEF ?= $(BUILD)/flow_core/results/asap7/xbar_core/eco/6_final
 own-checks: $(SIGNOFF_TARGETS)
 	$(MAKE) eq-core gate-sims flat-timing clock-report
 
-signoff: $(SIGNOFF_TARGETS)
+# Release 1.3's top, signed off as in that release, with its own checks
+signoff-1-3: $(SIGNOFF_TARGETS)
 	@status=0; \
 	$(MAKE) -k eq-core gate-sims flat-timing clock-report || status=1; \
 	$(SIGNOFF_RUN) signoff/xbar_tile.toml --record || status=1; \
@@ -295,6 +296,20 @@ signoff: $(SIGNOFF_TARGETS)
 	  --only $(SIGNOFF_CORE_CHECKS) --record --out $(BUILD)/signoff/xbar_core || status=1; \
 	$(SIGNOFF_RUN) signoff/xbar_core.toml --early $(SIGNOFF_CORE_FINAL_DEF) \
 	  --out $(BUILD)/signoff-early-final-core || status=1; \
+	exit $$status
+
+# Release 1.4: release 1.3 rebuilt, the token ECO laid into its routed top,
+# the tile's whole run and the ECO configuration, with the project's own
+# checks on the ECO netlist. The top leaves out the same four checks.
+SIGNOFF_ECO_TARGETS ?= $(SIGNOFF_TARGETS) core-feco
+
+signoff: $(SIGNOFF_ECO_TARGETS)
+	@status=0; \
+	$(MAKE) -k eq-core-feco own-checks-eco ECO_CHECK_TARGETS= || status=1; \
+	$(SIGNOFF_RUN) signoff/xbar_tile.toml --record || status=1; \
+	$(SIGNOFF_RUN) signoff/xbar_core_eco.toml -D power_sources=$(CORE_POWER_SOURCES) \
+	  --only $(SIGNOFF_CORE_CHECKS) --record --out $(BUILD)/signoff/xbar_core_eco || status=1; \
+	$(MAKE) early-feco ECO_CHECK_TARGETS= || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -396,7 +411,7 @@ check-floorplan:
 # The core's mutants and early run take longest, so they run beside the
 # tile's steps
 ci: synth
-	$(MAKE) -j 3 ci-tile ci-core-bench ci-core-early
+	$(MAKE) -j 4 ci-tile ci-core-bench ci-core-early ci-eco-bench
 	$(MAKE) -j1 ci-layout
 
 ci-tile:
@@ -414,6 +429,10 @@ ci-layout:
 ci-core-bench:
 	$(SIGNOFF_RUN) signoff/xbar_core.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-core-bench
 	$(MAKE) sim-token
+
+ci-eco-bench: eco-src
+	$(SIGNOFF_RUN) signoff/xbar_core_eco.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-core-eco-bench
+	$(MAKE) sim-eco-token
 
 ci-core-early:
 	$(MAKE) early-core
