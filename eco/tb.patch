@@ -1,5 +1,5 @@
 diff --git a/tb/xbar_tb.sv b/tb/xbar_tb.sv
-index a2b18a0..bd310e2 100644
+index a2b18a0..4815294 100644
 --- a/tb/xbar_tb.sv
 +++ b/tb/xbar_tb.sv
 @@ -31,8 +31,14 @@ module xbar_tb;
@@ -8,9 +8,9 @@ index a2b18a0..bd310e2 100644
  
 -  // The starvation run starves 96 single-cell rounds after its first part.
 -  localparam int STARVATION_CYCLES = 8000 + 6 * PORTS * (STARVE_LIMIT * REQUEST_LOOP + 300);
-+  // The starvation run starves 96 single-cell rounds after its first part, then the cell pairs of
++  // The starvation run starves 128 single-cell rounds after its first part, then the cell pairs of
 +  // the hand-out probes and the six-plane rounds.
-+  localparam int STARVATION_CYCLES = 8000 + 6 * PORTS * (STARVE_LIMIT * REQUEST_LOOP + 300) + 24000;
++  localparam int STARVATION_CYCLES = 8000 + 8 * PORTS * (STARVE_LIMIT * REQUEST_LOOP + 300) + 24000;
 +
 +  // A lone cell that starves with the token free takes its 64th return REQUEST_LOOP x STARVE_LIMIT
 +  // cycles after its report. Its next entry comes before the hand-out and loses as the entry ten
@@ -56,7 +56,7 @@ index a2b18a0..bd310e2 100644
      int             destination = (source + offset) % PORTS;
      int             companion   = (source + PORTS - 1) % PORTS;
      bit [PORTS-1:0] deep        = '0;
-@@ -1524,11 +1533,16 @@ module xbar_tb;
+@@ -1524,13 +1533,21 @@ module xbar_tb;
      watch_from     = cycle + GRANT_LATENCY + 1;
  
      for (int attempt = 0; attempt < 2 * REQUEST_LOOP; attempt++) begin
@@ -74,11 +74,26 @@ index a2b18a0..bd310e2 100644
 +                         source, destination, latency, STARVED_GRANT));
          break;
        end
++      if (attempt == 2 * REQUEST_LOOP - 1)
++        fail($sformatf("single cell from port %0d to output %0d served without the token in all %0d attempts",
++                       source, destination, 2 * REQUEST_LOOP));
      end
-@@ -1541,6 +1555,119 @@ module xbar_tb;
+ 
+     always_granted = '0;
+@@ -1541,6 +1558,129 @@ module xbar_tb;
      wait_idle();
    endtask
  
++  task automatic starve_every_port(int offset);
++    int unsigned worst   = 0;
++    int unsigned starved = 0;
++
++    for (int source = 0; source < PORTS; source++)
++      starve_port(source, offset, 1, STARVE_LIMIT * REQUEST_LOOP + TOKEN_SERVICE, worst, starved);
++    note($sformatf("single cell of each port, output %0d ports on: %0d of %0d starved, longest wait %0d cycles, bound %0d",
++                   offset, starved, PORTS, worst, STARVE_LIMIT * REQUEST_LOOP + TOKEN_SERVICE));
++  endtask
++
 +  // Grant cycles of a starved pair of cells of one VOQ, from their first entries, with every plane
 +  // enabled and the token free. The cells return REQUEST_LOOP cycles apart until the 64th return
 +  // (cycle t) saturates the VOQ, which holds the token from t + 4. An entry
@@ -195,7 +210,7 @@ index a2b18a0..bd310e2 100644
    // Three single cells of port 12, reported to outputs 1, 2 and 0 in that order. Ports 0 to 4 keep
    // output 0 loaded, ports 5 to 9 output 1 and the other five output 2. The cell to output 1 takes
    // the token first. The cell to output 2 saturates while it holds the token and is granted without
-@@ -1581,13 +1708,19 @@ module xbar_tb;
+@@ -1581,13 +1721,19 @@ module xbar_tb;
    // the same output the round-robin pointers can lock it out until it gets the token. Several single
    // cells then take the token in turn. A token left with a VOQ that no longer has a cell would keep
    // it from the cell reported after them, which must still be granted within the bound.
@@ -216,16 +231,21 @@ index a2b18a0..bd310e2 100644
  
      starve_row();
      worst = 0;
-@@ -1636,11 +1769,19 @@ module xbar_tb;
-       worst   = 0;
-       starved = 0;
-       for (int source = 0; source < PORTS; source++)
+@@ -1632,14 +1778,16 @@ module xbar_tb;
+     for (int source = 1; source < 12; source++)
+       keep_level[source][0] = 0;
+     wait_idle();
+-    for (int offset = PORTS / 2; offset <= PORTS / 2 + 1; offset++) begin
+-      worst   = 0;
+-      starved = 0;
+-      for (int source = 0; source < PORTS; source++)
 -        starve_port(source, offset, worst, starved);
-+        starve_port(source, offset, 1, STARVE_LIMIT * REQUEST_LOOP + TOKEN_SERVICE, worst, starved);
-       note($sformatf("single cell of each port, output %0d ports on: %0d of %0d starved, longest wait %0d cycles, bound %0d",
-                      offset, starved, PORTS, worst, STARVE_LIMIT * REQUEST_LOOP + TOKEN_SERVICE));
-     end
- 
+-      note($sformatf("single cell of each port, output %0d ports on: %0d of %0d starved, longest wait %0d cycles, bound %0d",
+-                     offset, starved, PORTS, worst, STARVE_LIMIT * REQUEST_LOOP + TOKEN_SERVICE));
+-    end
++    for (int offset = PORTS / 2; offset <= PORTS / 2 + 1; offset++)
++      starve_every_port(offset);
++
 +    // Hand-out cycle probes. (6,14) and row 12 are where the return counter and the release of the
 +    // holder were left unchecked before, and row 15 is the rest row of the view.
 +    probes = 0;
@@ -233,11 +253,10 @@ index a2b18a0..bd310e2 100644
 +      for (int gap = 1; gap <= 3; gap++)
 +        starve_pair(PAIR_PROBES[n][0], PAIR_PROBES[n][1], gap, probes);
 +    note($sformatf("cell pairs: %0d of %0d starved with their grant cycles checked", probes, 3 * $size(PAIR_PROBES)));
-+
+ 
      // Every output in turn, with four sets of deep ports and own outputs. A cell served early by the
      // round-robin pointers starves in another sweep. In the last sweep each port's own output is the
-     // next output, so while a holder's cell is in flight its row must not be withheld for the own
-@@ -1650,13 +1791,27 @@ module xbar_tb;
+@@ -1650,13 +1798,35 @@ module xbar_tb;
        worst   = 0;
        starved = 0;
        for (int destination = 0; destination < PORTS; destination++)
@@ -263,6 +282,14 @@ index a2b18a0..bd310e2 100644
 +    note($sformatf("six planes, sweep over all outputs: %0d single cells starved, longest wait %0d cycles, VOQ %0d to %0d, bound %0d",
 +                   starved, wait_longest, wait_longest_voq / PORTS, wait_longest_voq % PORTS, wait_bound));
 +    set_mask_and_wait(8'hFF, 8'hFF);
++
++    // Two more lone-cell passes, for (8,5) and (14,12) among others. Each VOQ has a return counter
++    // and a pending term in its row's token lookup of its own, and no earlier part starves these two
++    // alone. The passes run last because the cell pairs are timed from the state that the parts
++    // before them leave.
++    wait_bound = STARVE_BOUND;
++    for (int offset = PORTS - 3; offset <= PORTS - 2; offset++)
++      starve_every_port(offset);
    endtask
  
    // All planes masked while every VOQ fills to its cap, then all enabled at once.
