@@ -16,3 +16,7 @@ FC_CTS_ARGS ?= -max_skew 90 -no_inverters
 
 # Hook that has the router's repair keep the standing clock tree
 FC_KEEP_TREE_TCL ?= $(FC_ROOT)/tools/keep_tree.tcl
+
+# Setup repair of the routed functional ECO, by the router's own routed
+# repair, which sizes, buffers, routes and extracts in rounds
+FC_FECO_SETUP_TCL ?= $(FC_ROOT)/tools/feco_setup.tcl
