@@ -56,6 +56,9 @@ include eco/eco.mk
 # The project's own checks and the early run on the ECO's routed top
 include scripts/eco_checks.mk
 
+# Functional ECO of the routed top on the patched sources
+include flow/core/feco.mk
+
 # What the flow hands back. TILE_PLACE_TARGET runs the tile through global
 # placement and leaves the stitched netlist and the placed DEF.
 TILE_PLACE_TARGET   ?= tile-place-gp

@@ -1,0 +1,561 @@
+# =============================================================================
+# feco_patch.tcl   Changed register cones into the routed top
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+read_db $::env(FECO_SOURCE)/6_final.odb
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set report [open $::env(REPORTS_DIR)/feco_patch.rpt w]
+set steps  $::env(RESULTS_DIR)
+
+# The database escapes the brackets of names that synthesis wrote as
+# escaped identifiers, and the netlist writer relies on that.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    set ::touched([$net getName]) 1
+  }
+}
+
+# ---- Registers of the layout by name ---------------------------------------------------
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match {SDF*} [[$inst getMaster] getName]] || [string match {DFF*} [[$inst getMaster] getName]] \
+        || [string match {ICG*} [[$inst getMaster] getName]]} {
+    set base [lindex [split [plain_name $inst] \$] 0]
+    dict set registers $base $inst
+  }
+}
+
+proc register {base} {
+  if {![dict exists $::registers $base]} {
+    error "feco patch: register $base is not in the layout"
+  }
+  return [dict get $::registers $base]
+}
+
+# ---- Patch ---------------------------------------------------------------------------
+set file [open $::env(FECO_PATCH)]
+set lines [split [string trim [read $file]] "\n"]
+close $file
+
+set boundaries [dict create]
+set cells      {}
+set pins       {}
+set flops      {}
+set datas      {}
+set removals   {}
+foreach line $lines {
+  set kind [lindex $line 0]
+  switch -- $kind {
+    boundary { dict set boundaries [lindex $line 1] [lrange $line 2 end] }
+    cell     { lappend cells [lrange $line 1 end] }
+    pin      { lappend pins [lrange $line 1 end] }
+    flop     { lappend flops [lrange $line 1 end] }
+    data     { lappend datas [lrange $line 1 end] }
+    remove   { lappend removals [lindex $line 1] }
+    ""       { }
+    default  { error "feco patch: unknown line $line" }
+  }
+}
+puts $report "patch: [llength $cells] cells, [llength $flops] new flops, [llength $datas] register inputs, [llength $removals] removed flops, [dict size $boundaries] boundary nets"
+
+# Fill goes first, so that the new cells find free sites. Fill that no new
+# cell overlaps is put back as it was at the end.
+set fills {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lassign [$inst getLocation] x y
+    lappend fills [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
+                     [$inst getPlacementStatus]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# ---- Boundary nets -----------------------------------------------------------------
+# A boundary is the net of a register output, a port or a tile pin in the
+# layout. The layout's scan flops may hold only QN where synthesis used Q, so
+# a register is reached through an inverter of its own where the polarity
+# differs.
+set new_nets [dict create]
+set net_count 0
+set added_cells {}
+set inverters [dict create]
+array set touched {}
+
+proc new_net {} {
+  set net [odb::dbNet_create $::block feco_net_[incr ::net_count]]
+  return $net
+}
+
+proc new_cell {master name} {
+  set master_db [$::db findMaster $master]
+  if {$master_db eq "NULL"} {
+    error "feco patch: no master $master"
+  }
+  set inst [odb::dbInst_create $::block $master_db [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "feco patch: cannot create $name"
+  }
+  lappend ::added_cells $inst
+  return $inst
+}
+
+proc register_net {base pin} {
+  set inst [register $base]
+  set other [expr {$pin eq "QN" ? "Q" : "QN"}]
+  set iterm [$inst findITerm $pin]
+  if {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [new_net]
+      $iterm connect $net
+    }
+    return $net
+  }
+  set iterm [$inst findITerm $other]
+  if {$iterm eq "NULL"} {
+    error "feco patch: $base has neither Q nor QN"
+  }
+  if {[dict exists $::inverters $base]} {
+    return [dict get $::inverters $base]
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net]
+    $iterm connect $net
+  }
+  set inverter [new_cell INVx1_ASAP7_75t_L feco_inverter_[dict size $::inverters]]
+  set out [new_net]
+  [$inverter findITerm A] connect $net
+  [$inverter findITerm Y] connect $out
+  touch $net
+  dict set ::inverters $base $out
+  return $out
+}
+
+# An input port reaches the logic through its port buffer, whose output net
+# is taken so that the port keeps a single load.
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "feco patch: no port $name"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    if {[regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+      return [[[$load getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# A layout net that carries the value, or its complement behind an inverter
+proc layout_net {name polarity} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [db_name $name]]
+  }
+  if {$net eq "NULL"} {
+    error "feco patch: no net $name in the layout"
+  }
+  if {!$polarity} {
+    return $net
+  }
+  if {[dict exists $::inverters net:$name]} {
+    return [dict get $::inverters net:$name]
+  }
+  set inverter [new_cell INVx1_ASAP7_75t_L feco_inverter_[dict size $::inverters]]
+  set out [new_net]
+  [$inverter findITerm A] connect $net
+  [$inverter findITerm Y] connect $out
+  touch $net
+  dict set ::inverters net:$name $out
+  return $out
+}
+
+proc tie_net {value} {
+  set master [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+  set cell [new_cell $master feco_tie_[llength $::added_cells]]
+  set net [new_net]
+  [$cell findITerm [expr {$value ? "H" : "L"}]] connect $net
+  return $net
+}
+
+proc net_for {name} {
+  if {[dict exists $::new_nets $name]} {
+    return [dict get $::new_nets $name]
+  }
+  if {[dict exists $::boundaries $name]} {
+    set leaf [dict get $::boundaries $name]
+    switch -- [lindex $leaf 0] {
+      net      { set net [layout_net [lindex $leaf 1] [lindex $leaf 2]] }
+      register { set net [register_net [lindex $leaf 1] [lindex $leaf 2]] }
+      port     { set net [port_net [lindex $leaf 1]] }
+      macro    { set net [[[$::block findInst [lindex $leaf 1]] findITerm [lindex $leaf 2]] getNet] }
+      const    { set net [tie_net [lindex $leaf 1]] }
+      default  { error "feco patch: boundary $name is $leaf" }
+    }
+    touch $net
+  } else {
+    set net [new_net]
+  }
+  dict set ::new_nets $name $net
+  return $net
+}
+
+# ---- Cone cells ----------------------------------------------------------------------
+foreach entry $cells {
+  lassign $entry name master
+  new_cell $master feco_$name
+}
+set created [dict create]
+foreach inst $added_cells {
+  dict set created [plain_name $inst] $inst
+}
+
+# ---- New flops -------------------------------------------------------------------------
+# A new flop takes the clock leaf of a flop on the same clock in its module,
+# and stays off the scan chains.
+set leaves {}
+foreach entry $flops {
+  lassign $entry name master peer
+  set inst [new_cell $master $name]
+  dict set created [plain_name $inst] $inst
+  set clock [[[register $peer] findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  lappend leaves [[driver_of $clock] getInst]
+  touch $clock
+}
+
+foreach entry $pins {
+  lassign $entry name pin net_name
+  set key [expr {[dict exists $created feco_$name] ? "feco_$name" : $name}]
+  set inst [dict get $created $key]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "feco patch: $name has no pin $pin"
+  }
+  $iterm connect [net_for $net_name]
+}
+
+# ---- Changed registers -------------------------------------------------------------------
+# Each changed register leaves its old data net, whose cone is swept below
+set sweep {}
+set groups [dict create]
+foreach entry $datas {
+  lassign $entry base pin net_name
+  set inst [register $base]
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend sweep [$old getName]
+    touch $old
+  }
+  $iterm connect [net_for $net_name]
+  if {[$inst getGroup] ne "NULL"} {
+    dict incr groups [[$inst getGroup] getName]
+  }
+}
+
+# ---- Removed flops ---------------------------------------------------------------------
+# A removed flop's scan input is carried on to the next flop of its chain
+# through an inverter, so that the chain keeps its polarity.
+set removed_names {}
+foreach base $removals {
+  set inst [register $base]
+  set scan_in [$inst findITerm SI]
+  set output [$inst findITerm QN]
+  if {$scan_in ne "NULL" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    set out_net [$output getNet]
+    set bypass [new_net]
+    set inverter [new_cell INVx1_ASAP7_75t_L feco_scan_bypass_[llength $removed_names]]
+    [$inverter findITerm A] connect [$scan_in getNet]
+    [$inverter findITerm Y] connect $bypass
+    touch [$scan_in getNet]
+    foreach load [$out_net getITerms] {
+      if {[[$load getMTerm] getName] eq "SI"} {
+        $load disconnect
+        $load connect $bypass
+      }
+    }
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock ne "NULL"} {
+    lappend leaves [[driver_of $clock] getInst]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      touch $net
+      lappend sweep [$net getName]
+    }
+  }
+  lappend removed_names [$inst getName]
+  odb::dbInst_destroy $inst
+}
+
+# New cells join the region group of the registers that they feed
+set group NULL
+if {[dict size $groups] > 0} {
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
+  set group [$block findGroup $best]
+}
+foreach inst $added_cells {
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+global_connect
+puts $report "cells added: [llength $added_cells], nets created: $net_count, register inputs moved: [llength $datas]"
+write_db $steps/5_1_feco_insert.odb
+
+# ---- Dead gates ------------------------------------------------------------------------
+# A gate whose outputs drive nothing goes, and its drivers are judged again.
+# Nets are held by name, since a net of the list can be destroyed first.
+# Sequential cells, the tiles, port buffers, clock tree cells and cells
+# under dont_touch always stay.
+proc keeps {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+    return 1
+  }
+  if {[regexp {^(SDF|DFF|ICG|TAP|TIE)} [$master getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swept {}
+while {[llength $sweep] > 0} {
+  set net [$block findNet [lindex $sweep end]]
+  set sweep [lrange $sweep 0 end-1]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    continue
+  }
+  set inst [$driver getInst]
+  if {[keeps $inst]} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net ne "NULL" && ![$pin_net isSpecial]} {
+      touch $pin_net
+      if {![$iterm isOutputSignal]} {
+        lappend inputs [$pin_net getName]
+      }
+    }
+  }
+  lappend swept [$inst getName]
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach output $outputs {
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      unset -nocomplain ::touched([$output getName])
+      odb::dbNet_destroy $output
+    }
+  }
+  lappend sweep {*}$inputs
+}
+puts $report "dead gates removed: [llength $swept]"
+write_db $steps/5_2_feco_sweep.odb
+
+# ---- Placement -------------------------------------------------------------------------
+# Each new cell starts at the mean of the pins it connects to, new cells
+# after their placed neighbours, and is then legalized with every other
+# cell locked.
+set placed [dict create]
+proc pin_mean {inst placed} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      if {[dict exists $placed [$neighbour getName]] || [$neighbour getPlacementStatus] ne "NONE"} {
+        lassign [$other getAvgXY] found x y
+        if {$found} {
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $added_cells {
+    set mean [pin_mean $inst $placed]
+    if {$mean ne ""} {
+      $inst setLocation {*}$mean
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $added_cells {
+  if {![dict exists $placed [$inst getName]]} {
+    error "feco patch: [$inst getName] has no placed neighbour"
+  }
+}
+
+set positions [dict create]
+set locked {}
+set added_names [lmap inst $added_cells {$inst getName}]
+set is_added [dict create]
+foreach name $added_names {
+  dict set is_added $name 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_added [$inst getName]]} {
+    continue
+  }
+  dict set positions [$inst getName] [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $added_cells] > 0} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved {}
+dict for {name location} $positions {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $location} {
+    lappend moved $name
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+puts $report "old cells moved by legalization: [llength $moved]"
+write_db $steps/5_3_feco_place.odb
+
+# ---- Routing -------------------------------------------------------------------------
+set rerouted 0
+foreach name [array names touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts $report "nets routed again: $rerouted"
+
+global_route -end_incremental
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_feco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# ---- Fill ------------------------------------------------------------------------------
+# The old fill goes back wherever no new cell stands, and the gaps around the
+# new cells are filled anew.
+set core_rows {}
+set restored 0
+set kept [dict create]
+foreach inst $added_cells {
+  set box [$inst getBBox]
+  lappend core_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach fill $fills {
+  lassign $fill name master x y orient status
+  set master_db [$db findMaster $master]
+  set x1 [expr {$x + [$master_db getWidth]}]
+  set y1 [expr {$y + [$master_db getHeight]}]
+  set clash 0
+  foreach box $core_rows {
+    lassign $box bx0 by0 bx1 by1
+    if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
+      set clash 1
+      break
+    }
+  }
+  if {$clash} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $master_db $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr restored
+}
+puts $report "fill cells put back: $restored of [llength $fills]"
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+puts $report "removed flops: [llength $removed_names]"
+puts $report "clock leaves changed: [lsort -unique [lmap leaf $leaves {$leaf getName}]]"
+close $report
+
+write_db $steps/5_route.odb
