@@ -11,7 +11,7 @@ index e819a13..e650475 100644
      .token_col     (token_col)
    );
 diff --git a/rtl/sched/xbar_sched_starvation.sv b/rtl/sched/xbar_sched_starvation.sv
-index 14e19b2..f9f8049 100644
+index 14e19b2..9c3c50c 100644
 --- a/rtl/sched/xbar_sched_starvation.sv
 +++ b/rtl/sched/xbar_sched_starvation.sv
 @@ -14,6 +14,7 @@ module xbar_sched_starvation
@@ -53,7 +53,7 @@ index 14e19b2..f9f8049 100644
      end
    end
  
-@@ -173,14 +179,27 @@ module xbar_sched_starvation
+@@ -173,27 +179,59 @@ module xbar_sched_starvation
    //----------------------------------------------------------------------------
  
    // A VOQ granted in this cycle may have no cell left, so it is passed over
@@ -76,13 +76,33 @@ index 14e19b2..f9f8049 100644
 +      candidate_after[col] = (candidate_last == '1) | (PORT_WIDTH'(col) > candidate_last);
 +    end
 +  end
-+
+ 
+-  xbar_rr_arbiter #(
+-    .WIDTH (PORTS)
+-  ) u_col_arbiter (
+-    .request     (candidate_cols),
+-    .last        (candidate_last),
+-    .grant       (chosen_col),
+-    .grant_index (chosen_col_index),
+-    .granted     (chosen)
+-  );
 +  assign candidate_cols = saturated[candidate_row * PORTS +: PORTS] & ~granted[candidate_row * PORTS +: PORTS]
 +                        & candidate_after;
- 
-   xbar_rr_arbiter #(
-     .WIDTH (PORTS)
-@@ -194,6 +213,20 @@ module xbar_sched_starvation
++
++  // The mask leaves no column at or below the start, so the first column
++  // from 0 is the round-robin choice, without the arbiter's second pass
++  always_comb begin
++    chosen_col       = '0;
++    chosen_col_index = '0;
++    chosen           = 1'b0;
++    for (int col = PORTS - 1; col >= 0; col--) begin
++      if (candidate_cols[col]) begin
++        chosen_col       = PORTS'(1) << col;
++        chosen_col_index = PORT_WIDTH'(col);
++        chosen           = 1'b1;
++      end
++    end
++  end
  
    assign token_held = |token_row;
  
@@ -103,7 +123,7 @@ index 14e19b2..f9f8049 100644
    always_comb begin
      token_granted = 1'b0;
      for (int row = 0; row < PORTS; row++) begin
-@@ -227,9 +260,10 @@ module xbar_sched_starvation
+@@ -227,9 +265,10 @@ module xbar_sched_starvation
    // In the hand-out cycle last_row still names the previous holder, so the
    // new holder's row is sampled directly. A holder granted in its first held
    // cycle frees the token before last_row could be sampled, and the stale row
@@ -116,7 +136,7 @@ index 14e19b2..f9f8049 100644
        last_row_saturated <= saturated[candidate_row * PORTS +: PORTS];
      end else begin
        last_row_saturated <= saturated[last_row * PORTS +: PORTS];
-@@ -248,11 +282,14 @@ module xbar_sched_starvation
+@@ -248,11 +287,14 @@ module xbar_sched_starvation
          token_row <= '0;
          token_col <= '0;
        end
