@@ -61,3 +61,14 @@ sim-eco-token: eco-src
 	printf '%s\n' $(ECO_TOKEN_RUNS) | scripts/bench_runs.sh $(ECO_SIM_DIR)/token/verilator -- $(ECO_SIM_DIR)/token/obj/bench
 	printf '%s\n' $(ECO_TOKEN_RUNS) | scripts/bench_runs.sh $(ECO_SIM_DIR)/token/simulator -- \
 	    $(SIM_RUN) --top $(TOKEN_TOP) $(ECO_TOKEN_FILES)
+
+# ------------------------------------------------------------------------------
+# Frozen table of the ECO configuration
+# ------------------------------------------------------------------------------
+
+# Written from the cell comparison of the last ECO stage, and committed
+.PHONY: frozen-except
+frozen-except:
+	$(PYTHON) scripts/frozen_except.py $(FECO_REPORTS)/cells_start.txt $(FECO_REPORTS)/cells_final.txt \
+	  > signoff/xbar_core_eco_frozen.toml.new
+	mv signoff/xbar_core_eco_frozen.toml.new signoff/xbar_core_eco_frozen.toml

@@ -3,7 +3,8 @@
 # Sign-off configuration of the core after the token ECO
 # ==============================================================================
 
-include  = ["signoff/xbar_core.limits.toml", "signoff/xbar_core_common.toml", "$power_sources"]
+include  = ["signoff/xbar_core.limits.toml", "signoff/xbar_core_common.toml", "signoff/xbar_core_eco_frozen.toml",
+            "$power_sources"]
 name     = "xbar_core"
 design   = "designs/xbar_core_eco.json"
 patience = 6
@@ -24,8 +25,9 @@ gds   = "build/flow_core/results/asap7/xbar_core/feco/6_final.gds"
 [frozen]
 start  = "build/flow_core/results/asap7/xbar_core/eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "The ECO replaces the fan-in cones of the token registers that the hand-out rule changes, adds two flops, and legalizes the new cells among the old ones"
+
+# The cells that the ECO changed, with their reason, are generated into
+# signoff/xbar_core_eco_frozen.toml (make frozen-except)
 
 # ------------------------------------------------------------------------------
 # Goals of the ECO

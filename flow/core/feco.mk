@@ -44,12 +44,16 @@ FECO_SETUP_MARGIN := 60
 # This serves to try the stage on cones that the patch does not touch.
 FECO_FORCE ?=
 
+# Setup margin (ns) of the new cones' repair on placement estimates, with
+# room for what routing takes from them
+FECO_CONE_SETUP_MARGIN := 0.080
+
 FECO_SCRIPTS := $(addprefix $(FC_ROOT)/flow/core/,feco_patch.tcl feco_cells.tcl eco_hold.tcl) $(FC_FECO_SETUP_TCL) \
                 $(FC_ROOT)/scripts/feco_cones.py $(FC_ROOT)/scripts/feco_compare.py
 
 $(eval $(call fc_stamp,$(FC_STAMPS)/feco.sha,\
   $(FECO_START)/6_final.odb $(FECO_START)/6_final.sdc $(FECO_START)/6_final.v $(FECO_OLD_SYNTH) $(FECO_NETLIST) $(FC_SDC) \
-  $(FECO_SCRIPTS) $(FC_REPORT_SCRIPTS) $(FC_ROOT)/flow/core/feco.mk $(FC_CONFIG),$(FC_SETTINGS) $(FECO_FORCE) $(FECO_SETUP_MARGIN) \
+  $(FECO_SCRIPTS) $(FC_REPORT_SCRIPTS) $(FC_ROOT)/flow/core/feco.mk $(FC_CONFIG),$(FC_SETTINGS) $(FECO_FORCE) $(FECO_CONE_SETUP_MARGIN) $(FECO_SETUP_MARGIN) \
   $(FC_HOLD_ECO_MARGIN) $(FC_HOLD_ECO_SETUP_ROOM) $(FC_HOLD_ECO_CELL) $(FC_HOLD_ECO_STEP) $(FC_HOLD_ECO_SLEW_MARGIN),\
   $(FECO_NETLIST)))
 
@@ -61,7 +65,7 @@ $(FC_STAMPS)/feco.done: $(FC_STAMPS)/feco.sha
 	  --patch $(FECO_RESULTS)/feco.patch --report $(FECO_REPORTS)/feco_cones.rpt
 	cp $(FECO_START)/6_final.sdc $(FECO_RESULTS)/5_route.sdc
 	$(FECO_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/feco_patch.tcl RUN_LOG_NAME_STEM=5_1_feco_patch \
-	  FECO_SOURCE=$(FECO_START) FECO_PATCH=$(FECO_RESULTS)/feco.patch
+	  FECO_SOURCE=$(FECO_START) FECO_PATCH=$(FECO_RESULTS)/feco.patch FECO_CONE_SETUP_MARGIN=$(FECO_CONE_SETUP_MARGIN)
 	$(FECO_ORFS) do-finish
 	cp $(FECO_RESULTS)/6_final.odb $(FECO_RESULTS)/5_4_feco_routed.odb
 	$(FECO_ORFS) run RUN_SCRIPT=$(FC_FECO_SETUP_TCL) RUN_LOG_NAME_STEM=5_5_feco_setup \

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FECO_SOURCE)/6_final.odb
 
 set block  [ord::get_db_block]
@@ -497,6 +498,94 @@ dict for {name location} $positions {
 }
 puts $report "old cells moved by legalization: [llength $moved]"
 write_db $steps/5_3_feco_place.odb
+
+# ---- Repair of the new cones ---------------------------------------------------------
+# The cones come from a netlist synthesized without wires, with nets of up to
+# 32 loads, and the routed repair alone could not close them. They are
+# repaired here on placement estimates, with every cell and net of release
+# 1.3 that no new cell touches held, and what the repair adds is legalized
+# with the old cells locked.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FC_SDC)
+set_propagated_clock [all_clocks]
+
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_added [$inst getName]]} {
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set new_pin 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $is_added [[$iterm getInst] getName]]} {
+      set new_pin 1
+      break
+    }
+  }
+  if {!$new_pin} {
+    lappend held_nets $net
+  }
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+puts $report "held for the cone repair: [llength $held_insts] cells, [llength $held_nets] nets"
+
+estimate_parasitics -placement
+puts $report "cone repair, placed setup slack before: [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+repair_design
+repair_timing -setup -setup_margin $::env(FECO_CONE_SETUP_MARGIN)
+puts $report "cone repair, placed setup slack after: [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $positions [$inst getName]] && ![dict exists $is_added [$inst getName]]} {
+    lappend repair_cells $inst
+    dict set is_added [$inst getName] 1
+  }
+}
+puts $report "cells added by the cone repair: [llength $repair_cells]"
+set added_cells {}
+foreach name [dict keys $is_added] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend added_cells $inst
+  }
+}
+foreach inst $added_cells {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+write_db $steps/5_3_feco_repair.odb
 
 # ---- Routing -------------------------------------------------------------------------
 set rerouted 0
