@@ -365,7 +365,7 @@ $(PLOT_VENV)/installed:
 
 # ---- Runs with the ir check ----------------------------------------------------
 # The project's own runs are made again when their database is newer. A run
-# folder given in their place (IR_CORE_RUN=build/signoff/xbar_core) is only
+# folder given in their place (IR_CORE_RUN=build/signoff/xbar_core_eco) is only
 # read, and the map script fails if it read another DEF than the current one.
 IR_TILE_OWN := $(BUILD)/signoff-ir-tile
 IR_CORE_OWN := $(BUILD)/signoff-ir-core
@@ -373,14 +373,14 @@ IR_TILE_RUN ?= $(IR_TILE_OWN)
 IR_CORE_RUN ?= $(IR_CORE_OWN)
 IR_TILE_DEF := $(BUILD)/flow/xbar_tile/results/asap7/xbar_tile/base/6_final.def
 IR_TILE_GDS := $(BUILD)/flow/xbar_tile/results/asap7/xbar_tile/base/6_final.gds
-IR_CORE_DEF := $(BUILD)/flow_core/results/asap7/xbar_core/eco/6_final.def
+IR_CORE_DEF := $(BUILD)/flow_core/results/asap7/xbar_core/feco/6_final.def
 
 # The top's run takes each tile's current from the newest tile run beside it
 # (or under build/signoff) that read the tile's GDS and measured its power.
 # Without one it counts the tiles at 0 mW and says so only in the power check,
 # so the tile run adds power and lvs, and the two runs share a folder.
 IR_RUN_TILE = $(SIGNOFF_RUN) signoff/xbar_tile.toml --only power,lvs,ir --out $(IR_TILE_OWN)
-IR_RUN_CORE = $(SIGNOFF_RUN) signoff/xbar_core.toml --only ir -D power_sources=$(CORE_POWER_SOURCES) --out $(IR_CORE_OWN)
+IR_RUN_CORE = $(SIGNOFF_RUN) signoff/xbar_core_eco.toml --only ir -D power_sources=$(CORE_POWER_SOURCES) --out $(IR_CORE_OWN)
 
 $(IR_TILE_OWN)/report.json: $(IR_TILE_DEF) $(IR_TILE_GDS)
 	$(IR_RUN_TILE)

@@ -1243,3 +1243,25 @@ view and the skipped cycle after a stall), the gating of the hand-out and
 of the last row's view, the stall's update of the last position, and a
 column mask in front of the column arbiter. The arbiter module is shared
 with the matcher and is not changed.
+
+Release 1.4 reaches the goals below (run record Release 1.4 run). Release
+1.3's figures are those of its own run.
+
+====================================  ===================  ===================  ======
+Goal                                  Release 1.3          Release 1.4          Result
+====================================  ===================  ===================  ======
+Setup WNS at SS, func, sign-off       +78.4 ps             +72.6 ps             met
+Setup WNS at SS, func_sw_off, flat    +62.6 ps             +54.7 ps             met
+Setup WNS at SS, shift, sign-off      +480.3 ps            +439.8 ps            met
+Hold WNS, sign-off, fast corner       +9.6 ps              +9.6 ps              met
+Hold WNS, flat timing, fast corner    +7.7 ps              +7.7 ps              met
+Static drop, VDD / VSS / VDD_SW       1.45 / 1.72 / 1.73%  1.53 / 1.73 / 1.73%  met
+Power at the workload (sign-off)      124.50 mW            125.55 mW            met
+====================================  ===================  ===================  ======
+
+The ECO added 2,653 cells, removed 768, resized 2,017 and moved 1,006 of
+release 1.3's, against 627 cells in the changed registers' synthesized
+cones. Most of the difference is the repair of the copied cones' paths,
+which buffers them and resizes and moves the old cells on them, and the
+routed repair's work on pins near their slew and load limits. No clock tree
+cell and no tile changed.
