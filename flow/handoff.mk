@@ -151,7 +151,7 @@ $(HANDOFF_DIR)/reports/pins_xbar_core.csv: $(HANDOFF_WORK)/xbar_core_pins.csv $(
 HANDOFF_DOC_TABLES = integration_pins.rst integration_supplies.rst
 HANDOFF_DOC_FILES  = $(addprefix $(HANDOFF_DIR)/doc/,$(HANDOFF_DOC_TABLES))
 
-HANDOFF_DOC_SOURCE = the final DEFs of the top (eco/6_final.def) and the tile (base/6_final.def) \
+HANDOFF_DOC_SOURCE = the final DEFs of the top ($(HANDOFF_CORE_VARIANT)/6_final.def) and the tile (base/6_final.def) \
                      and the top's bump plan (power/bumps.csv)
 
 # handoff_tables OUTPUT_DIR

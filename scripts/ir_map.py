@@ -79,7 +79,7 @@ def read_rail(path):
         raise InputError(f"{path}: cannot read supply voltage {match.group(1)!r}") from None
 
 
-def read_report(path):
+def read_report(path, database=None):
     """The DEF that the run read, its SHA-256 and the sign-off version."""
     if not path.is_file():
         raise InputError(f"{path}: missing")
@@ -89,6 +89,10 @@ def read_report(path):
     except (ValueError, KeyError, TypeError):
         raise InputError(f"{path}: no list of inputs") from None
     layouts = [(name, digest) for name, digest in inputs.items() if name.endswith(".def")]
+    # An ECO's run also reads the start of its frozen table
+    if len(layouts) > 1 and database is not None:
+        layouts = [(name, digest) for name, digest in layouts
+                   if Path(name).resolve() == database.resolve() or database.as_posix().endswith(name)]
     if len(layouts) != 1:
         raise InputError(f"{path}: {len(layouts)} DEF files among the inputs, not one")
     return *layouts[0], report.get("version", "unknown")
@@ -407,7 +411,7 @@ def main():
             if not any(bumps.values()):
                 raise InputError(f"{args.sources}: no feed points")
 
-        source_def, digest, version = read_report(args.run / "report.json")
+        source_def, digest, version = read_report(args.run / "report.json", args.database)
         if args.database:
             if not args.database.is_file():
                 raise InputError(f"{args.database}: missing")
