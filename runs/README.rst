@@ -44,6 +44,8 @@ T14  9308f62     routed, slack and      +162.8     0      +10.5      n/a        
                  power                                                                              0 ps: 316 hold buffers, 11.16 mW
 T15  24719fe     release 1.3 run        +207.2     0      +11.3      n/a         0      n/a         PASS, 27 checks; 19,705 cells, 347 hold
                                                                                                     buffers, 11.16 mW (Release 1.3 run)
+T16  3a889c6     release 1.4 run        +207.2     0      +11.3      n/a         0      n/a         PASS, 27 checks; unchanged from release
+                                                                                                    1.3 (Release 1.4 run)
 ===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
 
 2 Top (``xbar_core``)
@@ -170,6 +172,20 @@ C40  24719fe     release 1.3 run        +78.4                0           +9.6   
                                                                                            windows,            top; ir 1.45/1.72/1.73% (Release 1.3 run)
                                                                                            301 with
                                                                                            seeds
+C41  c4c770f     token ECO, no patch    func +68.8 (flow)    0           +5.5   n/a        0 router     n/a    no cell changed (Release 1.4 run, section 3)
+C42  c4c770f     token ECO, values-     func +59.6 (flow)    0           +5.1   n/a        0 router     n/a    not kept: not equivalent at
+                 only joins                                                                violations          u_tile2.rv_load
+C43  c4c770f     token ECO, rv_load     n/a                  n/a         n/a    n/a        153 router   n/a    not kept: 1,228 cone cells
+                 registers copied                                                          violations
+C44  c4c770f     token ECO, proved      func -15.8 (flow)    n/a         +5.1   304        0 router     n/a    not kept: routed repair stopped on the
+                 joins, routed repair                                           tracks     violations          token cone
+C45  e971fff     first set bit for the  func -457.8 (flow)   n/a         n/a    n/a        0 router     n/a    not kept: routed repair broke old
+                 column                                                                    violations          pass-through and parity paths
+C46  3a889c6     cones repaired on      func +62.4, sw_off   0           +5.1   257        0 router     9,251  kept: shift +437.6, equivalent
+                 placement first        +54.7 (flow)                            tracks     violations
+C47  3a889c6     release 1.4 run        +72.6                0           +9.6   257        0 router,    9,251  26 checks pass, none open; 125.55 mW,
+                 (clean clone)                                           fast   tracks     DRC on 135          234,352 cells; ir 1.53/1.73/1.73%
+                                                                                           windows             (Release 1.4 run)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour
@@ -196,6 +212,12 @@ Bench test=latency (4569d87)           10 cycles at three          report to rou
                                        6 and 7 off
 Mutants of the core (c3d8f6b)          28 of 30 and 19 of 20       lone starved cells at a second column, with
                                        caught                      the survivors in Mutant survivors of the core
+Token bench test=token_bound           (9, 0) held no token in     release 1.4's hand-out rule: no column wrap,
+(release 1.3 and 1.4)                  6,000 cycles on release     stall moves the last position, no choice in
+                                       1.3; token 3 cycles after   disabled cycles (Release 1.4 run)
+                                       saturation on release 1.4
+Bench test=starvation (release 1.4)    longest wait 386 cycles     bound 3,465 cycles with no unbounded term
+                                       against 3,465
 Token logic alone, holder granted in   (1, 5) passed over 222      new holder's row sampled at the hand-out
 its first held cycle                   times in 20,000 cycles,     (257d613), rule stated in the specification
                                        token in cycle 70 after     and checked by test=token_order (Hand-out
