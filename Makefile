@@ -278,13 +278,18 @@ early-tile: $(SYNTH_DIR)/xbar_tile/synth.v
 early-core: $(SYNTH_DIR)/xbar_core/synth.v
 	$(SIGNOFF_RUN) signoff/xbar_core.toml --early $(SYNTH_DIR)/xbar_core/synth.v --out $(BUILD)/signoff-early-core
 
-# The project's own checks of the final netlists come first. The top's run
-# leaves out the four checks that need the sign-off timer's search from each
-# port (clocks, sdc, constrained, exceptions), which takes about 15 hours a
-# mode at the top; the early run on the final database and the port clock
-# report stand in for them (signoff/pending). Every step runs, and the target
-# fails if any of them did.
-SIGNOFF_CORE_CHECKS ?= lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,electrical,rebuilt,levels,goals,faults,record
+# The project's own checks of the final netlists come first. The top's four
+# checks that need the sign-off timer's search from each port (clocks, sdc,
+# constrained, exceptions) take about 4.8 hours with -j 10, their three modes'
+# audits side by side (run record Whole sign-off run of the top). Release
+# 1.3's target leaves them out, with the early run on the final database and
+# the port clock report in their place. Every step runs, and a target fails if
+# any of them did.
+SIGNOFF_1_3_CHECKS ?= lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,electrical,rebuilt,levels,goals,faults,record
+
+# Release 1.4's target runs the ECO configuration whole. Its release run left
+# the four out, with SIGNOFF_CORE_CHECKS set to the list above.
+SIGNOFF_CORE_CHECKS ?=
 SIGNOFF_CORE_FINAL_DEF ?= $(BUILD)/flow_core/results/asap7/xbar_core/eco/6_final.def
 
 own-checks: $(SIGNOFF_TARGETS)
@@ -296,14 +301,14 @@ signoff-1-3: $(SIGNOFF_TARGETS)
 	$(MAKE) -k eq-core gate-sims flat-timing clock-report || status=1; \
 	$(SIGNOFF_RUN) signoff/xbar_tile.toml --record || status=1; \
 	$(SIGNOFF_RUN) signoff/xbar_core.toml -D power_sources=$(CORE_POWER_SOURCES) \
-	  --only $(SIGNOFF_CORE_CHECKS) --record --out $(BUILD)/signoff/xbar_core || status=1; \
+	  --only $(SIGNOFF_1_3_CHECKS) --record --out $(BUILD)/signoff/xbar_core || status=1; \
 	$(SIGNOFF_RUN) signoff/xbar_core.toml --early $(SIGNOFF_CORE_FINAL_DEF) \
 	  --out $(BUILD)/signoff-early-final-core || status=1; \
 	exit $$status
 
 # Release 1.4: release 1.3 rebuilt, the token ECO laid into its routed top,
 # the tile's whole run and the ECO configuration, with the project's own
-# checks on the ECO netlist. The top leaves out the same four checks.
+# checks on the ECO netlist
 SIGNOFF_ECO_TARGETS ?= $(SIGNOFF_TARGETS) core-feco
 
 signoff: $(SIGNOFF_ECO_TARGETS)
@@ -311,7 +316,7 @@ signoff: $(SIGNOFF_ECO_TARGETS)
 	$(MAKE) -k eq-core-feco own-checks-eco ECO_CHECK_TARGETS= || status=1; \
 	$(SIGNOFF_RUN) signoff/xbar_tile.toml --record || status=1; \
 	$(SIGNOFF_RUN) signoff/xbar_core_eco.toml -D power_sources=$(CORE_POWER_SOURCES) \
-	  --only $(SIGNOFF_CORE_CHECKS) --record --out $(BUILD)/signoff/xbar_core_eco || status=1; \
+	  $(if $(SIGNOFF_CORE_CHECKS),--only $(SIGNOFF_CORE_CHECKS)) --record --out $(BUILD)/signoff/xbar_core_eco || status=1; \
 	$(MAKE) early-feco ECO_CHECK_TARGETS= || status=1; \
 	exit $$status
 

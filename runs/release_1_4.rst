@@ -233,8 +233,16 @@ no tile changed. The new flops take the clock leaf
 5 Not met or not checked
 ========================
 
-* The four audited checks were not part of this run. The whole run of
-  release 1.3's top is recorded in run record Whole sign-off run of the top.
+* The four audited checks were not part of this run, which was made with
+  the four left out, as the target then did. The whole run of release 1.3's
+  top, recorded in run record Whole sign-off run of the top, passed them, and
+  ``make signoff`` now runs the ECO configuration whole. That run has not
+  been made.
+* The doc tables, drop maps and hand-off were rebuilt from this run's
+  databases after two fixes of their scripts (the drop maps' choice of DEF
+  in an ECO's run, and the doc tables' source line), with ``make doc-tables``,
+  ``make ir-maps`` on the sign-off runs and ``make handoff``. The pin and
+  supply tables changed only in that line.
 * The ECO changed more of release 1.3 than its cones: the routed repair
   resized 2,017 and moved 1,006 old cells, and the global route overflow of
   the same reroute rose from 104 to 257 tracks. Detailed routing left no
