@@ -10,54 +10,62 @@ turns that rail off. The design is laid out in ASAP7 as a row of eight
 hardened tiles (`xbar_tile`) with the scheduler column in the middle
 (`xbar_core`).
 
-![Routed top of release 1.3: u_tile0 to u_tile3 mirrored, scheduler column, u_tile4 to u_tile7, with M8 across the core](runs/xbar_core_release_1_3.png)
+![Routed top of release 1.4: u_tile0 to u_tile3 mirrored, scheduler column with the token ECO, u_tile4 to u_tile7, with M8 across the core](runs/xbar_core_release_1_4.png)
 
-**Status: the top is not signed off, only because four of its checks cannot
-end.** Release 1.3 (run record Release 1.3 run) was built by `make signoff`
-from a clean clone at 24719fe. It recovers the area and power that closure
-spent in release 1.2, on the same RTL, testbench and sign-off constraints: the block
-holds 232,467 cells (257,712), draws 124.5 mW at the workload (137.4 mW)
-and has 1.6% SLVT cells (8.6%). The tile's whole sign-off run ends in SIGNOFF
-PASS, with setup +207.2 ps and hold +11.3 ps. The top's run on the final
-database, with every check but the four that need the timer's search from
-each port, passes all 25 that it runs and leaves none open: placement, slack
-in every mode and corner (setup +78.4 ps, hold +9.6 ps), electrical rules,
-power, static IR drop, LVS, DRC, the bench, coverage, mutants and the pairing
-with the RTL among them. The static drop is 1.45% on VDD, 1.72% on VSS and
-1.73% on VDD_SW against the top's 2.1%, and 2.36% at most with the tile's
-own drop at 1.25 times the workload's power, against the specification's 3%.
-The project's port clock report passes, with every port group within 32.4 ps
-of the mean clock arrival (bound 58.8 ps, goal 30 ps, which the scan outputs
-miss at the slow corner), and the early run on the final DEF passes
-placement, sdc, constrained and exceptions. The top keeps 4,409 hold
-buffers, past the release's goal of 2,800 (Specification, section Power and
-area). The clocks, sdc, constrained and exceptions checks of a whole run
-cannot end, because the sign-off timer's audit searches from each of the
-top's 17,762 ports in turn. `signoff/pending` lists each open item and what
-stands in for it.
+**Status: the top is not signed off, only because four of its checks were
+not part of the release run.** Release 1.4 (run record Release 1.4 run) was
+built by `make signoff` from a clean clone at 3a889c6. It keeps release
+1.3's tiles and routed top and lays into that top a functional ECO of the
+starvation token's hand-out rule, whose bound in cycles now has no
+unbounded term: 3,465 cycles at two iterations with all planes on and 4,106
+with planes 6 and 7 off (Specification, section Scheduler, Starvation
+token). Release 1.3's rule wrapped its column search, repeated stalls and
+let same-port hand-outs recur, and its bound kept those terms open (run
+record Starvation bound and the column wrap). The ECO netlist is proved
+equal to the patched RTL. The tile's whole sign-off run ends in SIGNOFF
+PASS, with setup +207.2 ps and hold +11.3 ps. The ECO configuration
+(`signoff/xbar_core_eco.toml`, release 1.3's routed top frozen apart from
+the ECO's cells) passes all 26 checks that it runs and leaves none open:
+frozen, slack in every mode and corner (setup +72.6 ps, hold +9.6 ps),
+electrical rules, power (125.55 mW), static IR drop (1.53% on VDD, 1.73% on
+VSS and VDD_SW against 2.1%), LVS, DRC, the bench, coverage, mutants and the
+pairing with the RTL among them. Flat timing passes (setup +54.7 ps, hold
++7.7 ps), as do the scan, reset and power-cycle simulations, the port clock
+report and the early run on the final DEF. The clocks, sdc, constrained and
+exceptions checks need the sign-off timer's audit from each of the top's
+17,762 ports, and were left out of the release run. A whole run of release
+1.3's top with every check (run record Whole sign-off run of the top, 4 hours
+49 minutes with `-j 10`) passed all four and 25 more, and failed only the
+record item, because the four checks' figures had never been written to the
+run table; its verdict is SIGNOFF FAIL on that item. `signoff/pending` is
+now empty, and `make signoff` runs the ECO configuration whole.
 
 **RTL freeze** is declared at commit 627d4db. One change has been made since,
 on a failing test: 257d613 samples the new starvation token holder's row at
 the hand-out, where the token logic could pass over a starved VOQ (run record
-Hand-out order of the starvation token).
+Hand-out order of the starvation token). Release 1.4 changes the token's
+hand-out rule as a functional ECO whose patches stand in `eco/`, on the
+failing bound of run record Starvation bound and the column wrap; the RTL of
+release 1.3 is unchanged.
 
 ## Targets and results
 
 Each figure names the run that gave it. Run records are in `runs/`. The
-final databases of both levels are those of release 1.3 (`make signoff` at
-24719fe, record Release 1.3 run).
+final databases are those of release 1.4 (`make signoff` at 3a889c6, record
+Release 1.4 run): release 1.3's tile, and release 1.3's top with the token
+ECO.
 
 | Target | Limit | Tile (`xbar_tile`) | Top (`xbar_core`) |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +207.2 ps, all modes (sign-off) | +78.4 ps func and func_sw_off, +480.3 ps shift (sign-off); flat timing with the tiles' netlists +68.8 ps func, +62.6 ps func_sw_off, +477.7 ps shift |
-| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +11.3 ps (sign-off) | +9.6 ps fast, +12.0 ps slow, +13.2 ps typical in every mode (sign-off); flat +12.0 ps slow, +7.7 ps fast |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +207.2 ps, all modes (sign-off) | +72.6 ps func and func_sw_off, +439.8 ps shift (sign-off); flat timing with the tiles' netlists +62.4 ps func, +54.7 ps func_sw_off, +437.6 ps shift |
+| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +11.3 ps (sign-off) | +9.6 ps fast, +12.0 ps slow, +13.2 ps typical in every mode (sign-off); flat +11.6 ps slow, +7.7 ps fast |
 | Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,708 Gb/s, sign-off's bench run (cycles 9,924 to 14,628 ns) |
 | Lane in to lane out | <= 4 cycles | 2 cycles (all bench runs) | |
 | Report to route vector in force | <= 11 cycles (three iterations) | | 8 cycles, 9 with planes 6 and 7 off (bench); 10 and 11 at three iterations (bench run test=latency in `make latency-three`) |
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
 | Synthesized cells | at most 1.5 times the plan (size check) | 14,455 (14,388 in release 1.2; the tile's flow constraints now hold test_mode low) | 33,289 plus 2,156 clamps |
 | SLVT share of cells | <= 28% | 0.0% routed | 5.0% of the top's own 74,835 cells, 1.6% of all 232,467 with the tiles |
-| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.15% VDD, 0.16% VSS (sign-off) | passes: VDD 1.45%, VSS 1.72%, VDD_SW 1.73% (sign-off, release 1.3) (1.49%, 1.92%, 1.95% in release 1.2); both levels summed 1.61%, 1.88%, 1.89%, and 2.01%, 2.35%, 2.36% at 1.25 times the workload's power against 3% |
+| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.15% VDD, 0.16% VSS (sign-off) | passes: VDD 1.53%, VSS 1.73%, VDD_SW 1.73% (sign-off, release 1.4) (1.45%, 1.72%, 1.73% in release 1.3); both levels summed 1.61%, 1.88%, 1.89%, and 2.01%, 2.35%, 2.36% at 1.25 times the workload's power against 3% |
 | Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 10.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: scan out 32.4 ps slow, past the goal; every other group within 29.9 ps at every corner (`make clock-report`, release 1.3) |
 | Outline | tile about 0.6:1 at 52%, top about 6:1, die area goals | 54.00 x 90.72 um (0.595:1), 4,898.9 um2 of 5,000, 51.2% at floorplan | 602.69 x 101.25 um (5.95:1), 61,023 um2 of 62,000 |
 | Channels between tiles | <= 12 um | | 7.99 um |
@@ -104,6 +112,7 @@ and the clock tree account for most of the rest (Specification, section
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `lib/` (package and kit-cell wrappers), `tile/`, `sched/`, `core/` |
 | `tb/` | self-checking top-level testbench and its twelve runs |
+| `eco/` | patches of the RTL, testbench and model for the token ECO of release 1.4 |
 | `model/` | reference model of the scheduler and tiles |
 | `doc/` | specification, interface, integration notes, design review |
 | `constraints/` | SDC of both levels, every mode |
@@ -126,7 +135,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the tile's layout flow through global placement with its gate on
+levels and on the token ECO's configuration with the patched sources, the
+patched token bench, the tile's layout flow through global placement with its gate on
 unconstrained endpoints, unmatched constraints, illegal macros and open
 supplies, the equivalence check of that placed netlist against the RTL,
 `signoff run --early` on both levels, the floorplan and scan target check,
@@ -142,7 +152,10 @@ Other targets:
 | `make synth` | synthesis of both levels with cell counts by category |
 | `make tile-final tile-views` | tile layout to GDS, LEF and timing views |
 | `make core-place-report` | top layout through placement |
-| `make core-final core-eco` | top layout to GDS, then the routed ECO stage, with its last hold and slew repair, whose database sign-off reads |
+| `make core-final core-eco` | top layout to GDS, then the routed ECO stage, with its last hold and slew repair, which is release 1.3's top |
+| `make eco-src`, `make sim-eco` | the patched copy of the sources for the token ECO (`eco/`), and its bench and token bench runs in both simulators |
+| `make core-feco`, `make eq-core-feco` | the token ECO laid into release 1.3's routed top (flow variant `feco`, release 1.4's top, top layout flow section 12), and its equivalence with the patched RTL |
+| `make frozen-except` | the ECO configuration's frozen exceptions, written from the stage's cell tables |
 | `make flat-timing clock-report` | flat timing of both levels in every mode at the slow and fast corners, and clock insertion and skew at the port registers with clock-pin slew at the slow, fast and typical corners, which fails where sign-off's clocks bounds are missed |
 | `make gate-sims` | scan shift, four-state reset and power-cycle simulations on the netlists |
 | `make gate-faults` | the same simulations on the faults that each must find, among them a clamp made a buffer and `iso_req` raised before the drain |
@@ -152,7 +165,7 @@ Other targets:
 | `make own-checks` | the top's equivalence, gate-level simulations, flat timing and port clocks on the final netlists |
 | `make own-checks-eco` | the top's scan, reset and power-cycle simulations, flat timing and port clocks on the functional ECO's routed top (flow variant `feco`) with release 1.3's tiles, and the reset simulation on its synthesized netlist, all in `build/eco/`. Flat timing reads the top's extraction from the ECO's sign-off run (`build/signoff/xbar_core_eco`) where it is newer than the database. `ECO_CORE_VARIANT=eco` runs the same checks on release 1.3's top |
 | `make early-feco` | the early run of the ECO's sign-off configuration on the final DEF of variant `feco`, in `build/signoff-early-final-core-eco/` |
-| `make signoff` | every level from a clean checkout, the project's own checks, the tile's whole `signoff run`, the top's run on every check but clocks, sdc, constrained and exceptions (whose audit cannot end in a working day, `signoff/pending`), and the early run on the top's final database; every step runs, and the target fails if one did |
+| `make signoff` | release 1.4 from a clean checkout: both levels, the token ECO, its equivalence and the project's own checks on its netlist, the tile's whole `signoff run`, the ECO configuration on every check but clocks, sdc, constrained and exceptions (`signoff/pending`), and its early run on the ECO's final database; every step runs, and the target fails if one did. `make signoff-1-3` does the same for release 1.3's top |
 | `make grid-plan` | the model of the top's static drop (run record Grid and bump study of the top's static drop, section 5) for the floorplan's grid put into the last sign-off run's layout, for each bump map of the plan, in `build/grid_plan/table.txt` |
 | `make ir-maps` | maps of the static drop of every supply net of both levels in `build/ir_maps/`, drawn from the node voltages of the ir check; a level's run with that check is made first where it is missing or older than the level's database, and `make ir-runs` makes both again |
 
@@ -174,9 +187,23 @@ repository.
 | 1.1 | 7ebd4f8 | `make signoff` at 5f57d92 from a clean clone (run record Release 1.1 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL with its drop open; early run on the final DEF SIGNOFF FAIL on tapped rows |
 | 1.2 | 0184361 | `make signoff` at be72b6e from a clean clone (run record Release 1.2 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks |
 | 1.3 | 3d53d04 | `make signoff` at 24719fe from a clean clone (run record Release 1.3 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks; top's drc alone passes with four more seeds |
+| 1.4 | 1c9c944 | `make signoff` at 3a889c6 from a clean clone (run record Release 1.4 run) | tile SIGNOFF PASS; top's ECO configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
 
 `make handoff` builds the views for chip integration from a release's
 databases (Integration Notes, section 2).
+
+The starvation token's hand-out rule differs by release. Releases 1.0 to 1.3
+wrap the column search within the row, keep the last position after a stall
+and choose in disabled cycles, so their bound in cycles has terms for wraps,
+stalls and same-port hand-outs that nothing limits. Release 1.4 stops the
+search at column 15, moves the last position past its row on a stall and
+skips a cycle, chooses only in enabled cycles and never from an empty view,
+and its bound has no such term (3,465 cycles at two iterations with all
+planes on). Release 1.4 is release 1.3 with that change laid into its routed
+top as a functional ECO (`make core-feco`): 2,653 cells added, 768 removed,
+2,017 resized and 1,006 moved, against 627 cells in the patch's synthesized
+cones, with the tiles and the clock tree untouched apart from the leaf of its
+two new flops. `make signoff-1-3` still signs off release 1.3's top.
 
 Release 1.3 reorders the tile's scan chains by clock leaf, repairs hold
 with the kit's delay cells at both levels, gives the tile's lane inputs a
