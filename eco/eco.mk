@@ -5,7 +5,10 @@
 
 # The patches apply to a copy of rtl/, tb/ and model/ in the build folder, so
 # that the sources of release 1.3 stay as they are. The copy is rebuilt when
-# the content of a source or a patch changes.
+# the content of a source or a patch changes. Inside a work tree, git apply
+# takes a patch's paths from the tree's top and skips those outside the
+# current folder without an error, so the search for a repository stops above
+# the copy, and every file that a patch names must differ from its source.
 ECO_SRC      := $(BUILD)/eco/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_INPUTS   := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.f tb/*.txt tb/*.mk model/*.py)) $(ECO_PATCHES)
@@ -20,7 +23,11 @@ $(ECO_SRC)/.done-$(ECO_SRC_HASH): $(ECO_INPUTS)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
-	  (cd $(ECO_SRC) && git apply -p1 $(CURDIR)/$$patch) || { echo "$$patch does not apply"; exit 1; }; \
+	  (cd $(ECO_SRC) && GIT_CEILING_DIRECTORIES=$(abspath $(ECO_SRC)/..) git apply -p1 $(CURDIR)/$$patch) \
+	    || { echo "$$patch does not apply"; exit 1; }; \
+	  for file in $$(sed -n 's|^+++ b/||p' $$patch); do \
+	    ! cmp -s $$file $(ECO_SRC)/$$file || { echo "$$patch left $$file unchanged in the copy"; exit 1; }; \
+	  done; \
 	done
 	touch $@
 
