@@ -261,3 +261,11 @@ no tile changed. The new flops take the clock leaf
   against waits of 267 cycles only. A one-cycle shift of the hand-out is
   seen at the ports only at the four cell-pair VOQs.
 * The two new flops are not on a scan chain.
+* At 3a889c6 the patches were applied with git apply from inside the copy.
+  In a clone whose ``build/`` is a plain folder, git apply takes the patch
+  paths from the clone's top and skips them without an error, so CI ran the
+  ECO's bench on the unpatched sources and failed on the token bench's
+  missing bound run. The release run's ``build/`` was a link outside the
+  clone, and its copy held every patch (checked in the copy). 1b040cc stops
+  the repository search above the copy and fails where a patched file is
+  left unchanged.
