@@ -264,7 +264,7 @@ later, unchanged unless it acts on it. It acts on a word with valid set,
 A word for an undefined register of this node (``addr[7:0]`` of 0x03 to 0x0F
 or above 0x1B) passes unchanged, so the master sees no ``ack``. While the ring
 domain is in reset, the node passes every word unchanged except that it
-clears ``ack`` on words addressed to it.
+clears ``ack`` on valid words addressed to it.
 
 Register map
 ------------
@@ -321,6 +321,7 @@ Rule                                                  Bound
 An event counted in ``clk`` shows in a read           within 10 cycles
 A STATUS change shows in a read                       within 10 cycles
 A cleared ERROR_PORTS bit reads as 0 (no new error)   within 10 cycles
+The stale flag clears after either reset ends         within 10 cycles
 ====================================================  ==================
 
 ``[31]`` (stale) is 1 in a read while the ring side sees ``rst_n`` asserted,
@@ -346,9 +347,10 @@ Reset        While asserted                  After release
 rst_n        ``req_ready``, ``gnt_valid``    ``req_ready`` rises at the latest at
              and every ``lane_out`` are 0    the third rising edge of ``clk``
              from the first rising edge of   after the rise, and a report in that
-             ``clk`` after the fall.         cycle counts.
-             Counter reads are stale.
-             ``pt_out`` keeps running.
+             ``clk`` after the fall.         cycle counts. With ``sw_rst_n``
+             Counter reads are stale.        high, planes 6 and 7 are enabled
+             ``pt_out`` keeps running.       from the third cycle after
+                                             ``req_ready`` rises.
 sw_rst_n     No new matching for planes 6    Planes 6 and 7 are enabled again
              and 7. ``req_ready`` and the    as *Specification*, section 4.6
              grants of the other planes go   gives, if the other enable terms

@@ -396,7 +396,10 @@ reference model gives 9.5 matches per cycle after a saturated start at two
 iterations. The scheduler therefore keeps two sets of grant and accept
 pointers. A matching that enters in an even cycle (by a free-running parity
 bit) reads and updates set 0, and one that enters in an odd cycle set 1. Each
-set is up to date when its next matching reads it two cycles later.
+set is up to date when its next matching reads it two cycles later. Every
+iteration reads its set as it stands in its own cycle, so at three or four
+iterations a later iteration can see the first accept of the next matching
+of the same parity.
 
 Starvation token
 ----------------
@@ -576,18 +579,21 @@ A matching starts for plane ``p`` only if the plane is enabled.
    enabled(p) = mask[p] and (p < 6 or (iso_sync = 0 and sw_ready = 1))
 
 ``mask`` loads the synchronized PLANE_ENABLE at the frame boundary (frame
-position 0), so a mask change never acts within a frame. The ``iso_sync`` and
-``sw_ready`` terms act at once. A disabled plane's frame cycle issues no
-requests and no grants, and its tile gets its ``rv_swap`` with no load.
+position 0), so a mask change never acts within a frame. During ``rst_n`` the
+mask follows the synchronized PLANE_ENABLE, so the first frame after the
+reset uses it. The ``iso_sync`` and ``sw_ready`` terms act at once. A
+disabled plane's frame cycle issues no requests and no grants, and its tile
+gets its ``rv_swap`` with no load.
 
 In the last accept cycle ``enabled(p)`` is tested again. If it is false, the
 matching is cancelled. It sends no grant and no ``rv_load``, and every
 request returns to its counter. CANCELLED counts the matching if it held at
 least one match. A matching with no match is neither loaded nor counted.
 
-Planes 6 and 7 are drained when the matcher holds no matching for them and
-no cell of theirs is between its grant and the cycle after its last beat
-leaves the tile (grant + 12 cycles). STATUS shows the drain state.
+Planes 6 and 7 are drained when the matcher holds no enabled matching for
+them, with or without requests, and no cell of theirs is between its grant
+and the cycle after its last beat leaves the tile (grant + 12 cycles).
+STATUS shows the drain state.
 
 sw_rst_n sequencing
 -------------------
@@ -606,6 +612,8 @@ scheduler's registers never resets them. When the synchronized ``sw_rst_n``
 rises, the tile reset releases at once, and ``sw_ready`` rises 4 cycles after
 the first cycle in which the synchronized value is high. By then the tile's
 own synchronizer has released it, so no ``rv_load`` reaches a tile in reset.
+With ``sw_rst_n`` high, planes 6 and 7 are enabled from the third cycle after
+``req_ready`` rises.
 
 ================================
 Register ring and error counters
@@ -656,8 +664,11 @@ The window of ISOLATION_LOSSES is 14 grant cycles because the clamps act on
 the raw ``iso_req``, up to two cycles before ``iso_sync`` rises. A cell
 granted in cycle ``g`` leaves ``lane_out`` in cycles ``g`` + 4 to ``g`` + 11,
 so with a two-cycle synchronizer every cell that loses a beat at the clamps
-is counted, and no other. Four grants to planes 6 and 7 fit in the window,
-64 cells at most, which is why the excess over 63 is carried. Note that if
+is counted, and no other, while ``iso_req`` stays high for at least 8 cycles
+and rises at least 15 cycles after its previous rise. A shorter pulse counts
+cells that lost no beat, and a closer rise counts the cells of both windows.
+Four grants to planes 6 and 7 fit in the window, 64 cells at most, which is
+why the excess over 63 is carried. Note that if
 ``iso_req`` rises so close to a clock edge that the synchronizer takes a
 third cycle, a cell granted one cycle before the window can lose its last
 beat without being counted.

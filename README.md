@@ -65,7 +65,7 @@ ECO.
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
 | Synthesized cells | at most 1.5 times the plan (size check) | 14,455 (14,388 in release 1.2; the tile's flow constraints now hold test_mode low) | 33,289 plus 2,156 clamps |
 | SLVT share of cells | <= 28% | 0.0% routed | 5.0% of the top's own 74,835 cells, 1.6% of all 232,467 with the tiles |
-| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.15% VDD, 0.16% VSS (sign-off) | passes: VDD 1.53%, VSS 1.73%, VDD_SW 1.73% (sign-off, release 1.4) (1.45%, 1.72%, 1.73% in release 1.3); both levels summed 1.61%, 1.88%, 1.89%, and 2.01%, 2.35%, 2.36% at 1.25 times the workload's power against 3% |
+| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.15% VDD, 0.16% VSS (sign-off) | passes: VDD 1.53%, VSS 1.73%, VDD_SW 1.73% (sign-off, release 1.4) (1.45%, 1.72%, 1.73% in release 1.3); both levels summed 1.68%, 1.89%, 1.89%, and 2.10%, 2.36%, 2.36% at 1.25 times the workload's power against 3% |
 | Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 10.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: scan out 32.4 ps slow, past the goal; every other group within 29.9 ps at every corner (`make clock-report`, release 1.3) |
 | Outline | tile about 0.6:1 at 52%, top about 6:1, die area goals | 54.00 x 90.72 um (0.595:1), 4,898.9 um2 of 5,000, 51.2% at floorplan | 602.69 x 101.25 um (5.95:1), 61,023 um2 of 62,000 |
 | Channels between tiles | <= 12 um | | 7.99 um |
