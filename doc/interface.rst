@@ -358,8 +358,8 @@ sw_rst_n     No new matching for planes 6    Planes 6 and 7 are enabled again
              tile reset once planes 6 and
              7 have drained.
 ring_rst_n   Every word passes, with         Words sampled at the first and
-             ``ack`` clear on words to this  second rising edges of ``ring_clk``
-             node.                           after the rise are refused, because
+             ``ack`` clear on valid words    second rising edges of ``ring_clk``
+             to this node.                   after the rise are refused, because
                                              the reset synchronizer still holds
                                              the node. A word at the third edge
                                              is acted on unless the rise fell

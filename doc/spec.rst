@@ -205,8 +205,9 @@ sw_rst_n     clk        Disables planes 6 and 7, lets their matchings   64 cycle
 ring_rst_n   ring_clk   Resets the ring node, PLANE_ENABLE (to 0xFF),   4 cycles of
                         the counter copies, baselines and last-read     ``ring_clk``
                         values. Words keep passing the node, unacted
-                        and with ``ack`` clear on words addressed to
-                        it. The ``clk`` domain keeps running.
+                        and with ``ack`` clear on valid words
+                        addressed to it. The ``clk`` domain keeps
+                        running.
 ===========  =========  ==============================================  ==================
 
 A reset must last long enough to clear every clock, pipeline and handshake
