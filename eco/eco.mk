@@ -8,28 +8,45 @@
 # the content of a source or a patch changes. Inside a work tree, git apply
 # takes a patch's paths from the tree's top and skips those outside the
 # current folder without an error, so the search for a repository stops above
-# the copy, and every file that a patch names must differ from its source.
+# the copy, and every file that a patch names must differ from the file it
+# patched.
+ECO_SOURCES  := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.f tb/*.txt tb/*.mk model/*.py))
+
+# Copy of the sources with patches applied in order: folder, patches
+define eco_copy
+$(1)/.done-$(shell cat $(ECO_SOURCES) $(2) | sha256sum | cut -c1-16): $(ECO_SOURCES) $(2)
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb model $(1)/
+	for patch in $(2); do \
+	  cp -r $(1) $(1).before; \
+	  (cd $(1) && GIT_CEILING_DIRECTORIES=$(abspath $(1)/..) git apply -p1 $(CURDIR)/$$$$patch) \
+	    || { echo "$$$$patch does not apply"; rm -rf $(1).before; exit 1; }; \
+	  for file in $$$$(sed -n 's|^+++ b/||p' $$$$patch); do \
+	    ! cmp -s $(1).before/$$$$file $(1)/$$$$file || { echo "$$$$patch left $$$$file unchanged in the copy"; rm -rf $(1).before; exit 1; }; \
+	  done; \
+	  rm -rf $(1).before; \
+	done
+	touch $$@
+endef
+
+# Release 1.4: the token ECO on release 1.3
 ECO_SRC      := $(BUILD)/eco/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_INPUTS   := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.f tb/*.txt tb/*.mk model/*.py)) $(ECO_PATCHES)
-ECO_SRC_HASH := $(shell cat $(ECO_INPUTS) | sha256sum | cut -c1-16)
+ECO_SRC_HASH := $(shell cat $(ECO_SOURCES) $(ECO_PATCHES) | sha256sum | cut -c1-16)
 
-.PHONY: eco-src
+# Release 1.5: the error port ECO on release 1.4
+ECO15_SRC      := $(BUILD)/eco15/src
+ECO15_PATCHES  := $(ECO_PATCHES) $(sort $(wildcard eco/r15/*.patch))
+ECO15_SRC_HASH := $(shell cat $(ECO_SOURCES) $(ECO15_PATCHES) | sha256sum | cut -c1-16)
+
+.PHONY: eco-src eco15-src
 
 eco-src: $(ECO_SRC)/.done-$(ECO_SRC_HASH)
+eco15-src: $(ECO15_SRC)/.done-$(ECO15_SRC_HASH)
 
-$(ECO_SRC)/.done-$(ECO_SRC_HASH): $(ECO_INPUTS)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  (cd $(ECO_SRC) && GIT_CEILING_DIRECTORIES=$(abspath $(ECO_SRC)/..) git apply -p1 $(CURDIR)/$$patch) \
-	    || { echo "$$patch does not apply"; exit 1; }; \
-	  for file in $$(sed -n 's|^+++ b/||p' $$patch); do \
-	    ! cmp -s $$file $(ECO_SRC)/$$file || { echo "$$patch left $$file unchanged in the copy"; exit 1; }; \
-	  done; \
-	done
-	touch $@
+$(eval $(call eco_copy,$(ECO_SRC),$(ECO_PATCHES)))
+$(eval $(call eco_copy,$(ECO15_SRC),$(ECO15_PATCHES)))
 
 # ------------------------------------------------------------------------------
 # Bench runs on the patched copy
@@ -68,6 +85,30 @@ sim-eco-token: eco-src
 	printf '%s\n' $(ECO_TOKEN_RUNS) | scripts/bench_runs.sh $(ECO_SIM_DIR)/token/verilator -- $(ECO_SIM_DIR)/token/obj/bench
 	printf '%s\n' $(ECO_TOKEN_RUNS) | scripts/bench_runs.sh $(ECO_SIM_DIR)/token/simulator -- \
 	    $(SIM_RUN) --top $(TOKEN_TOP) $(ECO_TOKEN_FILES)
+
+# Release 1.5's bench runs on its own copy
+ECO15_DESIGN      := designs/xbar_core_eco15.json
+ECO15_CORE_FILES   = $(call design_list,xbar_core_eco15,files)
+ECO15_BENCH_FILES  = $(call design_list,xbar_core_eco15,bench-files)
+ECO15_SIM_DIR     := $(BUILD)/eco15/sim
+
+.PHONY: sim-eco15 sim-eco15-verilator sim-eco15-simulator
+
+sim-eco15: sim-eco15-verilator sim-eco15-simulator
+
+sim-eco15-verilator: eco15-src
+	@mkdir -p $(ECO15_SIM_DIR)/verilator
+	$(VERILATOR_BENCH) --top-module $(BENCH_TOP) -Mdir $(ECO15_SIM_DIR)/verilator/obj -o bench \
+	    $(KIT_MODEL_ARGS) $(ECO15_CORE_FILES) $(ECO15_BENCH_FILES) > $(ECO15_SIM_DIR)/verilator/build.log 2>&1 \
+	    || { tail -30 $(ECO15_SIM_DIR)/verilator/build.log; exit 1; }
+	$(PYTHON) scripts/design_files.py $(ECO15_DESIGN) plusargs \
+	    | scripts/bench_runs.sh $(ECO15_SIM_DIR)/verilator +period_ns=$(BENCH_PERIOD) -- $(ECO15_SIM_DIR)/verilator/obj/bench
+
+sim-eco15-simulator: eco15-src
+	@mkdir -p $(ECO15_SIM_DIR)/simulator
+	$(PYTHON) scripts/design_files.py $(ECO15_DESIGN) plusargs \
+	    | scripts/bench_runs.sh $(ECO15_SIM_DIR)/simulator +period_ns=$(BENCH_PERIOD) -- \
+	        $(SIM_RUN) --top $(BENCH_TOP) $(ECO15_CORE_FILES) $(ECO15_BENCH_FILES)
 
 # ------------------------------------------------------------------------------
 # Frozen table of the ECO configuration
