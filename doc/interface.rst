@@ -311,6 +311,24 @@ since either reset does nothing. A ring reset forgets every clear, so each
 counter then reads the events since the last core reset. A write to
 ERROR_PORTS clears the bits set in ``data[15:0]``.
 
+A clear of ERROR_PORTS acts in the ``clk`` domain at the third or fourth
+rising edge of ``clk`` after the ``ring_clk`` edge at which the node acts on
+the write, the fourth where that edge falls within a setup time of a ``clk``
+edge. A parity error whose beat is at ``lane_in`` of planes 0 to 5 in the
+``clk`` cycle in which the ``ring_clk`` edge falls, or in a later cycle,
+leaves its bit set, and one two or more cycles earlier has its bit cleared.
+The pulses of planes 6 and 7 take one more cycle, so for them a beat one
+cycle before that cycle also leaves its bit set, and one three or more cycles
+earlier is cleared. The resets act on a clear that has not yet acted as
+follows.
+
+* A core reset clears ERROR_PORTS. A clear written while ``rst_n`` is low,
+  or one that has not acted when ``rst_n`` falls, clears no error that comes
+  after the reset.
+* A ring reset clears no bit. A clear written 3 or more cycles of ``clk``
+  before ``ring_rst_n`` falls has acted, and one written closer to the fall
+  may be dropped.
+
 The copies are refreshed continuously, and one refresh takes about 3 to 5
 cycles of ``ring_clk``. The timing of the copies is given below in cycles of
 ``ring_clk`` in the ``func`` modes.
@@ -485,8 +503,10 @@ resource, or states that their order is free.
 | Granted cell that never comes      | The outputs it was routed to stay 0 for the  |
 |                                    | slot. Nothing is counted.                    |
 +------------------------------------+----------------------------------------------+
-| W1C clear of ERROR_PORTS and a new | The bit stays set.                           |
-| error on that port                 |                                              |
+| W1C clear of ERROR_PORTS and a new | The bit stays set if the error's beat is at  |
+| error on that port                 | ``lane_in`` in or after the ``clk`` cycle of |
+|                                    | the ``ring_clk`` edge that writes the clear  |
+|                                    | (section 6.3).                               |
 +------------------------------------+----------------------------------------------+
 | Two writes to PLANE_ENABLE in      | The last value stays in force. An earlier    |
 | quick succession                   | value may be in force for some frames or for |

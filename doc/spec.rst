@@ -166,13 +166,18 @@ Signal                          Direction       Crossing
                                 ``ring_clk``
 ``sw_rst_n``                    into ``clk``    two-stage synchronizer
 ``iso_req``                     into ``clk``    two-stage synchronizer (``iso_sync``),
-                                                raw to the clamps
+                                                raw to the clamps, whose parity
+                                                pulses of planes 6 and 7 pass a
+                                                two-stage synchronizer in the error
+                                                counters
 PLANE_ENABLE                    ring to         two-stage synchronizer on each bit
                                 ``clk``
 counters and status             ``clk`` to      toggle handshake with a held-data
                                 ring            register
-ERROR_PORTS clear mask          ring to         sent with the handshake request
-                                ``clk``
+ERROR_PORTS clears              ring to         one toggle for each port, each through
+                                ``clk``         a two-stage synchronizer
+ring node reset                 ring to         two-stage synchronizer, which drops
+                                ``clk``         the clears while it is asserted
 ==============================  ==============  ========================================
 
 Resets
@@ -699,9 +704,18 @@ zeroes the baselines and last-read values and flags its reads as stale. The
 flag stays set after either reset until the first refresh that follows it
 has completed, so a read never shows a copy taken before a reset as current.
 
-A clear of ERROR_PORTS sends its write-1-to-clear mask with the next refresh
-request, and the ``clk`` side applies it there. A bit set by a new error in
-the same cycle stays set.
+ERROR_PORTS is cleared by toggles, one for each port, which the ring node
+flips at every write that clears the port's bit. The ``clk`` side passes each
+toggle through a two-stage synchronizer of its own and clears the bit in the
+cycle in which the synchronized toggle differs from its value one cycle
+earlier, so a clear acts within its synchronizer's delay of the write and
+never waits for a refresh. A bit set by a new error in that cycle stays set.
+The ``clk`` side's copy of the toggles follows them through a core reset, so
+a clear that has not acted by the reset clears nothing after it. A ring reset
+returns the toggles to zero from its second ``ring_clk`` edge on. By then the
+``clk`` side sees that reset through a two-stage synchronizer of its own,
+and it drops every toggle change while it sees it. The window of a clear and
+the effect of each reset on it are given in *Interface*, section 6.3.
 
 ===========================
 Power domains and isolation
@@ -727,6 +741,11 @@ straight from the ``iso_req`` pin, with no register, so the clamps act
 without a clock. All tile outputs therefore leave on the south edge, and the
 clamps sit in the south strip below the two switched tiles. The inputs of the
 switched tiles need no isolation, because their drivers are always on.
+
+``iso_req`` may rise while cells of planes 6 and 7 are in flight
+(*Interface*, section 8), so a clamp can cut a beat or a parity pulse at any
+point of a cycle. The error counters take the clamped parity pulses through
+a two-stage synchronizer, so a cut pulse counts as one event or none.
 
 The power-down and power-up orders and their waits are given in *Interface*,
 section 8. The enable terms and the cancel keep matchings away from an
@@ -1277,3 +1296,25 @@ cones. Most of the difference is the repair of the copied cones' paths,
 which buffers them and resizes and moves the old cells on them, and the
 routed repair's work on pins near their slew and load limits. No clock tree
 cell and no tile changed.
+
+==============
+Error port ECO
+==============
+
+Release 1.5 brings the clear of ERROR_PORTS of section Register ring and
+error counters, Clear by baseline, and the parity synchronizer of planes 6
+and 7 into release 1.4's routed top as a functional ECO, in the way of
+section Token ECO. Release 1.4's patches and release 1.5's are applied in
+turn to the copy in the build folder. The ECO's own sign-off configuration
+starts from release 1.4's routed top, keeps the tiles, the clock tree apart
+from the leaves of new or removed flops, and the placement of every other
+cell, and has release 1.4's goals (section Token ECO).
+
+The patch changes only ``u_ring`` and ``u_errors`` and the wires between
+them. The ring node's 16 clear flops become toggles, and its 16 flops of the
+mask sent with the refresh and their scan positions are removed. The error
+counters gain a two-stage synchronizer for each toggle (32 flops), the
+toggles' last value (16 flops), a two-stage synchronizer of the ring node's
+reset (2 flops) and a register stage on the clamped parity pulses of planes
+6 and 7 (32 flops), and the ring node gains one flop that marks the second
+edge of its reset. The new flops are not on the scan chains.
