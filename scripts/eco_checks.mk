@@ -14,7 +14,7 @@ ECO_CORE_VARIANT  ?= feco
 ECO_CORE_RESULTS   = $(BUILD)/flow_core/results/asap7/xbar_core/$(ECO_CORE_VARIANT)
 ECO_CORE_SYNTH    ?= $(BUILD)/synth_eco/xbar_core/synth.v
 ECO_SIGNOFF_DIR   ?= $(BUILD)/signoff/xbar_core_eco
-ECO_SIGNOFF_FILE  := signoff/xbar_core_eco.toml
+ECO_SIGNOFF_FILE  ?= signoff/xbar_core_eco.toml
 ECO_CHECK_TARGETS ?= tile-final tile-abstract tile-views core-feco
 
 # ------------------------------------------------------------------------------
@@ -58,3 +58,20 @@ clock-report-eco:
 
 early-feco: $(ECO_CORE_RESULTS)/6_final.def
 	$(SIGNOFF_RUN) $(ECO_SIGNOFF_FILE) --early $< --out $(ECO_EARLY_DIR)
+
+# ------------------------------------------------------------------------------
+# Release 1.5
+# ------------------------------------------------------------------------------
+
+# The same checks on the error port ECO's routed top, in build/eco15/
+ECO15_CHECK_ARGS = ECO_CORE_VARIANT=feco15 ECO_CORE_SYNTH=$(BUILD)/synth_eco15/xbar_core/synth.v \
+                   ECO_SIGNOFF_DIR=$(BUILD)/signoff/xbar_core_eco15 ECO_CHECK_DIR=$(BUILD)/eco15 \
+                   ECO_SIGNOFF_FILE=signoff/xbar_core_eco15.toml ECO_EARLY_DIR=$(BUILD)/signoff-early-final-core-eco15
+
+.PHONY: own-checks-eco15 early-feco15
+
+own-checks-eco15: core-feco15
+	$(MAKE) $(ECO15_CHECK_ARGS) ECO_CHECK_TARGETS= own-checks-eco
+
+early-feco15: core-feco15
+	$(MAKE) $(ECO15_CHECK_ARGS) ECO_CHECK_TARGETS= early-feco

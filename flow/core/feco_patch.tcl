@@ -12,6 +12,10 @@ set db     [ord::get_db]
 set report [open $::env(REPORTS_DIR)/feco_patch.rpt w]
 set steps  $::env(RESULTS_DIR)
 
+# Names of new cells and nets start with the stage's own prefix, so that a
+# later ECO on this database never meets the names of an earlier one
+set ::prefix [expr {[info exists ::env(FECO_PREFIX)] ? $::env(FECO_PREFIX) : "feco"}]
+
 # The database escapes the brackets of names that synthesis wrote as
 # escaped identifiers, and the netlist writer relies on that.
 proc db_name {name} {
@@ -105,7 +109,7 @@ set inverters [dict create]
 array set touched {}
 
 proc new_net {} {
-  set net [odb::dbNet_create $::block feco_net_[incr ::net_count]]
+  set net [odb::dbNet_create $::block ${::prefix}_net_[incr ::net_count]]
   return $net
 }
 
@@ -146,7 +150,7 @@ proc register_net {base pin} {
     set net [new_net]
     $iterm connect $net
   }
-  set inverter [new_cell INVx1_ASAP7_75t_L feco_inverter_[dict size $::inverters]]
+  set inverter [new_cell INVx1_ASAP7_75t_L ${::prefix}_inverter_[dict size $::inverters]]
   set out [new_net]
   [$inverter findITerm A] connect $net
   [$inverter findITerm Y] connect $out
@@ -188,7 +192,7 @@ proc layout_net {name polarity} {
   if {[dict exists $::inverters net:$name]} {
     return [dict get $::inverters net:$name]
   }
-  set inverter [new_cell INVx1_ASAP7_75t_L feco_inverter_[dict size $::inverters]]
+  set inverter [new_cell INVx1_ASAP7_75t_L ${::prefix}_inverter_[dict size $::inverters]]
   set out [new_net]
   [$inverter findITerm A] connect $net
   [$inverter findITerm Y] connect $out
@@ -199,7 +203,7 @@ proc layout_net {name polarity} {
 
 proc tie_net {value} {
   set master [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
-  set cell [new_cell $master feco_tie_[llength $::added_cells]]
+  set cell [new_cell $master ${::prefix}_tie_[llength $::added_cells]]
   set net [new_net]
   [$cell findITerm [expr {$value ? "H" : "L"}]] connect $net
   return $net
@@ -230,7 +234,7 @@ proc net_for {name} {
 # ---- Cone cells ----------------------------------------------------------------------
 foreach entry $cells {
   lassign $entry name master
-  new_cell $master feco_$name
+  new_cell $master ${::prefix}_$name
 }
 set created [dict create]
 foreach inst $added_cells {
@@ -253,7 +257,7 @@ foreach entry $flops {
 
 foreach entry $pins {
   lassign $entry name pin net_name
-  set key [expr {[dict exists $created feco_$name] ? "feco_$name" : $name}]
+  set key [expr {[dict exists $created ${::prefix}_$name] ? "${::prefix}_$name" : $name}]
   set inst [dict get $created $key]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -293,7 +297,7 @@ foreach base $removals {
   if {$scan_in ne "NULL" && $output ne "NULL" && [$output getNet] ne "NULL"} {
     set out_net [$output getNet]
     set bypass [new_net]
-    set inverter [new_cell INVx1_ASAP7_75t_L feco_scan_bypass_[llength $removed_names]]
+    set inverter [new_cell INVx1_ASAP7_75t_L ${::prefix}_scan_bypass_[llength $removed_names]]
     [$inverter findITerm A] connect [$scan_in getNet]
     [$inverter findITerm Y] connect $bypass
     touch [$scan_in getNet]
@@ -447,7 +451,10 @@ proc pin_mean {inst placed} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-for {set pass 0} {$pass < 4} {incr pass} {
+# Four passes at least, and more while a cell has no placed neighbour yet,
+# as in the scan bypass of a run of removed flops
+for {set pass 0} {$pass < 4 || [dict size $placed] < [llength $added_cells]} {incr pass} {
+  set before [dict size $placed]
   foreach inst $added_cells {
     set mean [pin_mean $inst $placed]
     if {$mean ne ""} {
@@ -455,6 +462,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
       $inst setPlacementStatus PLACED
       dict set placed [$inst getName] 1
     }
+  }
+  if {$pass >= 4 && [dict size $placed] == $before} {
+    break
   }
 }
 foreach inst $added_cells {
