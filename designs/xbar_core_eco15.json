@@ -83,7 +83,10 @@
       "+test=starvation",
       "+test=saturate_start",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=clear_window",
+      "+test=clear_core_reset",
+      "+test=clear_ring_reset"
     ]
   },
   "spec": "doc/spec.rst",
