@@ -83,10 +83,7 @@
       "+test=starvation",
       "+test=saturate_start",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=clear_window",
-      "+test=clear_core_reset",
-      "+test=clear_ring_reset"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

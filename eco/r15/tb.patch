@@ -1,16 +1,5 @@
-diff --git a/tb/runs.txt b/tb/runs.txt
-index 506508c..f0cef57 100644
---- a/tb/runs.txt
-+++ b/tb/runs.txt
-@@ -10,3 +10,6 @@
- +test=saturate_start
- +test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+1
- +test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+2
-++test=clear_window
-++test=clear_core_reset
-++test=clear_ring_reset
 diff --git a/tb/xbar_tb.sv b/tb/xbar_tb.sv
-index 4815294..de44aa3 100644
+index 4815294..6b93752 100644
 --- a/tb/xbar_tb.sv
 +++ b/tb/xbar_tb.sv
 @@ -247,7 +247,8 @@ module xbar_tb;
@@ -208,7 +197,7 @@ index 4815294..de44aa3 100644
    // ------------------------------------------------------------
    // Traffic control
    // ------------------------------------------------------------
-@@ -1425,6 +1558,190 @@ module xbar_tb;
+@@ -1425,6 +1558,212 @@ module xbar_tb;
        fail($sformatf("%0d grants withheld, 3 intended", u_ingress.withheld_total));
    endtask
  
@@ -218,10 +207,26 @@ index 4815294..de44aa3 100644
 +
 +  // Clears under light traffic, each with every bit set before it. First bad beats after the write's
 +  // cycle on every port but one, then one bad beat for each port in successive cycles around it.
-+  task automatic test_clear_window();
-+    power_on();
++  // Light traffic with no random parity errors, no background ring words and
++  // every plane enabled, from which each run of clears starts
++  task automatic quiet_for_clears();
++    u_ingress.error_permille = 0;
++    u_ingress.withhold       = '{default: 0};
++    u_ring.background        = 0;
++    stop_traffic();
++    wait_idle();
++    set_mask_and_wait(8'hFF, 8'hFF);
 +    set_load(LOAD_UNIFORM, 200, 32);
 +    wait_cycles(200);
++  endtask
++
++  task automatic test_clear_window();
++    power_on();
++    clear_window_trials();
++  endtask
++
++  task automatic clear_window_trials();
++    quiet_for_clears();
 +
 +    for (int delay = 1; delay < 32; delay += 2) begin
 +      int               quiet = delay / 2;
@@ -301,8 +306,11 @@ index 4815294..de44aa3 100644
 +
 +  task automatic test_clear_core_reset();
 +    power_on();
-+    set_load(LOAD_UNIFORM, 200, 32);
-+    wait_cycles(200);
++    clear_core_reset_trials();
++  endtask
++
++  task automatic clear_core_reset_trials();
++    quiet_for_clears();
 +
 +    for (int trial = 0; trial < RESET_CLEARS_DURING + RESET_DISTANCES * RESET_PHASES; trial++) begin
 +      int               quiet = trial % PORTS;
@@ -350,12 +358,15 @@ index 4815294..de44aa3 100644
 +  localparam int RING_CLEAR_PHASES = 8;
 +
 +  task automatic test_clear_ring_reset();
++    power_on();
++    clear_ring_reset_trials();
++  endtask
++
++  task automatic clear_ring_reset_trials();
 +    int unsigned phases;
 +    int          trial = 0;
 +
-+    power_on();
-+    set_load(LOAD_UNIFORM, 200, 32);
-+    wait_cycles(200);
++    quiet_for_clears();
 +    phases = ring_to_core(RING_CLEAR_PHASES);
 +
 +    // bad beats 47 to 66 cycles after the write's cycle, and ring_rst_n 0 to 12 cycles after them
@@ -399,17 +410,22 @@ index 4815294..de44aa3 100644
    // ============================================================
    // Starvation
    // ============================================================
-@@ -1924,6 +2241,9 @@ module xbar_tb;
+@@ -1923,7 +2262,13 @@ module xbar_tb;
+     case (test_name)
        "workload":                                            limit = 20000;
        "starvation":                                          limit = STARVATION_CYCLES;
-       "six_plane", "saturate_start", "errors", "random":     limit = 12000;
+-      "six_plane", "saturate_start", "errors", "random":     limit = 12000;
++      "six_plane", "saturate_start", "random":               limit = 12000;
 +      "clear_window":                                        limit = 16000;
++      "errors":                                              limit = 28000;
 +      "clear_core_reset":                                    limit = 24000;
++      "core_reset":                                          limit = 32000;
 +      "clear_ring_reset":                                    limit = 80000;
++      "ring_reset":                                          limit = 88000;
        default:                                              limit = 8000;
      endcase
  
-@@ -1938,18 +2258,21 @@ module xbar_tb;
+@@ -1938,18 +2283,21 @@ module xbar_tb;
  
      $display("RUN test %s, clk period %0.3f ns", test_name, period_ns);
      case (test_name)
@@ -428,11 +444,11 @@ index 4815294..de44aa3 100644
 +      "workload":         test_workload();
 +      "six_plane":        test_six_plane();
 +      "power_cycle":      test_power_cycle();
-+      "core_reset":       test_core_reset();
-+      "ring_reset":       test_ring_reset();
++      "core_reset":       begin test_core_reset(); clear_core_reset_trials(); end
++      "ring_reset":       begin test_ring_reset(); clear_ring_reset_trials(); end
 +      "sw_reset":         test_sw_reset();
 +      "all_resets":       test_all_resets();
-+      "errors":           test_errors();
++      "errors":           begin test_errors(); clear_window_trials(); end
 +      "starvation":       test_starvation();
 +      "saturate_start":   test_saturate_start();
 +      "random":           test_random();
