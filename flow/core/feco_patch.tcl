@@ -245,13 +245,14 @@ foreach inst $added_cells {
 # A new flop takes the clock leaf of a flop on the same clock in its module,
 # and stays off the scan chains.
 set leaves {}
+set new_flops {}
 foreach entry $flops {
   lassign $entry name master peer
   set inst [new_cell $master $name]
   dict set created [plain_name $inst] $inst
   set clock [[[register $peer] findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock
-  lappend leaves [[driver_of $clock] getInst]
+  lappend new_flops $inst
   touch $clock
 }
 
@@ -287,8 +288,10 @@ foreach entry $datas {
 }
 
 # ---- Removed flops ---------------------------------------------------------------------
-# A removed flop's scan input is carried on to the next flop of its chain
-# through an inverter, so that the chain keeps its polarity.
+# A removed flop's scan input is carried on through an inverter, so that the
+# chain keeps its polarity. Every load of its output moves to the inverter:
+# the chain may pass buffers or an earlier removed flop's inverter before the
+# next flop, and functional loads are in the old cones, which are swept.
 set removed_names {}
 foreach base $removals {
   set inst [register $base]
@@ -302,7 +305,7 @@ foreach base $removals {
     [$inverter findITerm Y] connect $bypass
     touch [$scan_in getNet]
     foreach load [$out_net getITerms] {
-      if {[[$load getMTerm] getName] eq "SI"} {
+      if {[$load getInst] ne $inst} {
         $load disconnect
         $load connect $bypass
       }
@@ -508,6 +511,135 @@ dict for {name location} $positions {
 }
 puts $report "old cells moved by legalization: [llength $moved]"
 write_db $steps/5_3_feco_place.odb
+
+# ---- Clock leaves of new flops -----------------------------------------------------------
+# With FECO_LEAF_LIMIT set, each new flop moves from its peer's leaf to the
+# leaf of the nearest old register on the same ungated clock, and no leaf
+# takes more new flops than the limit unless one chain alone exceeds it. Many new flops on the peer's leaf
+# alone would stretch that leaf across the core.
+proc clock_source {net} {
+  if {[dict exists $::clock_sources [$net getName]]} {
+    return [dict get $::clock_sources [$net getName]]
+  }
+  set source gated
+  if {[llength [$net getBTerms]] > 0} {
+    set source [[lindex [$net getBTerms] 0] getName]
+  } else {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      if {[llength $inputs] == 1 && ![string match {ICG*} [[$inst getMaster] getName]]} {
+        set source [clock_source [lindex $inputs 0]]
+      }
+    }
+  }
+  dict set ::clock_sources [$net getName] $source
+  return $source
+}
+
+if {[info exists ::env(FECO_LEAF_LIMIT)] && [llength $new_flops] > 0} {
+  set clock_sources [dict create]
+  set is_new [dict create]
+  foreach inst $new_flops {
+    dict set is_new [$inst getName] 1
+  }
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $is_new [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend sinks [list $x $y $net [clock_source $net]]
+  }
+  # A new flop fed straight by another new flop, as in a synchronizer,
+  # shares its driver's leaf, so that no hold repair lands between them
+  # (through the inverter or buffer that a polarity change may add)
+  proc feeding_flop {net} {
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        return NULL
+      }
+      set inst [$driver getInst]
+      if {[dict exists $::is_new [$inst getName]]} {
+        return $inst
+      }
+      if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} {
+        return NULL
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+  }
+  set chains [dict create]
+  set heads {}
+  foreach inst $new_flops {
+    set driver [feeding_flop [[$inst findITerm D] getNet]]
+    if {$driver ne "NULL"} {
+      dict lappend chains [$driver getName] $inst
+    } else {
+      lappend heads $inst
+    }
+  }
+  proc chain_of {inst} {
+    set members [list $inst]
+    if {[dict exists $::chains [$inst getName]]} {
+      foreach follower [dict get $::chains [$inst getName]] {
+        lappend members {*}[chain_of $follower]
+      }
+    }
+    return $members
+  }
+
+  set taken [dict create]
+  foreach head $heads {
+    set members [chain_of $head]
+    set size [llength $members]
+    set old [[$head findITerm CLK] getNet]
+    set source [clock_source $old]
+    lassign [$head getLocation] fx fy
+    set best {}
+    set best_distance {}
+    foreach sink $sinks {
+      lassign $sink x y net sink_source
+      if {$sink_source ne $source || $source eq "gated"} {
+        continue
+      }
+      set used [expr {[dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0}]
+      if {$used > 0 && $used + $size > $::env(FECO_LEAF_LIMIT)} {
+        continue
+      }
+      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set leaf [expr {$best ne "" ? $best : $old}]
+    foreach inst $members {
+      if {[[$inst findITerm CLK] getNet] ne $leaf} {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $leaf
+      }
+    }
+    touch $leaf
+    dict incr taken [$leaf getName] $size
+  }
+  puts $report "new flops on [dict size $taken] clock leaves, at most $::env(FECO_LEAF_LIMIT) each"
+}
+foreach inst $new_flops {
+  lappend leaves [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+}
 
 # ---- Repair of the new cones ---------------------------------------------------------
 # The cones come from a netlist synthesized without wires, with nets of up to
