@@ -195,6 +195,10 @@ if {$xbar_mode eq "shift"} {
     # (up to one period) and the crossing's own clk period.
     set_max_delay [expr {4000 + 2 * 1176}] -ignore_clock_latency -from [get_ports rst_n] \
         -to [get_clocks ring_clk]
+    # Likewise ring_rst_n reaches the clk side's synchronizer of the ring
+    # reset, which stops the error port clears, a crossing into clk
+    set_max_delay [expr {4000 + 2 * 1176}] -ignore_clock_latency -from [get_ports ring_rst_n] \
+        -to [get_clocks clk]
 } else {
     # Resets enter through synchronizers and assert without a clock. The
     # bound makes every synchronizer see the assertion within one clk cycle.
@@ -208,13 +212,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports iso_req]
 set clamps [get_pins {u_clamp6.g_bit*.u_and/Y u_clamp7.g_bit*.u_and/Y}]
 
 # The clamps below planes 6 and 7 act on iso_req without a register, on their
-# way to the lane and scan ports and to the error counters' parity registers.
-# The power controller raises iso_req only after both planes have drained, so
-# every clamped output is already zero and no clamp changes its value, and it
-# cuts the rail at least 16 cycles (18.8 ns) later. 2000 ps, port budgets
-# included, puts the clamps in force within the two cycles of the scheduler's
-# synchronizer, which the isolation loss count assumes, and far ahead of the
-# cut.
+# way to the lane and scan ports and to the error counters. iso_req may rise
+# while cells of those planes are in flight, so a clamp can cut a beat or a
+# parity pulse at any point of a cycle. Cut beats leave at the ports and are
+# counted as isolation losses, and cut parity pulses enter a two-stage
+# synchronizer in the error counters. 2000 ps, port budgets included, puts
+# the clamps in force within the two cycles of the scheduler's synchronizer,
+# which the isolation loss count assumes, and well ahead of the rail cut at
+# least 16 cycles (18.8 ns) later.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports iso_req] -through $clamps
 # Isolation is asynchronous at the pin, so no hold relation exists there
 set_false_path -hold -from [get_ports iso_req]

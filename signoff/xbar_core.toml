@@ -3,7 +3,8 @@
 # Sign-off configuration of the switching core
 # ==============================================================================
 
-include  = ["signoff/xbar_core.limits.toml", "signoff/xbar_core_common.toml", "$power_sources"]
+include  = ["signoff/xbar_core.limits.toml", "signoff/xbar_core_common.toml", "signoff/xbar_core_crossings_1_3.toml",
+            "$power_sources"]
 design   = "designs/xbar_core.json"
 patience = 6
 

@@ -117,32 +117,8 @@ scheme = "synchroniser"
 from   = ["sw_rst_n"]
 reason = "Two-stage synchronizer into the scheduler, which drains planes 6 and 7 before it resets their tiles"
 
-# Listed ahead of the synchronizer, which takes iso_req's other paths
-[[crossing]]
-scheme = "other"
-from   = ["iso_req"]
-to     = ["u_errors.par_err_q*"]
-reason = "The clamps force the parity pulses of planes 6 and 7 to zero. The power controller raises iso_req only after those planes have drained, so no pulse is in flight to be cut"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["iso_req"]
-reason = "Two-stage synchronizer into the scheduler's plane enables"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.refresh_request", "u_errors.acknowledge_toggle", "u_ring.plane_mask"]
-reason = "Toggles of the counter refresh handshake and the plane-enable mask, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_errors.held_counts", "u_errors.held_ports", "u_errors.held_status"]
-reason = "Held counter copies, loaded when the synchronized request arrives and copied by the ring node only once the synchronized acknowledge has changed"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.port_clear"]
-reason = "The clear mask is loaded with the request toggle and stays until the acknowledge returns, and the core samples it only on the synchronized request"
+# The crossings of iso_req, the counter refresh and the error port clear
+# differ by release, and stand in each release's own file.
 
 # ------------------------------------------------------------------------------
 # Coverage

@@ -3,7 +3,8 @@
 # Sign-off configuration of the core after the token ECO
 # ==============================================================================
 
-include  = ["signoff/xbar_core.limits.toml", "signoff/xbar_core_common.toml", "signoff/xbar_core_eco_frozen.toml",
+include  = ["signoff/xbar_core.limits.toml", "signoff/xbar_core_common.toml", "signoff/xbar_core_crossings_1_3.toml",
+            "signoff/xbar_core_eco_frozen.toml",
             "$power_sources"]
 name     = "xbar_core"
 design   = "designs/xbar_core_eco.json"
