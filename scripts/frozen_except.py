@@ -35,7 +35,7 @@ def read_cells(path):
             sys.exit(f"frozen_except: cannot read {path}: {line!r}")
         name, master, x, y, orient, kind, clock = words
         name = re.sub(r"\\(.)", r"\1", name)
-        cells[name] = (master, int(x), int(y), orient, kind)
+        cells[name] = (master, int(x), int(y), orient, kind, clock == "1")
     if not cells:
         sys.exit(f"frozen_except: {path} lists no cell")
     return cells
@@ -44,7 +44,7 @@ def read_cells(path):
 def main():
     parser = argparse.ArgumentParser(
         description="Writes the except list of the ECO's frozen table: the cells of the start database that the "
-                    "ECO removed or moved, and the flops that it added to the clock tree.")
+                    "ECO removed or moved, and the flops and clock buffers that it added to the clock tree.")
     parser.add_argument("start", help="cell table of the start database (cells_start.txt)")
     parser.add_argument("final", help="cell table of the final database (cells_final.txt)")
     parser.add_argument("--reason", default=REASON)
@@ -57,15 +57,15 @@ def main():
     start = read_cells(args.start)
     final = read_cells(args.final)
     names = []
-    for name, (master, x, y, orient, kind) in start.items():
+    for name, (master, x, y, orient, kind, clock) in start.items():
         if kind == "core_spacer":
             continue
         if name not in final:
             names.append(name)
         elif final[name][1:4] != (x, y, orient):
             names.append(name)
-    for name, (master, x, y, orient, kind) in final.items():
-        if name not in start and SEQUENTIAL.match(master):
+    for name, (master, x, y, orient, kind, clock) in final.items():
+        if name not in start and (SEQUENTIAL.match(master) or clock):
             names.append(name)
     if not names:
         sys.exit("frozen_except: the ECO changed no cell")

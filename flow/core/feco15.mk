@@ -36,10 +36,10 @@ FECO15_ORFS      = $(FC_ORFS) $(FC_LATE) FLOW_VARIANT=feco15
 # New cells and nets take this prefix, apart from the token ECO's
 FECO15_PREFIX := feco15
 
-# New flops a clock leaf may take: two synchronizer chains of three. The 82
-# new flops of the clk domain would else all join the leaf of one register
-# of the error counters.
-FECO15_LEAF_LIMIT := 6
+# New leaf buffers for the new flops: at most 16 flops each, grouped within
+# 30 um. Five synchronizer chains of three fit one leaf.
+FECO15_LEAF_LIMIT := 16
+FECO15_LEAF_REACH := 30
 
 # Setup slack (ps) that the routed repair aims for. Sign-off's goal is 50 ps,
 # and the flow's own timing, which leaves scan_en free, reads paths from it
@@ -50,7 +50,7 @@ FECO15_SETUP_MARGIN := 50
 $(eval $(call fc_stamp,$(FC_STAMPS)/feco15.sha,\
   $(FECO15_START)/6_final.odb $(FECO15_START)/6_final.sdc $(FECO15_START)/6_final.v $(FECO15_OLD_SYNTH) \
   $(FECO15_NETLIST) $(FC_SDC) $(FECO_SCRIPTS) $(FC_REPORT_SCRIPTS) $(FC_ROOT)/flow/core/feco15.mk $(FC_CONFIG),\
-  $(FC_SETTINGS) $(FECO15_PREFIX) $(FECO15_LEAF_LIMIT) $(FECO_CONE_SETUP_MARGIN) $(FECO15_SETUP_MARGIN) \
+  $(FC_SETTINGS) $(FECO15_PREFIX) $(FECO15_LEAF_LIMIT) $(FECO15_LEAF_REACH) $(FECO_CONE_SETUP_MARGIN) $(FECO15_SETUP_MARGIN) \
   $(FC_HOLD_ECO_MARGIN) $(FC_HOLD_ECO_SETUP_ROOM) $(FC_HOLD_ECO_CELL) $(FC_HOLD_ECO_STEP) $(FC_HOLD_ECO_SLEW_MARGIN),\
   $(FC_STAMPS)/feco.done $(FECO15_NETLIST)))
 
@@ -62,6 +62,7 @@ $(FC_STAMPS)/feco15.done: $(FC_STAMPS)/feco15.sha
 	cp $(FECO15_START)/6_final.sdc $(FECO15_RESULTS)/5_route.sdc
 	$(FECO15_ORFS) run RUN_SCRIPT=$(FC_ROOT)/flow/core/feco_patch.tcl RUN_LOG_NAME_STEM=5_1_feco_patch \
 	  FECO_SOURCE=$(FECO15_START) FECO_PATCH=$(FECO15_RESULTS)/feco.patch FECO_PREFIX=$(FECO15_PREFIX) FECO_LEAF_LIMIT=$(FECO15_LEAF_LIMIT) \
+	  FECO_LEAF_REACH=$(FECO15_LEAF_REACH) \
 	  FECO_CONE_SETUP_MARGIN=$(FECO_CONE_SETUP_MARGIN)
 	$(FECO15_ORFS) do-finish
 	cp $(FECO15_RESULTS)/6_final.odb $(FECO15_RESULTS)/5_4_feco_routed.odb

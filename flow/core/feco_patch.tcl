@@ -513,10 +513,14 @@ puts $report "old cells moved by legalization: [llength $moved]"
 write_db $steps/5_3_feco_place.odb
 
 # ---- Clock leaves of new flops -----------------------------------------------------------
-# With FECO_LEAF_LIMIT set, each new flop moves from its peer's leaf to the
-# leaf of the nearest old register on the same ungated clock, and no leaf
-# takes more new flops than the limit unless one chain alone exceeds it. Many new flops on the peer's leaf
-# alone would stretch that leaf across the core.
+# With FECO_LEAF_LIMIT set, the new flops get leaf buffers of their own. The
+# flops are grouped by place, a new flop and the new flops that it feeds
+# straight (a synchronizer) always together, up to the limit a group and
+# within FECO_LEAF_REACH of the group's first flop. Each group's buffer copies
+# the nearest leaf buffer of the same ungated clock, is driven from that
+# buffer's input and stands at the group's centre. On the leaves of old
+# registers nearby, new flops far from a leaf's own sinks had up to 76 ps of
+# clock slew.
 proc clock_source {net} {
   if {[dict exists $::clock_sources [$net getName]]} {
     return [dict get $::clock_sources [$net getName]]
@@ -543,44 +547,64 @@ proc clock_source {net} {
   return $source
 }
 
+# The new flop that feeds a flop straight, through an inverter or buffer
+proc feeding_flop {net} {
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[dict exists $::is_new [$inst getName]]} {
+      return $inst
+    }
+    if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc chain_of {inst} {
+  set members [list $inst]
+  if {[dict exists $::chains [$inst getName]]} {
+    foreach follower [dict get $::chains [$inst getName]] {
+      lappend members {*}[chain_of $follower]
+    }
+  }
+  return $members
+}
+
 if {[info exists ::env(FECO_LEAF_LIMIT)] && [llength $new_flops] > 0} {
+  set limit $::env(FECO_LEAF_LIMIT)
+  set reach [expr {round($::env(FECO_LEAF_REACH) * [$block getDbUnitsPerMicron])}]
   set clock_sources [dict create]
   set is_new [dict create]
   foreach inst $new_flops {
     dict set is_new [$inst getName] 1
   }
-  set sinks {}
+
+  # Leaf buffers of the old tree: drivers of registers' clock nets
+  set leaf_buffers {}
+  set seen [dict create]
   foreach inst [$block getInsts] {
     if {[dict exists $is_new [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    lappend sinks [list $x $y $net [clock_source $net]]
-  }
-  # A new flop fed straight by another new flop, as in a synchronizer,
-  # shares its driver's leaf, so that no hold repair lands between them
-  # (through the inverter or buffer that a polarity change may add)
-  proc feeding_flop {net} {
-    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-      set driver [driver_of $net]
-      if {$driver eq "NULL"} {
-        return NULL
-      }
-      set inst [$driver getInst]
-      if {[dict exists $::is_new [$inst getName]]} {
-        return $inst
-      }
-      if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} {
-        return NULL
-      }
-      set net [[$inst findITerm A] getNet]
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      continue
     }
-    return NULL
+    lappend leaf_buffers [list [$driver getInst] [clock_source $net]]
   }
+
+  # Chains: a head and the new flops that it feeds straight
   set chains [dict create]
   set heads {}
   foreach inst $new_flops {
@@ -591,51 +615,106 @@ if {[info exists ::env(FECO_LEAF_LIMIT)] && [llength $new_flops] > 0} {
       lappend heads $inst
     }
   }
-  proc chain_of {inst} {
-    set members [list $inst]
-    if {[dict exists $::chains [$inst getName]]} {
-      foreach follower [dict get $::chains [$inst getName]] {
-        lappend members {*}[chain_of $follower]
+
+  # Groups by place, heads taken from left to right
+  set heads [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} $heads]
+  set grouped [dict create]
+  set groups {}
+  foreach head $heads {
+    if {[dict exists $grouped [$head getName]]} {
+      continue
+    }
+    set source [clock_source [[$head findITerm CLK] getNet]]
+    lassign [$head getLocation] hx hy
+    set members [chain_of $head]
+    dict set grouped [$head getName] 1
+    set others {}
+    foreach other $heads {
+      if {[dict exists $grouped [$other getName]]
+          || [clock_source [[$other findITerm CLK] getNet]] ne $source} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($ox - $hx) + abs($oy - $hy)}]
+      if {$distance <= $reach} {
+        lappend others [list $distance $other]
       }
     }
-    return $members
+    foreach entry [lsort -integer -index 0 $others] {
+      set other [lindex $entry 1]
+      set chain [chain_of $other]
+      if {[llength $members] + [llength $chain] > $limit} {
+        continue
+      }
+      lappend members {*}$chain
+      dict set grouped [$other getName] 1
+    }
+    lappend groups [list $source $members]
   }
 
-  set taken [dict create]
-  foreach head $heads {
-    set members [chain_of $head]
-    set size [llength $members]
-    set old [[$head findITerm CLK] getNet]
-    set source [clock_source $old]
-    lassign [$head getLocation] fx fy
-    set best {}
+  # A leaf buffer for each group
+  set leaf_count 0
+  foreach group $groups {
+    lassign $group source members
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set cx [expr {$sum_x / [llength $members]}]
+    set cy [expr {$sum_y / [llength $members]}]
+    set model {}
     set best_distance {}
-    foreach sink $sinks {
-      lassign $sink x y net sink_source
-      if {$sink_source ne $source || $source eq "gated"} {
+    foreach entry $leaf_buffers {
+      lassign $entry buffer buffer_source
+      if {$buffer_source ne $source || $source eq "gated"} {
         continue
       }
-      set used [expr {[dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0}]
-      if {$used > 0 && $used + $size > $::env(FECO_LEAF_LIMIT)} {
-        continue
-      }
-      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
       if {$best_distance eq "" || $distance < $best_distance} {
-        set best $net
+        set model $buffer
         set best_distance $distance
       }
     }
-    set leaf [expr {$best ne "" ? $best : $old}]
-    foreach inst $members {
-      if {[[$inst findITerm CLK] getNet] ne $leaf} {
-        [$inst findITerm CLK] disconnect
-        [$inst findITerm CLK] connect $leaf
+    if {$model eq ""} {
+      continue
+    }
+    set input_net {}
+    foreach iterm [$model getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+        set input_pin [[$iterm getMTerm] getName]
+      }
+      if {[$iterm isOutputSignal]} {
+        set output_pin [[$iterm getMTerm] getName]
       }
     }
+    set buffer [new_cell [[$model getMaster] getName] ${::prefix}_clock_leaf_[incr leaf_count]]
+    set leaf [odb::dbNet_create $block ${::prefix}_clock_leaf_net_$leaf_count]
+    $leaf setSigType CLOCK
+    [$buffer findITerm $input_pin] connect $input_net
+    [$buffer findITerm $output_pin] connect $leaf
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    # The buffer joins its flops' region, or legalization puts it outside
+    set group [[lindex $members 0] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
+    foreach inst $members {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $leaf
+    }
     touch $leaf
-    dict incr taken [$leaf getName] $size
+    touch $input_net
   }
-  puts $report "new flops on [dict size $taken] clock leaves, at most $::env(FECO_LEAF_LIMIT) each"
+  puts $report "new flops on $leaf_count new clock leaves, at most $limit each"
+  set new_leaves $leaf_count
 }
 foreach inst $new_flops {
   lappend leaves [[driver_of [[$inst findITerm CLK] getNet]] getInst]
