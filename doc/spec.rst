@@ -1318,3 +1318,25 @@ toggles' last value (16 flops), a two-stage synchronizer of the ring node's
 reset (2 flops) and a register stage on the clamped parity pulses of planes
 6 and 7 (32 flops), and the ring node gains one flop that marks the second
 edge of its reset. The new flops are not on the scan chains.
+
+Release 1.5 reaches the goals below (run record Release 1.5 run).
+
+====================================  ===================  ===================  ======
+Goal                                  Release 1.4          Release 1.5          Result
+====================================  ===================  ===================  ======
+Setup WNS at SS, func, sign-off       +72.6 ps             +58.2 ps             met
+Setup WNS at SS, func, flat           +62.4 ps             +51.0 ps             met
+Setup WNS at SS, shift, sign-off      +439.8 ps            +369.6 ps            met
+Hold WNS, sign-off, fast corner       +9.6 ps              +9.6 ps              met
+Hold WNS, flat timing, fast corner    +7.7 ps              +7.3 ps              met
+Static drop, VDD / VSS / VDD_SW       1.53 / 1.73 / 1.73%  1.54 / 1.73 / 1.73%  met
+Power at the workload (sign-off)      125.55 mW            126.43 mW            met
+====================================  ===================  ===================  ======
+
+The ECO added 2,085 cells, removed 493, resized 87 and moved 680 of release
+1.4's, against 268 cells in the changed registers' synthesized cones. Most
+of the difference is the buffering of the long new nets between the ring
+node, the error counters and the clamps, hold repair, and the routed
+repair's rounds for pins near their slew and load limits. No tile and no old
+clock tree cell changed, and seven new leaf buffers, copies of the nearest
+leaf buffer of each clock, clock the new flops.

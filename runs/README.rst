@@ -46,6 +46,9 @@ T15  24719fe     release 1.3 run        +207.2     0      +11.3      n/a        
                                                                                                     buffers, 11.16 mW (Release 1.3 run)
 T16  3a889c6     release 1.4 run        +207.2     0      +11.3      n/a         0      n/a         PASS, 27 checks; unchanged from release
                                                                                                     1.3 (Release 1.4 run)
+T17  1a1bcb3     release 1.5 run        +207.2     0      +11.3      n/a         0      n/a         PASS, 27 checks; unchanged from release
+                                                                                                    1.3
+                                                                                                    (Release 1.5 run)
 ===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
 
 2 Top (``xbar_core``)
@@ -186,6 +189,28 @@ C46  3a889c6     cones repaired on      func +62.4, sw_off   0           +5.1   
 C47  3a889c6     release 1.4 run        +72.6                0           +9.6   257        0 router,    9,251  26 checks pass, none open; 125.55 mW,
                  (clean clone)                                           fast   tracks     DRC on 135          234,352 cells; ir 1.53/1.73/1.73%
                                                                                            windows             (Release 1.4 run)
+C48  27b571f     error port ECO, names  n/a                  n/a         n/a    n/a        n/a          n/a    stopped: the scan bypass of 16 removed
+                 with a prefix                                                                                 flops in a row had no placed neighbour
+C49  27b571f     placement passes       n/a                  n/a         n/a    n/a        n/a          n/a    stopped: a bypass kept the output of the
+                 until all are placed                                                                          removed flop ahead of it
+C50  27b571f     bypass input moves     func +63.3 (flow),   0           +4.4   326        0 router     n/a    not kept: 82 flops on one leaf, delay
+     (local)     with the flop ahead    shift -3,371.4                                                         cells in the clear synchronizers, 1,823
+                                                                                                               added, 936 moved (Release 1.5 run)
+C51  27b571f     leaves of nearby       func +62.1 (flow),   0           +1.2   353        0 router     n/a    not kept: equivalence rejected an
+     (local)     registers, chains on   shift -3,371.4                                                         undriven scan buffer after a removed
+                 one leaf, repair at                                                                           flop; 980 added, 107 moved
+                 50 ps
+C52  e8a32f0     every load of a        func +60.8 (flow),   0           +1.7   328        0 router     n/a    not kept: clock-pin slew 75.9 ps;
+                 removed flop moves,    shift +436.8; sign-                                                    equivalent, crossings pass
+                 shift bound on         off +73.4
+                 ``ring_rst_n``
+C53  ab27523     new leaf buffers,      func +56.7 (flow)    0           +4.2   333        0 router     n/a    not kept: buffers outside their flops'
+     (local)     outside the region                                                                            region, 60 um off, slew 67.9 ps
+C54  ab27523     leaf buffers in the    +58.2 sign-off,      0           +9.6   287        0 router     n/a    kept: equivalent, crossings and frozen
+                 flops' region          flat +51.0                                                             pass, slew 33.4 ps
+C55  1a1bcb3     release 1.5 run        +58.2                0           +9.6   287        0 router,    9,436  26 checks pass, none open; 126.43 mW,
+                 (clean clone)                                           fast   tracks     DRC on 135          235,944 cells; ir 1.54/1.73/1.73%
+                                                                                           windows             (Release 1.5 run)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour
