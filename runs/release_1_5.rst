@@ -236,5 +236,9 @@ proves the netlist whole.
   34.2 ps, scan in 31.8 ps, against 32.4 ps for scan out in release 1.3),
   within the 58.8 ps bound.
 * The doc tables were written again from this run's DEFs (``make
-  doc-tables``), which changed only their source line. The hand-off and the
-  drop maps were not rebuilt from this run's databases.
+  doc-tables``), which changed only their source line. ``make ir-maps`` on
+  this run's sign-off folders gave the same worst nodes as the ir check
+  (VDD 10.81 mV at ``u_clamp7.g_bit[20].u_and``, VDD_SW 12.14 mV and VSS
+  12.11 mV at ``u_tile7``), and the committed maps are still release 1.3's
+  (run record Static drop maps). The hand-off was not rebuilt from this
+  run's databases.
