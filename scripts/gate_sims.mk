@@ -41,9 +41,12 @@ GATE_TILE_CHAINS  := 4
 GATE_CORE_CHAINS  := 40
 GATE_SWITCHED     := u_tile6 u_tile7
 
-GATE_SHIFT_TILE = --clock clk --hold rst_n=1 --hold test_mode=1 --hold scan_en=1
+# Every flop is a scan flop on a chain but the reset synchronizers', which
+# test_mode bypasses (Specification, section Test)
+GATE_UNSCANNED  = --unscanned '*u_reset_sync*'
+GATE_SHIFT_TILE = --clock clk --hold rst_n=1 --hold test_mode=1 --hold scan_en=1 $(GATE_UNSCANNED)
 GATE_SHIFT_CORE = --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 --hold sw_rst_n=1 \
-                  --hold iso_req=0 --hold test_mode=1 --hold scan_en=1 --through 'u_clamp*'
+                  --hold iso_req=0 --hold test_mode=1 --hold scan_en=1 --through 'u_clamp*' $(GATE_UNSCANNED)
 
 # Resets held low for their minimum lengths, every input known
 GATE_RESET_TILE = --clock clk=$(GATE_CLK_PERIOD) --reset rst_n:48:clk \

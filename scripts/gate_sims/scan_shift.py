@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import json
 import sys
 from pathlib import Path
@@ -13,7 +14,7 @@ import numpy as np
 
 from bench import (BENCH_TOP, declarations, fail, force_lines, instantiation, load, simulation_status, snapshot,
                    write_lists)
-from netlist import Connectivity, NetlistError, is_scan_flop, trace_chains
+from netlist import Connectivity, NetlistError, is_flop, is_scan_flop, trace_chains
 
 TOOL = "scan_shift"
 
@@ -23,24 +24,32 @@ WALK_GAP = 8
 RANDOM = 64
 
 
-def trace(modules, top, cells, through):
+def trace(modules, top, cells, through, unscanned=()):
     """Chains of the top, with those of every block instance traced first."""
     block_chains = {}
     for master in sorted({instance.master for instance in top.instances if instance.master in modules}):
         block = modules[master]
         chains = trace_chains(Connectivity(block, modules, cells))
-        unchained(block, chains)
+        unchained(block, chains, unscanned)
         block_chains[master] = {chain.scan_in: chain for chain in chains}
     chains = trace_chains(Connectivity(top, modules, cells), through=through, block_chains=block_chains)
     return sorted(chains, key=lambda chain: chain.index)
 
 
-def unchained(module, chains):
+def unchained(module, chains, unscanned=()):
+    """Fails on a flop of MODULE that no chain holds. Only flops that match
+    a pattern of UNSCANNED (the reset synchronizers) may be plain flops."""
     on_chain = {name for chain in chains for name in chain.flops}
     off_chain = sorted(instance.name for instance in module.instances
                        if is_scan_flop(instance.master) and instance.name not in on_chain)
     if off_chain:
         raise NetlistError(f"{module.name}: {len(off_chain)} scan flops on no chain, first {off_chain[0]}")
+    plain = sorted(instance.name for instance in module.instances
+                   if is_flop(instance.master) and not is_scan_flop(instance.master)
+                   and not any(fnmatch.fnmatchcase(instance.name, pattern) for pattern in unscanned))
+    if plain:
+        raise NetlistError(f"{module.name}: {len(plain)} functional flops are no scan flops and on no chain, "
+                           f"first {plain[0]}")
 
 
 def stimulus(chains, seed):
@@ -115,8 +124,8 @@ def prepare(args):
     try:
         args.netlist = snapshot(args.netlist, out)
         modules, top, cells = load(args.netlist, args.top, args.models)
-        chains = trace(modules, top, cells, args.through)
-        unchained(top, chains)
+        chains = trace(modules, top, cells, args.through, args.unscanned)
+        unchained(top, chains, args.unscanned)
     except NetlistError as error:
         return fail(TOOL, error)
     if len(chains) != args.chains:
@@ -211,6 +220,8 @@ def main():
     first.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the run")
     first.add_argument("--through", action="append", default=[],
                        help="instance pattern of AND cells that a chain may pass (isolation clamps)")
+    first.add_argument("--unscanned", action="append", default=[],
+                       help="instance pattern of flops that may stay off the chains (reset synchronizers)")
     first.add_argument("--force", action="append", default=[], help="PATH=VALUE forced in the bench")
     first.add_argument("--period", type=float, default=10.0, help="shift period in ns")
     first.add_argument("--seed", type=int, default=1)

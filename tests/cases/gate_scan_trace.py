@@ -12,11 +12,16 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts" /
 
 from netlist import (Connectivity, NetlistError, constant_bits, read_cell_pins,  # noqa: E402
                      read_netlist, trace_chains)
+from scan_shift import unchained  # noqa: E402
 
 CELLS = """
 module SDFHx1_ASAP7_75t_L (QN, D, SE, SI, CLK);
   output QN;
   input D, SE, SI, CLK;
+endmodule
+module DFFHQNx1_ASAP7_75t_L (QN, D, CLK);
+  output QN;
+  input D, CLK;
 endmodule
 module BUFx2_ASAP7_75t_R (Y, A);
   output Y;
@@ -143,6 +148,25 @@ class Netlists(unittest.TestCase):
         crossed = crossed.replace(".QN(swap)", ".QN(\\c.q )")
         with self.assertRaisesRegex(NetlistError, "leaves at scan_out\\[[01]\\], not at"):
             self.block_chains(crossed)
+
+    def test_plain_flop_off_the_chains_fails(self):
+        plain = BLOCK.replace("  assign data = n2;",
+                              "  DFFHQNx1_ASAP7_75t_L \\u_errors.sync.stage[0]  (.CLK(clk), .D(n2), .QN(data));")
+        modules = self.modules(plain)
+        chains = trace_chains(Connectivity(modules["block"], modules, self.cells))
+        with self.assertRaisesRegex(NetlistError, "1 functional flops are no scan flops and on no chain, "
+                                                  "first u_errors.sync.stage\\[0\\]"):
+            unchained(modules["block"], chains, ["*u_reset_sync*"])
+
+    def test_reset_synchronizer_may_stay_plain(self):
+        plain = BLOCK.replace("  assign data = n2;",
+                              "  DFFHQNx1_ASAP7_75t_L \\u_reset_sync.stage[0]  (.CLK(clk), .D(n2), .QN(data));")
+        modules = self.modules(plain)
+        chains = trace_chains(Connectivity(modules["block"], modules, self.cells))
+        unchained(modules["block"], chains, ["*u_reset_sync*"])
+        with self.assertRaisesRegex(NetlistError, "no scan flops and on no chain"):
+            unchained(modules["block"], chains)
+
 
 if __name__ == "__main__":
     unittest.main()
