@@ -16,6 +16,44 @@ set steps  $::env(RESULTS_DIR)
 # later ECO on this database never meets the names of an earlier one
 set ::prefix [expr {[info exists ::env(FECO_PREFIX)] ? $::env(FECO_PREFIX) : "feco"}]
 
+# With FECO_SCAN_MAP set (pairs of master stems, DFFHQNx1:SDFHx1), every
+# flop that the stage leaves in the layout is a scan flop on a chain of its
+# own clock, apart from those that FECO_SCAN_KEEP names (the reset
+# synchronizers, which test_mode bypasses). Without it, as in the stages of
+# releases 1.4 and 1.5, new flops stay off the chains.
+set ::scan [expr {[info exists ::env(FECO_SCAN_MAP)] && $::env(FECO_SCAN_MAP) ne ""}]
+array set ::scan_twin {}
+set ::scan_keep {}
+set ::scan_flops {}
+if {$::scan} {
+  foreach pair $::env(FECO_SCAN_MAP) {
+    lassign [split $pair :] plain twin
+    set ::scan_twin($plain) $twin
+  }
+  set ::scan_keep $::env(FECO_SCAN_KEEP)
+}
+
+# Whether a flop stays off the chains
+proc scan_kept {name} {
+  foreach pattern $::scan_keep {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The scan twin of a flop master, or the master itself where it is one
+proc scan_master {master} {
+  if {!$::scan || [string match {SDF*} $master]} {
+    return $master
+  }
+  if {[regexp {^(.*?)(_ASAP7_\w+)$} $master -> stem flavour] && [info exists ::scan_twin($stem)]} {
+    return $::scan_twin($stem)$flavour
+  }
+  error "feco patch: flop master $master has no scan twin"
+}
+
 # The database escapes the brackets of names that synthesis wrote as
 # escaped identifiers, and the netlist writer relies on that.
 proc db_name {name} {
@@ -242,14 +280,19 @@ foreach inst $added_cells {
 }
 
 # ---- New flops -------------------------------------------------------------------------
-# A new flop takes the clock leaf of a flop on the same clock in its module,
-# and stays off the scan chains.
+# A new flop takes the clock leaf of a flop on the same clock in its module.
+# With scan on it is the scan twin of its master and is stitched once it is
+# placed.
 set leaves {}
 set new_flops {}
 foreach entry $flops {
   lassign $entry name master peer
-  set inst [new_cell $master $name]
+  set scanned [expr {$::scan && ![scan_kept [string map {\\ {}} $name]]}]
+  set inst [new_cell [expr {$scanned ? [scan_master $master] : $master}] $name]
   dict set created [plain_name $inst] $inst
+  if {$scanned} {
+    lappend ::scan_flops $inst
+  }
   set clock [[[register $peer] findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock
   lappend new_flops $inst
@@ -474,6 +517,150 @@ foreach inst $added_cells {
   if {![dict exists $placed [$inst getName]]} {
     error "feco patch: [$inst getName] has no placed neighbour"
   }
+}
+
+# ---- Scan ------------------------------------------------------------------------------
+# With scan on, each flop of the start that is no scan flop and not kept
+# becomes its scan twin in place, under its own name, region and
+# connections. Every new or swapped flop is then stitched in front of the
+# nearest chained scan flop of the same clock domain: it takes that flop's
+# scan input and gives it its own output, and shares its leaf of the scan_en
+# tree. So it never ends a chain, the chain stays in its clock domain and in
+# its place, and the scan_en port keeps its single buffer as its load.
+if {$::scan} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match {DFF*} $master]} {
+      continue
+    }
+    if {[scan_kept [plain_name $inst]]} {
+      continue
+    }
+    set twin [$db findMaster [scan_master $master]]
+    if {$twin eq "NULL"} {
+      error "feco patch: no master [scan_master $master]"
+    }
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set group [$inst getGroup]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend connections [[$iterm getMTerm] getName] $net
+        touch $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+      [$flop findITerm $pin] connect $net
+    }
+    $flop setOrient $orient
+    $flop setLocation {*}$location
+    $flop setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+      $group addInst $flop
+    }
+    lappend added_cells $flop
+    lappend ::scan_flops $flop
+    incr swapped
+  }
+
+  # The clock port that a clock net comes from, through buffers and gates
+  proc clock_domain {net} {
+    set start [$net getName]
+    if {[dict exists $::clock_domains $start]} {
+      return [dict get $::clock_domains $start]
+    }
+    set domain ""
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]] > 0} {
+        set domain [[lindex [$net getBTerms] 0] getName]
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set input [[$driver getInst] findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [[$driver getInst] findITerm A]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    dict set ::clock_domains $start $domain
+    return $domain
+  }
+  set ::clock_domains [dict create]
+
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # Chained scan flops of the start, by clock domain
+  set is_scan_new [dict create]
+  foreach inst $::scan_flops {
+    dict set is_scan_new [$inst getName] 1
+  }
+  set chained [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $is_scan_new [$inst getName]] || ![string match {SDF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set scan_in [$inst findITerm SI]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend chained [clock_domain [[$inst findITerm CLK] getNet]] [list $inst {*}[centre $inst]]
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set stitched 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $::scan_flops] {
+    set domain [clock_domain [[$inst findITerm CLK] getNet]]
+    if {$domain eq "" || ![dict exists $chained $domain]} {
+      error "feco patch: [$inst getName] is clocked from '$domain', which has no chained scan flop"
+    }
+    lassign [centre $inst] x y
+    set best {}
+    set best_distance {}
+    foreach entry [dict get $chained $domain] {
+      lassign $entry other ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    set next_in [$best findITerm SI]
+    set net [$next_in getNet]
+    $next_in disconnect
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [new_net]
+    }
+    $next_in connect [$output getNet]
+    set enable [[$best findITerm SE] getNet]
+    if {$enable eq "NULL"} {
+      error "feco patch: [$best getName] has no scan enable"
+    }
+    [$inst findITerm SE] connect $enable
+    touch $enable
+    touch $net
+    touch [$output getNet]
+    incr stitched
+    puts $report [format "scan: %s (%s) before %s, %.1f um" [plain_name $inst] $domain [plain_name $best] \
+      [expr {double($best_distance) / $dbu}]]
+  }
+  puts $report "scan: $swapped flops swapped for scan flops, [expr {[llength $::scan_flops] - $swapped}] new scan flops, $stitched stitched"
 }
 
 set positions [dict create]
