@@ -62,6 +62,9 @@ include flow/core/feco.mk
 # Release 1.5's ECO on release 1.4's routed top
 include flow/core/feco15.mk
 
+# Release 1.6's scan ECO on release 1.5's routed top
+include flow/core/feco16.mk
+
 # What the flow hands back. TILE_PLACE_TARGET runs the tile through global
 # placement and leaves the stitched netlist and the placed DEF.
 TILE_PLACE_TARGET   ?= tile-place-gp
@@ -73,8 +76,8 @@ CHECK_FLOORPLAN     ?= scripts/check_floorplan.py
 CHECK_FLOORPLAN_ARGS ?=
 
 .PHONY: FORCE grid-study grid-plan lint sim sim-verilator sim-simulator sim-token model synth synth-tile synth-core cells \
-        clean-synth eq-tile own-checks signoff-bench early early-tile early-core signoff signoff-1-3 signoff-1-4 check-floorplan \
-        ci ci-tile ci-core-bench ci-core-early ci-eco15-bench ci-layout ir-runs ir-maps
+        clean-synth eq-tile own-checks signoff-bench early early-tile early-core signoff signoff-1-3 signoff-1-4 signoff-1-5 \
+        check-floorplan ci ci-tile ci-core-bench ci-core-early ci-eco16-bench ci-layout ir-runs ir-maps
 
 # ------------------------------------------------------------------------------
 # Lint
@@ -290,9 +293,8 @@ early-core: $(SYNTH_DIR)/xbar_core/synth.v
 # any of them did.
 SIGNOFF_1_3_CHECKS ?= lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,electrical,rebuilt,levels,goals,faults,record
 
-# The targets of releases 1.4 and 1.5 run their ECO configuration whole.
-# Their release runs left the four out, with SIGNOFF_CORE_CHECKS set to the
-# list above.
+# The targets of releases 1.4, 1.5 and 1.6 run their ECO configuration
+# whole, unless SIGNOFF_CORE_CHECKS names the checks to run.
 SIGNOFF_CORE_CHECKS ?=
 SIGNOFF_CORE_FINAL_DEF ?= $(BUILD)/flow_core/results/asap7/xbar_core/eco/6_final.def
 
@@ -329,13 +331,27 @@ signoff-1-4: $(SIGNOFF_ECO_TARGETS)
 # project's own checks on its netlist
 SIGNOFF_ECO15_TARGETS ?= $(SIGNOFF_ECO_TARGETS) core-feco15
 
-signoff: $(SIGNOFF_ECO15_TARGETS)
+signoff-1-5: $(SIGNOFF_ECO15_TARGETS)
 	@status=0; \
 	$(MAKE) -k eq-core-feco15 own-checks-eco15 || status=1; \
 	$(SIGNOFF_RUN) signoff/xbar_tile.toml --record || status=1; \
 	$(SIGNOFF_RUN) signoff/xbar_core_eco15.toml -D power_sources=$(CORE_POWER_SOURCES) \
 	  $(if $(SIGNOFF_CORE_CHECKS),--only $(SIGNOFF_CORE_CHECKS)) --record --out $(BUILD)/signoff/xbar_core_eco15 || status=1; \
 	$(MAKE) early-feco15 || status=1; \
+	exit $$status
+
+# Release 1.6: release 1.5 rebuilt, the scan ECO laid into its routed top,
+# the tile's whole run and release 1.6's configuration, with the project's
+# own checks on its netlist
+SIGNOFF_ECO16_TARGETS ?= $(SIGNOFF_ECO15_TARGETS) core-feco16
+
+signoff: $(SIGNOFF_ECO16_TARGETS)
+	@status=0; \
+	$(MAKE) -k eq-core-feco16 own-checks-eco16 || status=1; \
+	$(SIGNOFF_RUN) signoff/xbar_tile.toml --record || status=1; \
+	$(SIGNOFF_RUN) signoff/xbar_core_eco16.toml -D power_sources=$(CORE_POWER_SOURCES) \
+	  $(if $(SIGNOFF_CORE_CHECKS),--only $(SIGNOFF_CORE_CHECKS)) --record --out $(BUILD)/signoff/xbar_core_eco16 || status=1; \
+	$(MAKE) early-feco16 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -388,7 +404,7 @@ $(PLOT_VENV)/installed:
 
 # ---- Runs with the ir check ----------------------------------------------------
 # The project's own runs are made again when their database is newer. A run
-# folder given in their place (IR_CORE_RUN=build/signoff/xbar_core_eco15) is only
+# folder given in their place (IR_CORE_RUN=build/signoff/xbar_core_eco16) is only
 # read, and the map script fails if it read another DEF than the current one.
 IR_TILE_OWN := $(BUILD)/signoff-ir-tile
 IR_CORE_OWN := $(BUILD)/signoff-ir-core
@@ -396,14 +412,14 @@ IR_TILE_RUN ?= $(IR_TILE_OWN)
 IR_CORE_RUN ?= $(IR_CORE_OWN)
 IR_TILE_DEF := $(BUILD)/flow/xbar_tile/results/asap7/xbar_tile/base/6_final.def
 IR_TILE_GDS := $(BUILD)/flow/xbar_tile/results/asap7/xbar_tile/base/6_final.gds
-IR_CORE_DEF := $(BUILD)/flow_core/results/asap7/xbar_core/feco15/6_final.def
+IR_CORE_DEF := $(BUILD)/flow_core/results/asap7/xbar_core/feco16/6_final.def
 
 # The top's run takes each tile's current from the newest tile run beside it
 # (or under build/signoff) that read the tile's GDS and measured its power.
 # Without one it counts the tiles at 0 mW and says so only in the power check,
 # so the tile run adds power and lvs, and the two runs share a folder.
 IR_RUN_TILE = $(SIGNOFF_RUN) signoff/xbar_tile.toml --only power,lvs,ir --out $(IR_TILE_OWN)
-IR_RUN_CORE = $(SIGNOFF_RUN) signoff/xbar_core_eco15.toml --only ir -D power_sources=$(CORE_POWER_SOURCES) --out $(IR_CORE_OWN)
+IR_RUN_CORE = $(SIGNOFF_RUN) signoff/xbar_core_eco16.toml --only ir -D power_sources=$(CORE_POWER_SOURCES) --out $(IR_CORE_OWN)
 
 $(IR_TILE_OWN)/report.json: $(IR_TILE_DEF) $(IR_TILE_GDS)
 	$(IR_RUN_TILE)
@@ -437,7 +453,7 @@ check-floorplan:
 # The core's mutants and early run take longest, so they run beside the
 # tile's steps
 ci: synth
-	$(MAKE) -j 4 ci-tile ci-core-bench ci-core-early ci-eco15-bench
+	$(MAKE) -j 4 ci-tile ci-core-bench ci-core-early ci-eco16-bench
 	$(MAKE) -j1 ci-layout
 
 ci-tile:
@@ -456,8 +472,9 @@ ci-core-bench:
 	$(SIGNOFF_RUN) signoff/xbar_core.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-core-bench
 	$(MAKE) sim-token
 
-ci-eco15-bench: eco15-src
-	$(SIGNOFF_RUN) signoff/xbar_core_eco15.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-core-eco15-bench
+# Release 1.6's configuration, on release 1.5's sources
+ci-eco16-bench: eco15-src
+	$(SIGNOFF_RUN) signoff/xbar_core_eco16.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff-core-eco16-bench
 	$(MAKE) sim-eco-token
 
 ci-core-early:

@@ -14,7 +14,7 @@ PYTHON       ?= python3
 # The hand-off only reads the layout folders, so it never starts a flow. Each
 # level must have finished the stages named by its stamps.
 HANDOFF_FINAL_xbar_tile  = $(HANDOFF_BUILD)/flow/xbar_tile/results/asap7/xbar_tile/base/6_final
-HANDOFF_CORE_VARIANT    ?= feco15
+HANDOFF_CORE_VARIANT    ?= feco16
 HANDOFF_FINAL_xbar_core  = $(HANDOFF_BUILD)/flow_core/results/asap7/xbar_core/$(HANDOFF_CORE_VARIANT)/6_final
 HANDOFF_STAMPS_xbar_tile = $(addprefix $(HANDOFF_BUILD)/flow/xbar_tile/stamps/,final.done abstract.done views.done)
 HANDOFF_STAMPS_xbar_core = $(HANDOFF_BUILD)/flow_core/stamps/$(HANDOFF_CORE_VARIANT).done

@@ -75,3 +75,20 @@ own-checks-eco15: core-feco15
 
 early-feco15: core-feco15
 	$(MAKE) $(ECO15_CHECK_ARGS) ECO_CHECK_TARGETS= early-feco
+
+# ------------------------------------------------------------------------------
+# Release 1.6
+# ------------------------------------------------------------------------------
+
+# The same checks on the scan ECO's routed top, in build/eco16/
+ECO16_CHECK_ARGS = ECO_CORE_VARIANT=feco16 ECO_CORE_SYNTH=$(BUILD)/synth_eco15/xbar_core/synth.v \
+                   ECO_SIGNOFF_DIR=$(BUILD)/signoff/xbar_core_eco16 ECO_CHECK_DIR=$(BUILD)/eco16 \
+                   ECO_SIGNOFF_FILE=signoff/xbar_core_eco16.toml ECO_EARLY_DIR=$(BUILD)/signoff-early-final-core-eco16
+
+.PHONY: own-checks-eco16 early-feco16
+
+own-checks-eco16: core-feco16
+	$(MAKE) $(ECO16_CHECK_ARGS) ECO_CHECK_TARGETS= own-checks-eco
+
+early-feco16: core-feco16
+	$(MAKE) $(ECO16_CHECK_ARGS) ECO_CHECK_TARGETS= early-feco
