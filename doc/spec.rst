@@ -1012,7 +1012,9 @@ Scan is full. Each tile has four chains of its own. The top has seven chains
 in the ``clk`` domain and one in the ``ring_clk`` domain. A tile's chains
 never join another tile's or the top's. The flops are swapped for scan flops
 after the floorplan and stitched by location after global placement, so in
-the RTL ``scan_out`` is tied low. A tile's chains are stitched again after
+the RTL ``scan_out`` is tied low. A flop that an ECO brings into the routed
+top is a scan flop, stitched in front of the nearest chained scan flop of its
+clock domain (section Scan ECO). A tile's chains are stitched again after
 the clock tree from the same flops and ends, with the flops of one leaf
 buffer next to each other, so that most hops need no hold cell. The chain map at the pins is given in
 *Integration Notes*, section 9.
@@ -1029,15 +1031,15 @@ The chains follow these rules.
 * The ``scan_out`` pins of ``u_tile6`` and ``u_tile7`` pass through clamps,
   so those eight chains shift out zeros while ``iso_req`` is high.
 
-The chain lengths of the present netlists are given below, from the tile and
-top layout flows.
+The chain lengths of the present netlists are given below, from the tile's
+layout flow and the scan shift run on release 1.6's top.
 
 ====================  ============  ==============  ==============================
 Chains                Count         Flops each      Basis
 ====================  ============  ==============  ==============================
 Tile                  4 each        616 or 617      2,465 scan flops per tile
-Top, clk              7             961             6,727 scan flops
-Top, ring_clk         1             653             node, copies, baselines
+Top, clk              7             965 to 1,003    6,835 scan flops
+Top, ring_clk         1             638             node, copies, baselines
 ====================  ============  ==============  ==============================
 
 =======
@@ -1317,7 +1319,8 @@ counters gain a two-stage synchronizer for each toggle (32 flops), the
 toggles' last value (16 flops), a two-stage synchronizer of the ring node's
 reset (2 flops) and a register stage on the clamped parity pulses of planes
 6 and 7 (32 flops), and the ring node gains one flop that marks the second
-edge of its reset. The new flops are not on the scan chains.
+edge of its reset. The ECO left the new flops off the scan chains, and
+release 1.6 stitches them in (section Scan ECO).
 
 Release 1.5 reaches the goals below (run record Release 1.5 run).
 
@@ -1340,3 +1343,49 @@ node, the error counters and the clamps, hold repair, and the routed
 repair's rounds for pins near their slew and load limits. No tile and no old
 clock tree cell changed, and seven new leaf buffers, copies of the nearest
 leaf buffer of each clock, clock the new flops.
+
+========
+Scan ECO
+========
+
+Release 1.6 puts on the scan chains the flops that the ECOs of releases 1.4
+and 1.5 added as plain flops, so that scan is full again (section Test). The
+RTL does not change. The ECO's stage starts from release 1.5's routed top,
+with release 1.5's netlist as both the old and the new synthesis, so that it
+copies no cone. It swaps each flop that is no scan flop, apart from the
+reset synchronizers', for its scan twin in place, and stitches it in front
+of the nearest chained scan flop of its clock domain, whose scan input and
+``scan_en`` leaf it takes. No chain therefore ends on one of these flops, and
+no chain leaves its domain. Every later ECO's stage gives its new flops the
+same treatment. The ECO's own sign-off configuration starts from release
+1.5's routed top, keeps what release 1.5's configuration keeps, and has
+release 1.5's goals (section Token ECO).
+
+The ECO stitches 85 flops: in ``u_errors`` the clear toggles' synchronizers
+(32), their last values (16), the synchronizer of the ring node's reset (2)
+and the register stage of the parity pulses of planes 6 and 7 (32), in
+``u_ring`` the flop that marks the second edge of its reset (1), and in
+``u_sched.u_starvation`` the two flops of the token ECO. The first 84 join
+the ``clk`` chains and ``u_ring.reset_held`` the ``ring_clk`` chain. Each
+stands within 2.1 um of the flop that follows it on its chain, apart from
+``u_ring.reset_held``, 50.7 um from it.
+
+Release 1.6 reaches the goals below (run record Release 1.6 run).
+
+====================================  ===================  ===================  ======
+Goal                                  Release 1.5          Release 1.6          Result
+====================================  ===================  ===================  ======
+Setup WNS at SS, func, sign-off       +58.2 ps             +54.6 ps             met
+Setup WNS at SS, func, flat           +51.0 ps             +56.5 ps             met
+Setup WNS at SS, shift, sign-off      +369.6 ps            +181.9 ps            met
+Hold WNS, sign-off, fast corner       +9.6 ps              +6.6 ps              met
+Hold WNS, flat timing, fast corner    +7.3 ps              +7.3 ps              met
+Static drop, VDD / VSS / VDD_SW       1.54 / 1.73 / 1.73%  1.56 / 1.73 / 1.73%  met
+Power at the workload (sign-off)      126.43 mW            127.01 mW            met
+====================================  ===================  ===================  ======
+
+The ECO added 855 cells, removed none, resized 361 (the 85 swapped flops
+among them) and moved 870 of release 1.5's. Hold repair put 129 delay cells
+on the new scan hops, and most of the rest comes from the routed repair's
+rounds for pins near their slew and load limits. No tile and no clock tree
+cell changed.

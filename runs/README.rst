@@ -49,6 +49,8 @@ T16  3a889c6     release 1.4 run        +207.2     0      +11.3      n/a        
 T17  1a1bcb3     release 1.5 run        +207.2     0      +11.3      n/a         0      n/a         PASS, 27 checks; unchanged from release
                                                                                                     1.3
                                                                                                     (Release 1.5 run)
+T18  cd410fc     release 1.6 run        +207.2     0      +11.3      n/a         0      n/a         PASS, 27 checks; unchanged from release
+                                                                                                    1.3 (Release 1.6 run)
 ===  ==========  =====================  =========  =====  =========  ==========  =====  ==========  ==========================================
 
 2 Top (``xbar_core``)
@@ -211,6 +213,15 @@ C54  ab27523     leaf buffers in the    +58.2 sign-off,      0           +9.6   
 C55  1a1bcb3     release 1.5 run        +58.2                0           +9.6   287        0 router,    9,436  26 checks pass, none open; 126.43 mW,
                  (clean clone)                                           fast   tracks     DRC on 135          235,944 cells; ir 1.54/1.73/1.73%
                                                                                            windows             (Release 1.5 run)
+C56  cd410fc     scan ECO, enables on   placed -1,376.3      n/a         n/a    n/a        n/a          n/a    stopped: 85 enables on the scan_en
+     (local)     the scan_en port net   before the cone                                                        port's net, worst path scan_en to a
+                                        repair                                                                 clock gate (Release 1.6 run)
+C57  cd410fc     enables on the next    func +57.1 (flow),   0           +4.3   296        0 router     n/a    kept: equivalent, 40 chains and 27,193
+     (local)     flop's scan_en leaf    flat +56.5                       flow                                  flops shift, 129 delay cells on 46
+                                                                                                               scan inputs
+C58  cd410fc     release 1.6 run        +54.6                0           +6.6   296        0 router,    9,565  26 checks pass, none open; 127.01 mW,
+                 (clean clone)                                           fast   tracks     DRC on 135          236,799 cells; ir 1.56/1.73/1.73%
+                                                                                           windows             (Release 1.6 run)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

@@ -3,15 +3,15 @@ xbar_core,bench_cycles,14012
 xbar_core,bench_steady_end_ns,14628
 xbar_core,bench_steady_start_ns,9924
 xbar_core,bench_throughput_gbps,6708
-xbar_core,cell_area_um2,9436.38
+xbar_core,cell_area_um2,9565.17
 xbar_core,core_area_um2,59506.9
 xbar_core,die_area_um2,61022.8
-xbar_core,hold_slack_ns,0.009551
+xbar_core,hold_slack_ns,0.006556
 xbar_core,period_ns,1.176
-xbar_core,power_mw,126.429
-xbar_core,setup_slack_ns,0.05815
+xbar_core,power_mw,127.014
+xbar_core,setup_slack_ns,0.054624
 xbar_core,synth_cells,35658
-xbar_core,wire_length_um,777062
+xbar_core,wire_length_um,789714
 xbar_tile,bench_cycles,14012
 xbar_tile,bench_steady_end_ns,14628
 xbar_tile,bench_steady_start_ns,9924

@@ -4,10 +4,11 @@ Static drop maps
 
 The static drop of every supply net of both levels is drawn from the node
 voltages that sign-off's ir check writes for each net. The maps below come
-from ``make ir-maps`` on the final databases of release 1.3 (tile ``base``,
-top ``eco``, ``make signoff`` at 24719fe), read from that run's own ir checks
-(sign-off 1.6d, ``IR_CORE_RUN`` and ``IR_TILE_RUN`` set to its folders), fed
-at the bump array's feed points.
+from ``make ir-maps`` on the final databases of release 1.6 (tile ``base``,
+top ``feco16``, ``make signoff`` at cd410fc), read from that run's own ir
+checks (sign-off 1.6d, ``IR_CORE_RUN`` and ``IR_TILE_RUN`` set to its
+folders), fed at the bump array's feed points. Earlier releases' worst nodes
+are kept in the tables of section 2.
 
 1 Method
 ========
@@ -24,7 +25,7 @@ pad. The tile is fed over its six M5 pin straps a net, which its maps show.
 
 Every map is a generated picture. Its caption line and its PNG text chunk
 name ``scripts/ir_map.py``, the sign-off version, the run and the DEF that
-the run read, with the first digits of its SHA-256 (``260d718f92f2`` top,
+the run read, with the first digits of its SHA-256 (``edf9a92b6798`` top,
 ``fe2951b81744`` tile). The script draws a run only if that DEF is still the
 one in the layout folder, and the target runs the check again when the
 database is newer than its run.
@@ -104,6 +105,22 @@ Top    VSS     12.1 mV   1.72%   2.1%   supply pin node of ``u_tile7`` at
                                         (562.6, 52.1)
 =====  ======  ========  ======  =====  =============================================
 
+Release 1.6 (run record Release 1.6 run), with the scan ECO on releases
+1.4 and 1.5, gives the worst nodes below, from which the maps are drawn.
+
+=====  ======  ========  ======  =====  =============================================
+Level  Net     Drop      Share   Limit  Where
+=====  ======  ========  ======  =====  =============================================
+Tile   VDD     1.08 mV   0.15%   0.3%   a lane input clock buffer at (27.1, 86.1)
+Tile   VSS     1.12 mV   0.16%   0.3%   a lane input clock buffer at (27.3, 79.9)
+Top    VDD     10.9 mV   1.56%   2.1%   ``u_clamp7.g_bit[20].u_and`` at (551.2, 1.4),
+                                        in the clamp strip under ``u_tile7``
+Top    VDD_SW  12.1 mV   1.73%   2.1%   supply pin node of ``u_tile7`` at
+                                        (562.3, 52.1)
+Top    VSS     12.1 mV   1.73%   2.1%   supply pin node of ``u_tile7`` at
+                                        (562.6, 52.1)
+=====  ======  ========  ======  =====  =============================================
+
 At 904fd7f the top's VDD map showed the drop rising east of ``u_tile5`` to 61 mV at the
 east edge, where the always-on cells beside the switched tiles draw VDD from
 the easternmost VDD bump, at x = 456.5 um. The VDD tile pin nodes lie between 33.6 and 38.0 mV,
@@ -121,7 +138,13 @@ since the switched tiles are the net's only loads.
 
 .. image:: xbar_tile_drop_VSS.png
 
-The check's lines for release 1.3:
+The check's lines for release 1.6:
+
+::
+
+   PASS  ir           3 of 3 items passed, 1045 s
+
+for release 1.3:
 
 ::
 

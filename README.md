@@ -10,34 +10,33 @@ turns that rail off. The design is laid out in ASAP7 as a row of eight
 hardened tiles (`xbar_tile`) with the scheduler column in the middle
 (`xbar_core`).
 
-![Routed top of release 1.5: u_tile0 to u_tile3 mirrored, scheduler column with the token and error port ECOs, u_tile4 to u_tile7, with M8 across the core](runs/xbar_core_release_1_5.png)
+![Routed top of release 1.6: u_tile0 to u_tile3 mirrored, scheduler column with the token, error port and scan ECOs, u_tile4 to u_tile7, with M8 across the core](runs/xbar_core_release_1_6.png)
 
 **Status: the top is not signed off, only because four of its checks were
-not part of the release run.** Release 1.5 (run record Release 1.5 run) was
-built by `make signoff` from a clean clone at 1a1bcb3. It keeps release
-1.4's tiles and routed top and lays into that top a second functional ECO,
-which mends the clear of ERROR_PORTS and the crossing of `iso_req` into the
-parity registers. A clear now acts within its own synchronizer's delay of
-the write, so a parity error whose beat reaches `lane_in` in the write's
-`clk` cycle or later always stays set, and neither reset can apply a clear
-to later errors (Interface, section 6.3). Release 1.4 applied a clear at the
-next refresh, up to about 34 cycles after the write, and carried it through
-a core reset or restarted it after a ring reset. The parity pulses of planes
-6 and 7, which the clamps can cut at any point of a cycle, now pass a
-two-stage synchronizer, and sign-off's crossing check verifies it. The ECO
-netlist is proved equal to release 1.5's RTL. The tile's whole sign-off run
-ends in SIGNOFF PASS, with setup +207.2 ps and hold +11.3 ps. Release 1.5's
-configuration (`signoff/xbar_core_eco15.toml`, release 1.4's routed top
-frozen apart from the ECO's cells) passes all 26 checks that it runs and leaves none open: frozen, crossings, slack in every mode and corner (setup +58.2 ps, hold +9.6 ps), electrical rules, power (126.43 mW), static IR drop (1.54% on VDD, 1.73% on VSS and VDD_SW against 2.1%), LVS, DRC, the bench, coverage, mutants and the pairing with the RTL among them. Flat timing passes
-(setup +51.0 ps, hold +7.3 ps), as do the scan, reset and
+not part of the release run; a whole run of its configuration was still
+running when this was written.** Release 1.6 (run record Release 1.6 run) was
+built by `make signoff` from a clean clone at cd410fc. It keeps release
+1.5's tiles and routed top and lays into that top a third ECO, which puts
+on the scan chains the 85 flops that the ECOs of releases 1.4 and 1.5 had
+left off them, so that scan is full again: every flop but the reset
+synchronizers' is a scan flop on a chain of its own clock domain
+(Specification, sections Test and Scan ECO). The scan shift simulation
+shifts 27,193 flops through the 40 chains, and now fails on any functional
+flop that is on no chain, as it does on release 1.5's netlist (85 flops).
+The ECO netlist is proved equal to release 1.5's RTL. The tile's whole
+sign-off run ends in SIGNOFF PASS, with setup +207.2 ps and hold +11.3 ps.
+Release 1.6's configuration (`signoff/xbar_core_eco16.toml`, release 1.5's
+routed top frozen apart from the ECO's cells) passes all 26 checks that it runs and leaves none open: frozen, crossings, slack in every mode and corner (setup +54.6 ps, hold +6.6 ps), electrical rules, power (127.01 mW), static IR drop (1.56% on VDD, 1.73% on VSS and VDD_SW against 2.1%), LVS, DRC, the bench, coverage, mutants and the pairing with the RTL among them. Flat timing passes
+(setup +56.5 ps, hold +7.3 ps), as do the scan, reset and
 power-cycle simulations, the port clock report and the early run on the
 final DEF. The clocks, sdc, constrained and exceptions checks need the
-sign-off timer's audit from each of the top's ports, and were left out of
-the release run. A whole run of release 1.3's top with every check (run
-record Whole sign-off run of the top, 4 hours 49 minutes with `-j 10`)
-passed all four and failed only the record item. No whole run of release
-1.4's or release 1.5's configuration has been made. `signoff/pending` is
-empty.
+sign-off timer's audit from each of the top's ports, about 4.8 hours with
+`-j 10`, and were left out of the release run. A whole run of release 1.3's
+top with every check (run record Whole sign-off run of the top) passed all
+four and failed only the record item. A whole run of release 1.6's
+configuration on databases byte-identical to the release run's passed every
+other check and had not ended (run record Release 1.6 run, section 5).
+`signoff/pending` is empty.
 
 **RTL freeze** is declared at commit 627d4db. One change has been made since,
 on a failing test: 257d613 samples the new starvation token holder's row at
@@ -46,30 +45,33 @@ Hand-out order of the starvation token). Releases 1.4 and 1.5 change the
 design as functional ECOs whose patches stand in `eco/` and `eco/r15/`: the
 token's hand-out rule on the failing bound of run record Starvation bound and
 the column wrap, and the error port clear on the failing bench runs of run
-record Release 1.5 run. The RTL of release 1.3 is unchanged.
+record Release 1.5 run. Release 1.6 changes only the layout. The RTL of
+release 1.3 is unchanged.
 
 ## Targets and results
 
 Each figure names the run that gave it. Run records are in `runs/`. The
-final databases are those of release 1.5 (`make signoff` at 1a1bcb3,
-record Release 1.5 run): release 1.3's tile, and release 1.3's top with the
-token ECO of release 1.4 and the error port ECO of release 1.5.
+final databases are those of release 1.6 (`make signoff` at cd410fc,
+record Release 1.6 run): release 1.3's tile, and release 1.3's top with the
+token ECO of release 1.4, the error port ECO of release 1.5 and the scan ECO
+of release 1.6.
 
 | Target | Limit | Tile (`xbar_tile`) | Top (`xbar_core`) |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +207.2 ps, all modes (sign-off) | +58.2 ps func and func_sw_off, +369.6 ps shift (sign-off); flat timing with the tiles' netlists +51.0 ps func and func_sw_off, +367.7 ps shift |
-| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +11.3 ps (sign-off) | +9.6 ps fast, +13.4 ps slow, +14.0 ps typical in every mode (sign-off); flat +12.2 ps slow, +7.3 ps fast |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +207.2 ps, all modes (sign-off) | +54.6 ps func and func_sw_off, +181.9 ps shift (sign-off); flat timing with the tiles' netlists +56.5 ps func and func_sw_off, +170.7 ps shift |
+| Hold, every corner, 8 ps uncertainty | WNS >= 0 | +11.3 ps (sign-off) | +6.6 ps fast, +12.8 ps slow, +13.9 ps typical in every mode (sign-off); flat +12.1 ps slow, +7.3 ps fast |
 | Peak throughput, all 16 ports | >= 6,615 Gb/s | | 6,708 Gb/s, sign-off's bench run (cycles 9,924 to 14,628 ns) |
 | Lane in to lane out | <= 4 cycles | 2 cycles (all bench runs) | |
 | Report to route vector in force | <= 11 cycles (three iterations) | | 8 cycles, 9 with planes 6 and 7 off (bench); 10 and 11 at three iterations (bench run test=latency in `make latency-three`) |
 | Pass-through | exactly 2 cycles | | 2 cycles, checked every cycle (bench) |
 | Synthesized cells | at most 1.5 times the plan (size check) | 14,455 (14,388 in release 1.2; the tile's flow constraints now hold test_mode low) | 33,507 plus 2,159 clamps (release 1.5's sources; 33,289 plus 2,156 in release 1.3) |
 | SLVT share of cells | <= 28% | 0.0% routed | 5.0% of the top's own 74,835 cells, 1.6% of all 232,467 with the tiles (release 1.3) |
-| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.15% VDD, 0.16% VSS (sign-off) | passes: VDD 1.54%, VSS 1.73%, VDD_SW 1.73% (sign-off, release 1.5) (1.53%, 1.73%, 1.73% in release 1.4); both levels summed 1.70%, 1.89%, 1.89%, and 2.12%, 2.36%, 2.36% at 1.25 times the workload's power against 3% |
-| Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 10.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: scan out 34.2 ps and scan in 31.8 ps slow, past the goal; every other group within 30.0 ps at every corner (`make clock-report`, release 1.5) |
+| Static IR drop at peak workload | <= 0.3% tile, <= 2.1% top (3% at 1.25x peak) | 0.15% VDD, 0.16% VSS (sign-off) | passes: VDD 1.56%, VSS 1.73%, VDD_SW 1.73% (sign-off, release 1.6) (1.54%, 1.73%, 1.73% in release 1.5); both levels summed 1.71%, 1.89%, 1.89%, and 2.14%, 2.36%, 2.36% at 1.25 times the workload's power against 3% |
+| Clock arrival at port registers | within 58.8 ps of the mean (5% of the period, 30 ps as a goal) | 10.3 ps (`make clock-report`) | passes in func, func_sw_off and shift: scan out 34.3 ps and scan in 32.0 ps slow, past the goal; every other group within 30.0 ps at every corner (`make clock-report`, release 1.6) |
 | Outline | tile about 0.6:1 at 52%, top about 6:1, die area goals | 54.00 x 90.72 um (0.595:1), 4,898.9 um2 of 5,000, 51.2% at floorplan | 602.69 x 101.25 um (5.95:1), 61,023 um2 of 62,000 |
 | Channels between tiles | <= 12 um | | 7.99 um |
-| Routing layers | tile M1 to M5, top M1 to M7, M7 to M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, M7 straps over the tiles and over the rows, 0 router violations, routing and LVS pass, DRC passes on the 135 of 671 windows that the deck drew (release 1.5); global route overflow 135 tracks in release 1.3's flow, and in one scratch reroute of every net 104 tracks in release 1.3, 257 in release 1.4 and 287 in release 1.5; DRC passed on 301 distinct windows over five draws in release 1.3 |
+| Routing layers | tile M1 to M5, top M1 to M7, M7 to M9 grid | M1 to M5, 0 router faults, 0 DRC markers | M1 to M7, M7 straps over the tiles and over the rows, 0 router violations, routing and LVS pass, DRC passes on the 135 of 671 windows that the deck drew (release 1.6); global route overflow 135 tracks in release 1.3's flow, and in one scratch reroute of every net 104 tracks in release 1.3, 257 in release 1.4, 287 in release 1.5 and 296 in release 1.6; DRC passed on 301 distinct windows over five draws in release 1.3 |
+| Full scan | every functional flop a scan flop on a chain of its clock domain, but the reset synchronizers' | 4 chains of 616 or 617, 2,465 scan flops | 40 chains, 27,193 flops shifted, none off a chain; 7 `clk` chains of 965 to 1,003 flops and a `ring_clk` chain of 638 (`make gate-scan-core`, release 1.6) |
 | Power cycle of planes 6 and 7, four states on the final netlists | no unknown output or always-on flop, no matching to a disabled plane, no cell lost | | pass: 1,822 cycles, 7,154 nets forced unknown, 8,880 output bits and 22,210 always-on flops checked every cycle (`runs/xbar_core_power_cycle.rst`) |
 
 The power and area goals of release 1.3 are set against release 1.2's
@@ -135,7 +137,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels and on release 1.5's configuration with its patched sources, the
+levels and on release 1.6's configuration with release 1.5's patched sources, the
 token bench on release 1.4's patched copy, the tile's layout flow through global placement with its gate on
 unconstrained endpoints, unmatched constraints, illegal macros and open
 supplies, the equivalence check of that placed netlist against the RTL,
@@ -169,7 +171,10 @@ Other targets:
 | `make core-feco15`, `make eq-core-feco15` | the error port ECO laid into release 1.4's routed top (flow variant `feco15`, release 1.5's top), and its equivalence with release 1.5's RTL |
 | `make frozen-except15` | release 1.5's frozen exceptions, written from the stage's cell tables |
 | `make own-checks-eco15`, `make early-feco15` | the own checks and the early run of `make own-checks-eco` and `make early-feco` on variant `feco15`, in `build/eco15/` and `build/signoff-early-final-core-eco15/` |
-| `make signoff` | release 1.5 from a clean checkout: both levels, release 1.4's token ECO and release 1.5's error port ECO on its routed top, the equivalence and the project's own checks on release 1.5's netlist, the tile's whole `signoff run`, release 1.5's configuration (`signoff/xbar_core_eco15.toml`) whole or on the checks in `SIGNOFF_CORE_CHECKS`, and its early run on the final database; every step runs, and the target fails if one did. `make signoff-1-4` is release 1.4's target, which ran as `make signoff` at 3a889c6, and `make signoff-1-3` release 1.3's |
+| `make core-feco16`, `make eq-core-feco16` | the scan ECO laid into release 1.5's routed top (flow variant `feco16`, release 1.6's top, top layout flow section 12), and its equivalence with release 1.5's RTL |
+| `make frozen-except16` | release 1.6's frozen exceptions, written from the stage's cell tables |
+| `make own-checks-eco16`, `make early-feco16` | the same own checks and early run on variant `feco16`, in `build/eco16/` and `build/signoff-early-final-core-eco16/` |
+| `make signoff` | release 1.6 from a clean checkout: both levels, the ECOs of releases 1.4, 1.5 and 1.6 on the routed top, the equivalence and the project's own checks on release 1.6's netlist, the tile's whole `signoff run`, release 1.6's configuration (`signoff/xbar_core_eco16.toml`) whole or on the checks in `SIGNOFF_CORE_CHECKS`, and its early run on the final database; every step runs, and the target fails if one did. `make signoff-1-5` is release 1.5's target, which ran as `make signoff` at 1a1bcb3, `make signoff-1-4` release 1.4's (3a889c6), and `make signoff-1-3` release 1.3's |
 | `make grid-plan` | the model of the top's static drop (run record Grid and bump study of the top's static drop, section 5) for the floorplan's grid put into the last sign-off run's layout, for each bump map of the plan, in `build/grid_plan/table.txt` |
 | `make ir-maps` | maps of the static drop of every supply net of both levels in `build/ir_maps/`, drawn from the node voltages of the ir check; a level's run with that check is made first where it is missing or older than the level's database, and `make ir-runs` makes both again |
 
@@ -193,6 +198,7 @@ repository.
 | 1.3 | 3d53d04 | `make signoff` at 24719fe from a clean clone (run record Release 1.3 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks; top's drc alone passes with four more seeds |
 | 1.4 | abb6d13 | `make signoff` at 3a889c6 from a clean clone (run record Release 1.4 run) | tile SIGNOFF PASS; top's ECO configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
 | 1.5 | 57801fe | `make signoff` at 1a1bcb3 from a clean clone (run record Release 1.5 run) | tile SIGNOFF PASS; top's release 1.5 configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
+| 1.6 | the commit that records its run | `make signoff` at cd410fc from a clean clone (run record Release 1.6 run) | tile SIGNOFF PASS; top's release 1.6 configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
 
 `make handoff` builds the views for chip integration from a release's
 databases (Integration Notes, section 2).
@@ -223,6 +229,16 @@ patch's synthesized cones, with seven new clock leaf buffers for its 83 new
 flops and the tiles untouched. `make signoff-1-4` still signs off release
 1.4's top; its ECO configuration and patches are no longer part of CI, and
 ran last as `make signoff` at 3a889c6.
+
+Scan differs by release too. The new flops of releases 1.4 (2) and 1.5 (83)
+are plain flops on no chain. Release 1.6 swaps them for scan flops in place
+and stitches each in front of the nearest chained scan flop of its clock
+domain, as a third ECO on release 1.5's routed top (`make core-feco16`): 855
+cells added, none removed, 361 resized (the 85 flops among them) and 870
+moved, with 129 delay cells on the new scan hops and no tile or clock tree
+cell changed. `make signoff-1-5` still signs off release 1.5's top; its
+configuration is no longer part of CI, and ran last as `make signoff` at
+1a1bcb3.
 
 Release 1.3 reorders the tile's scan chains by clock leaf, repairs hold
 with the kit's delay cells at both levels, gives the tile's lane inputs a
