@@ -198,7 +198,7 @@ repository.
 | 1.3 | 3d53d04 | `make signoff` at 24719fe from a clean clone (run record Release 1.3 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks; top's drc alone passes with four more seeds |
 | 1.4 | abb6d13 | `make signoff` at 3a889c6 from a clean clone (run record Release 1.4 run) | tile SIGNOFF PASS; top's ECO configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
 | 1.5 | 57801fe | `make signoff` at 1a1bcb3 from a clean clone (run record Release 1.5 run) | tile SIGNOFF PASS; top's release 1.5 configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
-| 1.6 | the commit that records its run | `make signoff` at cd410fc from a clean clone (run record Release 1.6 run) | tile SIGNOFF PASS; top's release 1.6 configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
+| 1.6 | 490f7f2 | `make signoff` at cd410fc from a clean clone (run record Release 1.6 run) | tile SIGNOFF PASS; top's release 1.6 configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
 
 `make handoff` builds the views for chip integration from a release's
 databases (Integration Notes, section 2).
