@@ -23,7 +23,7 @@ off. The block is not signed off yet. The README gives its results and
 ``signoff/pending`` its open items.
 
 The figures of this document come from the hand-off built from the final
-databases of the release run (``make signoff`` at commit 4969043). The pin,
+databases of release 1.6 (``make signoff`` at commit cd410fc). The pin,
 supply and bump tables of sections 3 and 4 and the sizes of the die and the
 tile are generated from the final DEFs of both levels and the top's bump plan
 by the hand-off script (``make doc-tables``).

@@ -190,8 +190,12 @@ differ only in the date fields of their structures.
 ========================
 
 ``make doc-tables`` on the run's DEFs changed only the tables' source line.
-The drop maps and the hand-off are given in the run record Static drop maps
-and in the section below.
+``make ir-maps``, read from the run's own sign-off folders, drew the five
+drop maps again (run record Static drop maps); the tile's maps came out
+byte-identical to release 1.3's. ``make handoff`` with the same folders was
+then run in the release clone at dd3d54f (run handoff-20261226T053347Z) and
+wrote 37 files from release 1.6's databases into ``build/handoff/``, its
+copies of the doc tables equal to the committed ones.
 
 5 Whole run
 ===========
