@@ -1012,12 +1012,12 @@ Scan is full. Each tile has four chains of its own. The top has seven chains
 in the ``clk`` domain and one in the ``ring_clk`` domain. A tile's chains
 never join another tile's or the top's. The flops are swapped for scan flops
 after the floorplan and stitched by location after global placement, so in
-the RTL ``scan_out`` is tied low. A flop that an ECO brings into the routed
-top is a scan flop, stitched in front of the nearest chained scan flop of its
-clock domain (section Scan ECO). A tile's chains are stitched again after
+the RTL ``scan_out`` is tied low. A tile's chains are stitched again after
 the clock tree from the same flops and ends, with the flops of one leaf
-buffer next to each other, so that most hops need no hold cell. The chain map at the pins is given in
-*Integration Notes*, section 9.
+buffer next to each other, so that most hops need no hold cell. A flop that
+an ECO brings into the routed top is a scan flop, stitched in front of the
+nearest chained scan flop of its clock domain (section Scan ECO). The chain
+map at the pins is given in *Integration Notes*, section 9.
 
 The chains follow these rules.
 
