@@ -19,8 +19,9 @@ gives the sizes of its die and of the tile. The block routes signals on M1 to
 M7 and carries its grid on M8 and M9. Lanes enter on the north edge above
 their tile and leave on the south edge below it. Planes 6 and 7 sit on the
 switched supply VDD_SW, and the block's outputs stay valid while VDD_SW is
-off. The block is not signed off yet. The README gives its results and
-``signoff/pending`` its open items.
+off. A whole sign-off run of each level on release 1.6's databases ends in
+SIGNOFF PASS. The README gives its results and ``signoff/pending`` its open
+items.
 
 The figures of this document come from the hand-off built from the final
 databases of release 1.6 (``make signoff`` at commit cd410fc). The pin,

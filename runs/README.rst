@@ -222,6 +222,9 @@ C57  cd410fc     enables on the next    func +57.1 (flow),   0           +4.3   
 C58  cd410fc     release 1.6 run        +54.6                0           +6.6   296        0 router,    9,565  26 checks pass, none open; 127.01 mW,
                  (clean clone)                                           fast   tracks     DRC on 135          236,799 cells; ir 1.56/1.73/1.73%
                                                                                            windows             (Release 1.6 run)
+C59  ec5f369     release 1.6 rebuilt,   +54.6                0           +6.6   296        0 router,    9,565  SIGNOFF PASS, 30 checks, the four
+                 whole run                                               fast   tracks     DRC on 135          audited ones among them; tile SIGNOFF
+                                                                                           windows             PASS, 27 (Release 1.6 run, section 5)
 ===  ==========  =====================  ===================  ==========  =====  =========  ===========  =====  =========================================
 
 3 Behaviour

@@ -200,10 +200,66 @@ copies of the doc tables equal to the committed ones.
 5 Whole run
 ===========
 
-A whole run of release 1.6's configuration, with ``--record`` and ``-j 7``,
-was started at 03:35 on the dev build of cd410fc, whose databases are
-byte-identical to the release run's, after the tile's whole run there
-(SIGNOFF PASS, 27 checks).
+A first whole run of release 1.6's configuration, with ``--record`` and
+``-j 7``, was started at 03:35 on the dev build of cd410fc, after the tile's
+whole run there (SIGNOFF PASS, 27 checks). It had passed every check but the
+four audited ones when the machine was replaced, which ended it, and its
+build folder was lost.
+
+The second was made on a rebuild from committed files, in a fresh clone at
+ec5f369 with ``build/`` empty. The commits after cd410fc change documents
+and records only, so the flow, constraints, configurations and sources are
+the release's.
+
+* ``make tile-final tile-abstract tile-views core-eco core-feco core-feco15
+  core-feco16 THREADS=8`` ran from 06:03 to 07:14 and exited 0.
+* The tile's whole run, ``signoff run -j 6 signoff/xbar_tile.toml
+  --record``, ran from 06:06 to 06:28, beside the top's build: SIGNOFF PASS,
+  27 checks, setup +207.2 ps, hold +11.3 ps.
+* The top's whole run, ``signoff run -j 10 signoff/xbar_core_eco16.toml -D
+  power_sources=build/flow_core/power/power_sources.toml --record --out
+  build/signoff/xbar_core_eco16``, ran from 07:14 to 11:45 (4 hours 31
+  minutes) and exited 0.
+
+The rebuild gave the release run's figures: setup +54.6 ps (func and
+func_sw_off), +181.9 ps (shift) at SS, +258.6 / +483.4 ps at TT and +345.7 /
++653.2 ps at FF; hold +12.8, +13.9 and +6.6 ps at SS, TT and FF; 127.01 mW.
+``make doc-tables`` on its final DEFs rewrote the pin and supply tables of
+the integration notes unchanged.
+
+The three modes' audits started together at 07:20 at the slow corner. Each
+searched every port twice, and the lane inputs took nearly all of the time.
+The times below are read off the audits' own tables.
+
+===========  ===========  ====================  ====================
+Mode         Ports        First pass            Second pass
+===========  ===========  ====================  ====================
+func         17,756       07:23 to about 09:20  about 09:25 to 11:44
+func_sw_off  15,636       07:23 to about 09:20  about 09:25 to 11:39
+shift        17,763       07:23 to about 09:20  about 09:25 to 11:35
+===========  ===========  ====================  ====================
+
+The run's last lines read as follows.
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 16188 s
+   PASS  clocks       24 of 24 items passed, 16189 s
+   PASS  constrained  26 of 26 items passed, 16199 s
+           note: timed by set_max_delay alone, with no port budget: iso_req
+   PASS  sdc          30 of 30 items passed, 16231 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xbar_core: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The port skew at the slow corner in func is 37.0 ps on ``clk``, against
+58.8 ps, and 10.3 ps on ``ring_clk``. The audit counts 98,079 timed
+endpoints and 17 exceptions over 8,054 endpoints, with max delays of
+10.528 ns; ``--record`` wrote these four figures into ``runs/signoff.csv``
+for the first time. With the tile's run, both levels end in SIGNOFF PASS on
+release 1.6's databases.
 
 6 Not met or not checked
 ========================

@@ -6,11 +6,15 @@ xbar_core,bench_throughput_gbps,6708
 xbar_core,cell_area_um2,9565.17
 xbar_core,core_area_um2,59506.9
 xbar_core,die_area_um2,61022.8
+xbar_core,excepted_endpoints,8054
+xbar_core,exceptions,17
 xbar_core,hold_slack_ns,0.006556
+xbar_core,max_delays_ns,10.528
 xbar_core,period_ns,1.176
 xbar_core,power_mw,127.014
 xbar_core,setup_slack_ns,0.054624
 xbar_core,synth_cells,35658
+xbar_core,timed_endpoints,98079
 xbar_core,wire_length_um,789714
 xbar_tile,bench_cycles,14012
 xbar_tile,bench_steady_end_ns,14628

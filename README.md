@@ -12,9 +12,8 @@ hardened tiles (`xbar_tile`) with the scheduler column in the middle
 
 ![Routed top of release 1.6: u_tile0 to u_tile3 mirrored, scheduler column with the token, error port and scan ECOs, u_tile4 to u_tile7, with M8 across the core](runs/xbar_core_release_1_6.png)
 
-**Status: the top is not signed off, only because four of its checks were
-not part of the release run; a whole run of its configuration was still
-running when this was written.** Release 1.6 (run record Release 1.6 run) was
+**Status: signed off. A whole run of each level on release 1.6's databases
+ends in SIGNOFF PASS: the tile with 27 checks, the top with 30.** Release 1.6 (run record Release 1.6 run) was
 built by `make signoff` from a clean clone at cd410fc. It keeps release
 1.5's tiles and routed top and lays into that top a third ECO, which puts
 on the scan chains the 85 flops that the ECOs of releases 1.4 and 1.5 had
@@ -30,13 +29,16 @@ routed top frozen apart from the ECO's cells) passes all 26 checks that it runs 
 (setup +56.5 ps, hold +7.3 ps), as do the scan, reset and
 power-cycle simulations, the port clock report and the early run on the
 final DEF. The clocks, sdc, constrained and exceptions checks need the
-sign-off timer's audit from each of the top's ports, about 4.8 hours with
-`-j 10`, and were left out of the release run. A whole run of release 1.3's
-top with every check (run record Whole sign-off run of the top) passed all
-four and failed only the record item. A whole run of release 1.6's
-configuration on databases byte-identical to the release run's passed every
-other check and had not ended (run record Release 1.6 run, section 5).
-`signoff/pending` is empty.
+sign-off timer's audit from each of the top's ports, about 4.5 hours with
+`-j 10`, and were left out of the release run. They ran in a whole run of
+both levels, every check, on a rebuild of the release's databases from
+committed files at ec5f369, whose flow, constraints and configurations are
+cd410fc's (run record Release 1.6 run, section 5). Its slack in every mode
+and corner, and the doc tables drawn from its DEFs, equal the release
+run's. The tile ends in SIGNOFF PASS with 27 checks and the top in SIGNOFF
+PASS with 30, the four audited checks among them (port skew 37.0 ps on
+`clk` against 58.8 ps, 17 exceptions over 8,054 endpoints, 98,079 timed
+endpoints). `signoff/pending` is empty.
 
 **RTL freeze** is declared at commit 627d4db. One change has been made since,
 on a failing test: 257d613 samples the new starvation token holder's row at
@@ -198,7 +200,7 @@ repository.
 | 1.3 | 3d53d04 | `make signoff` at 24719fe from a clean clone (run record Release 1.3 run) | tile SIGNOFF PASS; top SIGNOFF PARTIAL, 25 checks pass, none open, four not run; early run on the final DEF passes its five checks; top's drc alone passes with four more seeds |
 | 1.4 | abb6d13 | `make signoff` at 3a889c6 from a clean clone (run record Release 1.4 run) | tile SIGNOFF PASS; top's ECO configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
 | 1.5 | 57801fe | `make signoff` at 1a1bcb3 from a clean clone (run record Release 1.5 run) | tile SIGNOFF PASS; top's release 1.5 configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
-| 1.6 | 490f7f2 | `make signoff` at cd410fc from a clean clone (run record Release 1.6 run) | tile SIGNOFF PASS; top's release 1.6 configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks |
+| 1.6 | 490f7f2 | `make signoff` at cd410fc from a clean clone (run record Release 1.6 run) | tile SIGNOFF PASS; top's release 1.6 configuration SIGNOFF PARTIAL, 26 checks pass, none open, four not run; early run on the final DEF passes its five checks; a whole run of both levels on a rebuild at ec5f369: SIGNOFF PASS, tile 27 checks, top 30 |
 
 `make handoff` builds the views for chip integration from a release's
 databases (Integration Notes, section 2).
